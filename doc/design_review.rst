@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, for faults in ordinary operation,
+at limits, errors and mode changes, and against the budgets. A second review of the plan added the
+cases S1 to S6. Each row gives the failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named by their plusargs
+(``tb/fornax_feb_tb.sv``); the state of each cover is in the last column, and a cover that has not
+run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A lowest-index dispatch preloads a fourth packet behind lane 0 while lane 3 is idle, so four
+       packets share three lanes at about 7,000 cycles a window.
+     - serious
+     - An idle lane is chosen first, and a window is preloaded only into the lane that holds its
+       packet's current window.
+     - ``test=workload`` figure ``window_cycles`` (at most 6,000), and the dispatcher's assertion
+       that no complete window waits while a lane is idle and its packet has no window in a lane.
+   * - O2
+     - After a down-chirp dechirp, another packet's tone moves by minus the timestamp difference, and
+       an up-chirp claim makes no tone in a down-chirp window. With one shift sign for both kinds,
+       packet A's down-chirp window can be granted packet B's tone.
+     - serious
+     - Each entry keeps its last up-chirp and last down-chirp claim, and a request is compared only
+       with claims of its own kind, shifted with that kind's sign.
+     - ``test=collide_down``, checked against the reference model.
+   * - O3
+     - A stronger packet B, not yet claimed, puts its tone in tracked packet A's window, A is
+       granted it, and the two estimates swap.
+     - serious
+     - A candidate must lie within the tracking tolerance of the packet's own last claim of that
+       kind, or of the header's coarse bin where it has none.
+     - ``test=strong_late``.
+   * - O4
+     - Three candidate bins are taken by two stronger packets whose tones lie half a bin off, so the
+       true peak is never tried.
+     - serious
+     - Four largest local maxima, with bins 511 and 0 as neighbours.
+     - ``test=half_bin``.
+   * - O5
+     - Slots fill as they free, so a lowest-slot dispatch sends a packet's fourth window as its
+       first and fires an estimate or a release early.
+     - serious
+     - Arrival order is kept over the slots and only each packet's oldest window is dispatched.
+     - ``test=slot_order``, and the dispatcher's assertion of per-packet order at the lanes.
+   * - O6
+     - Minor: the window load did not overlap when each packet already had a window in a lane; the
+       fit did not unwrap across bins 511 and 0; the sum and difference of up and down peaks is
+       ambiguous by half the FFT size; a slot read while written is undefined.
+     - minor
+     - Same-lane preload; unwrap against the first fitted window; the timing offset is bounded to
+       128 samples and the branch chosen from it; only complete windows are dispatched.
+     - ``test=workload`` (preload, throughput), the model's unwrap and branch arithmetic checked bit
+       for bit in every estimate.
+   * - L1
+     - A BIST start mid-FFT breaks the SRAM rule on accesses around a BIST enable change, feeds March
+       data into a butterfly and later dispatches zeroed windows.
+     - serious
+     - A start stops the function first, every enable is low a cycle on each side of the change, and
+       the ring, lanes and claim table are cleared after the run.
+     - ``test=mbist`` (start during traffic), and the enable-rule assertion at every SRAM.
+   * - L2
+     - With a toggle synchronizer, a reset of one side alone reads as a new BIST start.
+     - serious
+     - A four-phase level request, acted on only after being seen low since the core's own reset.
+     - ``test=resets``: each reset alone after a finished run, with no second run.
+   * - L3
+     - One-sided resets break the register crossings: a write during a core reset waits forever, a
+       bus reset lets the core take zeroed data, and a core reset during a status read shows done
+       and passing.
+     - serious
+     - ERROR while the core is in reset, four-phase handshakes with holding registers that are never
+       reset, and a BIST result that survives a core reset.
+     - ``test=resets``: each reset alone in mid-transfer, at its minimum length, and an access in
+       the first cycle after each reset ends.
+   * - L4
+     - Tags had no lifecycle: a release frees an entry while its last window is still in a lane,
+       whose return revives it, and a new packet on a live tag merges into the old one.
+     - serious
+     - A start kind, release-pending entries freed when no window is left, returns that never
+       revive an entry, and malformed headers dropped and counted.
+     - ``test=early_release`` (long result back-pressure), ``test=malformed`` (every malformed
+       header), and the claim table's assertion that a freed entry gets no return.
+   * - L5
+     - With a missing up-chirp, counting k over seven windows gives a rate of -7.8 for a true 1, and
+       a down-chirp that overtakes the eighth up-chirp fires the estimate early.
+     - serious
+     - Oldest-first dispatch, the symbol index from the timestamp, fit masks, and a valid flag only
+       for eight up-chirps and two down-chirps.
+     - ``test=missing_up``, checked against the model.
+   * - L6
+     - Minor: the cycle figure counted result back-pressure; tags at or above ``CLAIM_ENTRIES``
+       were unchecked; SRAM enables in shift; TAP requests in test mode; BIST settings taken across
+       clocks; function use after a test; reads of core registers from ``hclk``.
+     - minor
+     - The figure ends when the lane offers its result; tag check at the ring writer and
+       ``ENTRIES`` readable; enables gated by ``scan_en`` in the SRAM wrappers; the TAP request is
+       held low under ``test_mode``; settings captured in ``clk`` at the start; ``rst_n`` and
+       ``hresetn`` pulsed after a test; core reads use the same handshake.
+     - ``test=malformed`` (tag check), ``test=regs``, ``test=mbist``; the shift-mode enable gating
+       by the scan shift simulation (not run yet).
+   * - B1
+     - No level counted the north-south supply path over the lanes, so about 0.3% of drop fell
+       between the shares and the sum reached 2.4% at 1.25 times the power.
+     - serious
+     - Top-owned TopMetal1 risers in the channels and margins, the lane's sources where the top's
+       TopMetal2 straps cross its TopMetal1 pins, and a flat analysis with the ten taps as the only
+       sources.
+     - The lane's and top's sign-off ``ir`` with those sources, and the flat IR script (not run
+       yet: the levels are not routed).
+   * - B2
+     - Minor: the TDO window is 2.74 ns, not 3 ns; the TopMetal2 spacing rule applies where either
+       line is over 5 um wide; the ring SRAMs need Metal5 straps; the lane SRAMs' Metal5 straps stay
+       at full width; the preamble figure and its span.
+     - minor
+     - Taken into the constraints, power grid scripts and bench.
+     - The sign-off ``sdc`` and ``grid`` checks, and ``test=workload`` (``preamble_cycles``).
+   * - S1
+     - Claims outlive the preamble: a packet in payload keeps its last up-chirp claim, and a new
+       packet whose tone lands on the same bin 20 symbols later is rejected in all eight windows.
+     - serious
+     - A claim is compared only with windows that overlap its owner's preamble section of that
+       kind, and a sweep clears claims long before the timestamp wraps.
+     - ``test=claim_expiry``, checked against the model.
+   * - S2
+     - A long window can only be seen at a 513th sample, which may be the packet's release, so the
+       estimate is late; or a window dispatched at sample 512 is dropped after its context was
+       updated.
+     - serious
+     - A window is complete at sample 512 and dispatched at once; surplus samples are discarded and
+       counted, and the window stays valid.
+     - ``test=malformed`` (long and short windows), checked against the model's counters.
+   * - S3
+     - The lane's current-density check treats every TopMetal2 crossing as an ideal source, so a
+       lane TopMetal1 segment near the north strap carries many times the current it is checked
+       for.
+     - serious
+     - The current-density check runs on the flat top-and-lanes analysis with the ten taps as the
+       only sources, over every lane and top segment and via.
+     - The flat current-density script (not built yet: the levels are not routed).
+   * - S4
+     - A start on a release-pending tag is dropped, and the new packet's later windows join the old
+       context and keep the entry from being freed.
+     - serious
+     - A start on a release-pending tag waits at the input with ``s_ready`` low until the entry is
+       freed; any other window on a release-pending tag is dropped and counted.
+     - ``test=malformed`` (tag reused right after its release).
+   * - S5
+     - Port budgets had no clock reference, and from the ``clk`` pin the results leave 3.95 ns
+       against a tree of about 4 ns.
+     - serious
+     - Port budgets count from the mean clock arrival at the block's registers, and the integration
+       notes state that latency as a requirement on the channelizer's and demodulator's clocks.
+     - The sign-off ``sdc`` and ``clocks`` checks; ``doc/integration.rst``.
+   * - S6
+     - A synchronizer on ``trst_n`` makes the TAP miss its first two TCK edges, so a host that goes
+       straight to Shift-IR after reset shifts into the wrong state.
+     - serious
+     - The TAP flops take ``trst_n`` directly, and TMS is held high while ``trst_n`` rises.
+     - ``test=regs`` (TMS 0, 1, 1, 0, 0 straight after ``trst_n`` rises).

@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
+sees the ports of ``doc/interface.rst`` and the views listed below.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Notes
+   * - GDS
+     - ``make gds``
+     - Top with the lane GDS merged.
+   * - LEF abstract
+     - ``make views``
+     - Pins on the edges named below, TopMetal2 obstructed.
+   * - Liberty, slow, typical and fast
+     - ``make views``
+     - Each corner written in a session of its own, from constraints without driving cells.
+   * - Netlist and SPEF
+     - ``make views``
+     - Final routed netlist with extracted parasitics.
+   * - SDC
+     - ``constraints/fornax_feb_func.sdc`` and the three test modes
+     - The block's own constraints, by mode.
+
+Placement and pins
+------------------
+
+The block is a 2:1 rectangle. The sample stream pins (``s_*``) are on the west edge, the result
+pins (``m_*``) on the east edge, and the AHB-Lite, TAP and scan pins on the south edge. ``clk``
+enters at the south-west corner. The block uses every layer up to TopMetal2, and TopMetal2 belongs
+to it over its whole area.
+
+Supply comes from the pad ring through five VDD and five VSS taps on TopMetal2, three of each on
+the north edge and two on the south. The block's IR-drop budget of 1.6% at the sustained workload's
+power (2% at 1.25 times it) assumes these ten taps are fed without further drop.
+
+Clocks at the ports
+-------------------
+
+Port budgets are counted from the mean arrival of ``clk`` at the block's registers, not from the
+``clk`` pin. The channelizer's register that drives ``s_data`` and the demodulator's register that
+takes ``m_data`` must therefore be clocked within the budget of that arrival. The figure for each
+corner is written into the timing views and stated in the run record of the final database; it is
+not known before the block's clock tree is built. The block's budgets are 3.4 ns on the sample
+stream, 4.3 ns on the result stream, 9 ns on AHB-Lite (to ``hclk``) and 22 ns on the TAP (to
+``tck``), each taken by logic outside the block.
+
+Reset and test sequence
+-----------------------
+
+The three resets are independent. After power-up, assert ``rst_n``, ``hresetn`` and ``trst_n``
+for their minimum lengths (``doc/interface.rst``). Hold TMS high while ``trst_n`` rises, or keep TCK
+stopped. After scan or memory BIST, pulse ``rst_n`` and ``hresetn`` before the function is used.
+
+TAP instructions
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Register
+   * - 0001
+     - IDCODE
+     - 32 bits, 0x1FEB_0001. The manufacturer field is zero and may be set by the chip.
+   * - 1000
+     - MBIST_CTRL
+     - 4 bits: run request, data background.
+   * - 1001
+     - MBIST_STATUS
+     - 20 bits: done, fail, busy, lost, fail flag per memory.
+   * - 1111 and unused codes
+     - BYPASS
+     - 1 bit.
+
+A memory BIST run takes about 5,200 core cycles (44 us at 117.5 MHz) after the request reaches the
+core.
