@@ -1,0 +1,196 @@
+module feb_ahb_port (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        hsel,
+  input  logic [31:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [2:0]  hburst,
+  input  logic [3:0]  hprot,
+  input  logic        hmastlock,
+  input  logic        hready,
+  input  logic [31:0] hwdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [5:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4645_4231;
+  localparam logic [5:0] ADDR_ID = 6'd0;
+  localparam logic [5:0] ADDR_CORE_STATUS = 6'd1;
+  localparam logic [5:0] ADDR_CORE_FIRST = 6'd2;
+  localparam logic [5:0] ADDR_CORE_LAST = 6'd12;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ERROR_FIRST,
+    ERROR_SECOND,
+    CORE_DATA,
+    CORE_HANDSHAKE,
+    CORE_CHECK
+  } state_t;
+
+  logic        hresetn_sync;
+  logic        core_in_reset;
+  logic        ack_seen;
+  state_t      state;
+  state_t      state_next;
+  logic        accept;
+  logic [5:0]  word;
+  logic        word_size;
+  logic        is_local;
+  logic        is_core;
+  logic        unused_inputs;
+
+  feb_reset_sync u_hresetn_sync (
+    .clk       (hclk),
+    .rst_n_in  (hresetn),
+    .test_mode (test_mode),
+    .rst_n_out (hresetn_sync)
+  );
+
+  // set at once by the core reset, cleared two hclk cycles after it ends
+  feb_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (1'b0),
+    .q     (core_in_reset)
+  );
+
+  // resets high so that a request waits for the core to drop an old acknowledge
+  feb_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn_sync),
+    .d     (reg_ack),
+    .q     (ack_seen)
+  );
+
+  assign unused_inputs = ^{haddr[31:8], haddr[1:0], htrans[0], hburst, hprot, hmastlock};
+
+  // address phase decode
+  assign accept = hsel && hready && htrans[1] && hreadyout;
+  assign word = haddr[7:2];
+  assign word_size = hsize == 3'd2;
+  assign is_local = word_size && (word == ADDR_ID || word == ADDR_CORE_STATUS);
+  assign is_core = word_size && word >= ADDR_CORE_FIRST && word <= ADDR_CORE_LAST;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE,
+      ERROR_SECOND: begin
+        if (accept && is_core && !core_in_reset) begin
+          state_next = CORE_DATA;
+        end else if (accept && !is_local) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      ERROR_FIRST: state_next = ERROR_SECOND;
+      CORE_DATA: begin
+        if (core_in_reset) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = CORE_HANDSHAKE;
+        end
+      end
+      CORE_HANDSHAKE: begin
+        if (core_in_reset) begin
+          state_next = ERROR_FIRST;
+        end else if (reg_req && ack_seen) begin
+          state_next = CORE_CHECK;
+        end
+      end
+      // the read data was taken in the cycle before; a core reset that met it ends in error
+      CORE_CHECK: begin
+        if (core_in_reset) begin
+          state_next = ERROR_FIRST;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      default: state_next = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      state <= IDLE;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      state <= state_next;
+      hreadyout <= state_next == IDLE || state_next == ERROR_SECOND;
+      hresp <= state_next == ERROR_FIRST || state_next == ERROR_SECOND;
+    end
+  end
+
+  // request, raised only after the previous acknowledge is seen low
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      reg_req <= 1'b0;
+    end else if (state_next != CORE_HANDSHAKE) begin
+      reg_req <= 1'b0;
+    end else if (!ack_seen) begin
+      reg_req <= 1'b1;
+    end
+  end
+
+  // holding registers, never reset
+  always_ff @(posedge hclk) begin
+    if (accept && is_core) begin
+      reg_addr <= word;
+      reg_write <= hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == CORE_DATA && reg_write) begin
+      reg_wdata <= hwdata;
+    end
+  end
+
+  // read data
+  always_ff @(posedge hclk or negedge hresetn_sync) begin
+    if (!hresetn_sync) begin
+      hrdata <= '0;
+    end else if (accept && is_local && !hwrite) begin
+      if (word == ADDR_ID) begin
+        hrdata <= ID_VALUE;
+      end else begin
+        hrdata <= {31'd0, core_in_reset};
+      end
+    end else if (state == CORE_HANDSHAKE && reg_req && ack_seen && !reg_write) begin
+      hrdata <= reg_rdata;
+    end
+  end
+
+  // bus rules
+  a_reset_ready: assert property (@(posedge hclk)
+    !hresetn_sync && $past(!hresetn_sync) |-> hreadyout && !hresp);
+  a_error_two_cycles: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+    hresp && !hreadyout |=> hresp && hreadyout);
+
+  // handshake rules
+  a_request_after_ack_low: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+    $rose(reg_req) |-> !$past(ack_seen));
+  a_request_held: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+    $fell(reg_req) |-> $past(ack_seen) || $past(core_in_reset));
+  a_request_data_stable: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+    reg_req && $past(reg_req) |-> $stable(reg_addr) && $stable(reg_write) && $stable(reg_wdata));
+
+endmodule
