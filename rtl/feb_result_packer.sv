@@ -1,0 +1,96 @@
+module feb_result_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         func_stop,
+  input  logic         func_clear,
+  // estimates from the claim table: beat 1 bits 63:16, beat 0 bits 63:25, beat 0 bits 15:0
+  input  logic         push_valid,
+  input  logic [102:0] push_estimate,
+  output logic         push_room,
+  // result stream
+  output logic         m_valid,
+  input  logic         m_ready,
+  output logic [63:0]  m_data,
+  output logic         m_last,
+  // counter
+  output logic         evt_estimate
+);
+
+  localparam int DEPTH = 8;
+
+  logic [102:0] store_q [DEPTH];
+  logic [2:0]   write_q;
+  logic [2:0]   read_q;
+  logic [3:0]   count_q;
+  logic         second_q;
+  logic         out_valid_q;
+  logic         advance;
+  logic         load;
+  logic         pop;
+  logic [102:0] head;
+  logic [63:0]  beat;
+
+  // room for one more estimate, counting the one being written
+  assign push_room = count_q + 4'(push_valid) < 4'(DEPTH);
+
+  assign advance = !func_stop && (!out_valid_q || m_ready);
+  assign load = advance && count_q != 4'd0;
+  assign pop = load && second_q;
+  assign head = store_q[read_q];
+  assign beat = second_q ? {head[102:55], 16'd0} : {head[54:16], 9'd0, head[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      read_q <= '0;
+      count_q <= '0;
+      second_q <= 1'b0;
+      out_valid_q <= 1'b0;
+      m_data <= '0;
+      m_last <= 1'b0;
+      evt_estimate <= 1'b0;
+    end else if (func_clear) begin
+      write_q <= '0;
+      read_q <= '0;
+      count_q <= '0;
+      second_q <= 1'b0;
+      out_valid_q <= 1'b0;
+      m_last <= 1'b0;
+      evt_estimate <= 1'b0;
+    end else begin
+      evt_estimate <= push_valid;
+      if (push_valid) begin
+        write_q <= write_q + 3'd1;
+      end
+      count_q <= count_q + 4'(push_valid) - 4'(pop);
+      if (pop) begin
+        read_q <= read_q + 3'd1;
+      end
+      if (advance) begin
+        out_valid_q <= load;
+      end
+      if (load) begin
+        m_data <= beat;
+        m_last <= second_q;
+        second_q <= ~second_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      store_q[write_q] <= push_estimate;
+    end
+  end
+
+  // a beat on offer is withdrawn while the function is stopped
+  assign m_valid = out_valid_q & ~func_stop;
+
+  // checks
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    push_valid |-> count_q != 4'(DEPTH));
+
+  beat_held : assert property (@(posedge clk) disable iff (!rst_n || func_stop || func_clear)
+    m_valid && !m_ready |=> m_valid && $stable(m_data) && $stable(m_last));
+
+endmodule
