@@ -1,0 +1,58 @@
+# synthesis: gatesyn; place and route: laypnr under OpenROAD-flow-scripts; equivalence: eqcheck
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+OPENROAD_EXE = /usr/local/bin/laypnr
+SYNTHESIS_SCRIPT = $(TOOLS_DIR)/synth.tcl
+
+# cells that synthesis leaves alone: the platform's list, and the scan flops that the flow swaps in
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# $(call synthesize,top,sources,sdc,libraries,lefs,folder,black boxes)
+define synthesize
+	rm -rf $(6) && mkdir -p $(6)
+	NUM_CORES=$(NUM_CORES) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_LIBS="$(4)" \
+	  SYNTH_LEFS="$(5)" SYNTH_OUT_DIR=$(6) SYNTH_BLACKBOXES="$(7)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  gatesyn --run-record $(6)/run.json $(SYNTHESIS_SCRIPT) > $(6)/synth.log 2>&1 \
+	  || (tail -20 $(6)/synth.log; exit 1)
+	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(6)/synth.log || true
+endef
+
+# $(call prove,top,sources,netlist,synthesis folder,libraries,folder,clocks)
+# eqcheck wants a real folder with its inputs one level below; the scan outputs are taken off both
+# sides and scan_en is held at 0, so the stitched chains need no model in the RTL
+define prove
+	rm -rf $(6) && mkdir -p $(6)/in
+	cd $(realpath $(dir $(6)))/$(notdir $(6)) && \
+	gatesyn ref --top $(1) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out --findings in/findings.txt \
+	  -o in/ref.v $(2) > ref.log 2>&1 || (cat ref.log; exit 1)
+	$(PYTHON) $(TOOLS_DIR)/eqcheck_netlist.py $(3) $(6)/in/net.v $(1) scan_out
+	cp -r $(4)/stages $(6)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(7),'$(clock)'))]"; \
+	  $(if $(word 2,$(7)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(6)/job.yaml
+	cd $(realpath $(dir $(6)))/$(notdir $(6)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; exit $$status
+endef
+comma := ,
+
+# the tools that the flow and the landing checks call
+check-tools:
+	@for tool in signoff gatesyn laypnr eqcheck openroad; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: check-tools
