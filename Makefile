@@ -1,0 +1,184 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+include $(ROOT)/tools/tools.mk
+
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LEFS = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
+CELL_SLOW = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LANE_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+RING_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+RTL ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
+LANE_SDC ?= $(ROOT)/constraints/feb_lane_func.sdc
+TOP_SDC ?= $(ROOT)/constraints/fornax_feb_func.sdc
+# the constraints source the sign-off's port-budget helper
+SDC_HELPER_DIR ?= /opt/signoff
+
+LANE_SDC_FILES = $(wildcard $(dir $(LANE_SDC))feb_lane_*.sdc)
+TOP_SDC_FILES = $(wildcard $(dir $(TOP_SDC))fornax_feb_*.sdc)
+
+LANE = $(BUILD)/feb_lane
+TOP = $(BUILD)/fornax_feb
+
+# floorplan: channel between the lane's banks; channels between the lanes, and the top's band
+LANE_FLOORPLAN = --channel 100 --halo 10
+TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
+RESULTS = orfs/results/ihp-sg13g2/$(1)/base
+
+.PHONY: ci all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+  floorplan-top place-top images clean FORCE
+all: place-lane abstract-lane place-top images
+
+# a stage's stamp holds the hash of its inputs' content, and of its settings, and changes only with them
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's|$(ROOT)/||'; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(call flow,level,sdc) runs the stock flow's make on a level; the flow copies its SDC, so it gets
+# one that sources the constraints where they stand
+flow = mkdir -p $(BUILD)/$(1) && echo "source $(2)" > $(BUILD)/$(1)/flow.sdc && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1)/orfs LEVEL_BUILD=$(BUILD)/$(1) SDC_FILE=$(BUILD)/$(1)/flow.sdc \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+FLOORPLAN_INPUTS = $(ROOT)/flow/floorplan.py $(ROOT)/flow/tracks.tcl $(ROOT)/flow/scan_clock.tcl \
+  $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/macro_halos.tcl $(ROOT)/flow/check_grid.tcl
+PLACE_INPUTS = $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/pins.tcl $(ROOT)/flow/report_place.tcl
+
+# lane
+synth-lane: $(LANE)/synth/feb_lane.v
+floorplan-lane: $(LANE)/floorplan/2_floorplan.odb
+place-lane: $(LANE)/place/feb_lane.def
+
+$(LANE)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(LANE_SDC_FILES) $(SYNTHESIS_SCRIPT) $(ROOT)/tools/tools.mk)
+
+$(LANE)/synth/feb_lane.v: $(LANE)/synth.stamp
+	$(call synthesize,feb_lane,$(RTL),$(LANE_SDC),$(CELL_SLOW) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,\
+	  $(CELL_LEFS) $(SRAM_DIR)/lef/$(LANE_SRAM).lef,$(LANE)/synth)
+	$(PYTHON) $(ROOT)/flow/cell_count.py $@ feb_lane | tee $(LANE)/synth/cell_count.txt
+
+$(LANE)/floorplan.stamp: $(LANE)/synth/feb_lane.v FORCE
+	$(call stamp,$(LANE)/synth/feb_lane.v $(LANE_SDC_FILES) $(FLOORPLAN_INPUTS) $(ROOT)/flow/pdn_lane.tcl \
+	  $(ROOT)/flow/feb_lane/config.mk,$(LANE_FLOORPLAN))
+
+$(LANE)/floorplan/2_floorplan.odb: $(LANE)/floorplan.stamp
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level lane --top feb_lane --netlist $(LANE)/synth/feb_lane.v \
+	  --lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef $(LANE_FLOORPLAN) --out $(LANE)/floorplan
+	rm -rf $(LANE)/orfs
+	$(call flow,feb_lane,$(LANE_SDC)) do-yosys do-1_synth do-floorplan
+	cp $(LANE)/$(call RESULTS,feb_lane)/2_floorplan.odb $(LANE)/$(call RESULTS,feb_lane)/2_floorplan.sdc $(LANE)/floorplan/
+
+$(LANE)/place.stamp: $(LANE)/floorplan.stamp FORCE
+	$(call stamp,$(LANE)/floorplan.stamp $(PLACE_INPUTS) $(ROOT)/flow/feb_lane/config.mk)
+
+$(LANE)/place/feb_lane.def: $(LANE)/place.stamp $(LANE)/floorplan/2_floorplan.odb
+	rm -f $(LANE)/$(call RESULTS,feb_lane)/3_*
+	mkdir -p $(LANE)/$(call RESULTS,feb_lane)
+	cp $(LANE)/floorplan/2_floorplan.odb $(LANE)/floorplan/2_floorplan.sdc $(LANE)/$(call RESULTS,feb_lane)/
+	$(call flow,feb_lane,$(LANE_SDC)) do-place
+	mkdir -p $(LANE)/place
+	$(call flow,feb_lane,$(LANE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place REPORT_DIR=$(LANE)/place
+	cp $(LANE)/$(call RESULTS,feb_lane)/3_place.odb $(LANE)/place/3_place.odb
+
+# the lane's abstract for the top: LEF, and a timing model for each corner from its own session
+abstract-lane: $(LANE)/views/feb_lane.lef
+
+$(LANE)/abstract.stamp: $(LANE)/place.stamp FORCE
+	$(call stamp,$(LANE)/place.stamp $(LANE_SDC_FILES) $(ROOT)/flow/abstract.tcl)
+
+$(LANE)/views/feb_lane.lef: $(LANE)/abstract.stamp $(LANE)/place/feb_lane.def
+	rm -rf $(LANE)/views && mkdir -p $(LANE)/views/sdc
+	for file in $(LANE_SDC_FILES); do grep -v set_driving_cell $$file > $(LANE)/views/sdc/$$(basename $$file); done
+	for corner in fast typ slow; do \
+	  $(call flow,feb_lane,$(LANE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(LANE)/views ABSTRACT_ODB=$(LANE)/place/3_place.odb \
+	    ABSTRACT_SDC=$(LANE)/views/sdc/$(notdir $(LANE_SDC)) > $(LANE)/views/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE)/views/abstract_$$corner.log; exit 1; }; \
+	done
+
+# top, with the lanes as hardened blocks
+synth-top: $(TOP)/synth/fornax_feb.v
+floorplan-top: $(TOP)/floorplan/2_floorplan.odb
+place-top: $(TOP)/place/fornax_feb.def
+
+TOP_LIBS = $(CELL_SLOW) $(SRAM_DIR)/lib/$(RING_SRAM)_slow_1p08V_125C.lib $(LANE)/views/feb_lane_slow.lib
+TOP_LEFS = $(CELL_LEFS) $(SRAM_DIR)/lef/$(RING_SRAM).lef $(LANE)/views/feb_lane.lef
+
+$(TOP)/synth.stamp: $(LANE)/views/feb_lane.lef FORCE
+	$(call stamp,$(RTL) $(TOP_SDC_FILES) $(SYNTHESIS_SCRIPT) $(ROOT)/tools/tools.mk $(LANE)/views/feb_lane.lef \
+	  $(LANE)/views/feb_lane_slow.lib)
+
+$(TOP)/synth/fornax_feb.v: $(TOP)/synth.stamp
+	$(call synthesize,fornax_feb,$(RTL),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP)/synth,feb_lane)
+	$(PYTHON) $(ROOT)/flow/cell_count.py $@ fornax_feb | tee $(TOP)/synth/cell_count.txt
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/fornax_feb.v FORCE
+	$(call stamp,$(TOP)/synth/fornax_feb.v $(TOP_SDC_FILES) $(FLOORPLAN_INPUTS) $(ROOT)/flow/pdn_top.tcl \
+	  $(ROOT)/flow/supply_taps.tcl $(ROOT)/flow/fornax_feb/config.mk $(LANE)/views/feb_lane.lef,$(TOP_FLOORPLAN))
+
+$(TOP)/floorplan/2_floorplan.odb: $(TOP)/floorplan.stamp
+	$(PYTHON) $(ROOT)/flow/floorplan.py --level top --top fornax_feb --netlist $(TOP)/synth/fornax_feb.v \
+	  --lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(RING_SRAM).lef $(LANE)/views/feb_lane.lef \
+	  $(TOP_FLOORPLAN) --out $(TOP)/floorplan
+	rm -rf $(TOP)/orfs
+	$(call flow,fornax_feb,$(TOP_SDC)) do-yosys do-1_synth do-floorplan
+	cp $(TOP)/$(call RESULTS,fornax_feb)/2_floorplan.odb $(TOP)/$(call RESULTS,fornax_feb)/2_floorplan.sdc $(TOP)/floorplan/
+
+$(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
+	$(call stamp,$(TOP)/floorplan.stamp $(PLACE_INPUTS) $(ROOT)/flow/fornax_feb/config.mk)
+
+$(TOP)/place/fornax_feb.def: $(TOP)/place.stamp $(TOP)/floorplan/2_floorplan.odb
+	rm -f $(TOP)/$(call RESULTS,fornax_feb)/3_*
+	mkdir -p $(TOP)/$(call RESULTS,fornax_feb)
+	cp $(TOP)/floorplan/2_floorplan.odb $(TOP)/floorplan/2_floorplan.sdc $(TOP)/$(call RESULTS,fornax_feb)/
+	$(call flow,fornax_feb,$(TOP_SDC)) do-place
+	mkdir -p $(TOP)/place
+	$(call flow,fornax_feb,$(TOP_SDC)) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place REPORT_DIR=$(TOP)/place
+	cp $(TOP)/$(call RESULTS,fornax_feb)/3_place.odb $(TOP)/place/3_place.odb
+
+# pictures of the placed levels, from their DEFs
+images: $(LANE)/place/feb_lane.png $(TOP)/place/fornax_feb.png
+
+$(LANE)/place/feb_lane.png: $(LANE)/place/feb_lane.def $(ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEFS) $(SRAM_DIR)/lef/$(LANE_SRAM).lef" IMAGE_DEF=$< \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=800 openroad -no_splash -exit $(ROOT)/flow/image.tcl > $@.log 2>&1
+
+$(TOP)/place/fornax_feb.png: $(TOP)/place/fornax_feb.def $(ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$< \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=1400 openroad -no_splash -exit $(ROOT)/flow/image.tcl > $@.log 2>&1
+
+# checks for CI: constraints, macros and supplies on the placed lane, then its netlist against the RTL
+check-lane: $(LANE)/place/check.log
+equivalence-lane: $(LANE)/equivalence/run.log
+ci-flow: check-lane equivalence-lane
+
+$(LANE)/place/check.log: $(LANE)/place/feb_lane.def $(ROOT)/flow/check_place.tcl
+	$(call flow,feb_lane,$(LANE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place \
+	  CHECK_SDC=$(LANE_SDC) > $@.new 2>&1 || (tail -30 $@.new; exit 1)
+	! grep -E 'STA-036[3-9]|STA-0471|^Warning: There (are|is) ' $@.new
+	mv $@.new $@
+
+$(LANE)/equivalence/run.log: $(LANE)/place/feb_lane.def
+	$(call prove,feb_lane,$(RTL),$(LANE)/place/feb_lane.v,$(LANE)/synth,$(CELL_SLOW) \
+	  $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,$(LANE)/equivalence,clk)
+
+# the landing checks that CI runs
+ci:
+	bash $(ROOT)/scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/feb_lane $(BUILD)/fornax_feb
+
+FORCE:
+
+.DELETE_ON_ERROR:
