@@ -1,0 +1,378 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets.
+
+    python3 scripts/check_floorplan.py lane build/feb_lane/place/feb_lane.def
+    python3 scripts/check_floorplan.py top build/fornax_feb/place/fornax_feb.def --lef build/feb_lane/views/feb_lane.lef
+
+Each target prints one line, PASS or FAIL, and the script exits 1 if any fails or cannot be judged.
+"""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+UTILIZATION_PCT = 52.0
+TREE_AND_REPAIR = 1.15
+UTILIZATION_SLACK_PCT = 3.0
+SCAN_MAX_FLOPS = 600
+LANE_CHANNEL_UM = 40.0
+CLOCK_CORNER_UM = 100.0
+ROW_HEIGHT = 3.78
+
+LEVELS = {
+    "lane": {"top": "feb_lane", "chains": {"clk": 8}},
+    "top": {"top": "fornax_feb", "chains": {"clk": 11, "hclk": 1}},
+}
+
+# orientations that mirror a macro's y axis, so pins drawn at its bottom face north
+FLIPPED_Y = {"MX", "R180", "FS", "S"}
+
+
+def kit_lefs():
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+    return [platform / "sg13g2_tech.lef", platform / "sg13g2_stdcell.lef",
+            sram / "RM_IHPSG13_1P_512x32_c2_bm_bist.lef", sram / "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
+
+
+def read_lefs(paths):
+    """Routing layers in order, and each macro's class, size, pin directions and signal pin heights."""
+    layers, masters = [], {}
+    for path in paths:
+        layer = macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and macro is None and len(words) == 2:
+                layer = words[1]
+            elif words[:2] == ["TYPE", "ROUTING"] and layer and layer not in layers:
+                layers.append(layer)
+            elif words[0] == "MACRO":
+                macro = words[1]
+                masters[macro] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "pin_y": []}
+            elif macro and words[0] == "CLASS" and not masters[macro]["class"]:
+                masters[macro]["class"] = " ".join(words[1:])
+            elif macro and words[0] == "SIZE":
+                masters[macro]["size"] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                masters[macro]["outputs"].add(pin)
+            elif macro and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif macro and pin and words[0] == "RECT":
+                masters[macro]["pin_y"].append((float(words[2]) + float(words[4])) / 2)
+            elif macro and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+            elif macro and words[0] == "END" and len(words) == 2 and words[1] == macro:
+                macro = None
+    return layers, masters
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
+    if not match:
+        return []
+    return [statement.split() for statement in match.group(1).split(";") if statement.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) ", text, re.M):
+        rows.append((float(x) / units, float(y) / units, (float(x) + int(count) * float(step)) / units))
+    components = {}
+    for words in def_statements(text, "COMPONENTS"):
+        name, master = words[1].replace("\\", ""), words[2]
+        place = next((i for i, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")), None)
+        if place is None:
+            components[name] = (master, None, None)
+        else:
+            components[name] = (master, (float(words[place + 2]) / units, float(words[place + 3]) / units),
+                                 words[place + 5])
+    pins = {}
+    for words in def_statements(text, "PINS"):
+        name = words[1].replace("\\", "")
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
+        place = next((i for i, word in enumerate(words) if word in ("PLACED", "FIXED")), None)
+        location = None if place is None else (float(words[place + 2]) / units, float(words[place + 3]) / units)
+        pins[name] = {"use": use, "layers": layers, "at": location}
+    nets = []
+    for words in def_statements(text, "NETS"):
+        members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        nets.append([(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in members])
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+class Checker:
+    def __init__(self):
+        self.failed = 0
+
+    def judge(self, ok, target, detail):
+        self.failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {target}: {detail}")
+
+
+def box(design, masters, name):
+    master, (x, y), orient = design["components"][name]
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "R90", "R270", "FE", "FW", "MXR90", "MYR90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def pins_face(masters, master, orient):
+    heights = masters[master]["pin_y"]
+    low = sum(heights) / len(heights) < masters[master]["size"][1] / 2
+    return "south" if low != (orient in FLIPPED_Y) else "north"
+
+
+def side_of(design, location, tolerance=1.0):
+    x0, y0, x1, y1 = design["die"]
+    x, y = location
+    for side, distance in (("west", x - x0), ("east", x1 - x), ("south", y - y0), ("north", y1 - y)):
+        if abs(distance) <= tolerance:
+            return side
+    return "inside"
+
+
+def placement_checks(check, design, masters, settings, level):
+    components = design["components"]
+    unplaced = [name for name, (_, at, _) in components.items() if at is None]
+    check.judge(not unplaced, "placed", f"{len(unplaced)} instances without a place" + (f", e.g. {unplaced[0]}" if unplaced else ""))
+
+    rows = design["rows"]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
+            max(row[1] for row in rows) + ROW_HEIGHT)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = [name for name, (master, _, _) in components.items()
+             if masters[master]["class"].startswith("CORE") and "SPACER" not in masters[master]["class"]]
+    macros = [name for name, (master, _, _) in components.items() if masters[master]["class"].startswith("BLOCK")]
+    cell_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1] for name in cells)
+    macro_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1] for name in macros)
+    placed = 100 * (cell_area + macro_area) / core_area
+    planned = 100 * (cell_area * TREE_AND_REPAIR + macro_area) / core_area
+    if level == "lane":
+        check.judge(placed <= UTILIZATION_PCT and abs(planned - UTILIZATION_PCT) <= UTILIZATION_SLACK_PCT,
+                    "utilization",
+                    f"{placed:.1f}% placed, {planned:.1f}% with {100 * (TREE_AND_REPAIR - 1):.0f}% of cell area "
+                    f"for the tree and repair (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_SLACK_PCT:.0f}%)")
+    else:
+        check.judge(placed <= 100, "utilization", f"{placed:.1f}% placed")
+
+    halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()[:2])
+    check.judge(halo_x > 0 and halo_y > 0, "halo setting", f"MACRO_PLACE_HALO is {halo_x:g} {halo_y:g} um")
+    intruders = []
+    for macro in macros:
+        x0, y0, x1, y1 = box(design, masters, macro)
+        keepout = (x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)
+        for name in cells:
+            cx0, cy0, cx1, cy1 = box(design, masters, name)
+            if cx0 < keepout[2] - 1e-3 and cx1 > keepout[0] + 1e-3 and cy0 < keepout[3] - 1e-3 and cy1 > keepout[1] + 1e-3:
+                intruders.append(f"{name} at {macro}")
+    check.judge(not intruders, "keep-outs", f"{len(intruders)} cells inside a macro's halo"
+                + (f", e.g. {intruders[0]}" if intruders else ""))
+    return core, macros
+
+
+def lane_macros(check, design, masters, core, macros):
+    def one(pattern):
+        found = [name for name in macros if re.fullmatch(pattern, name)]
+        check.judge(len(found) == 1, f"macro {pattern}", f"found {found}")
+        return found[0] if len(found) == 1 else None
+
+    bank0, bank1, window = one(r"u_bank0\..*"), one(r"u_bank1\..*"), one(r"u_win_mem\..*")
+    if not (bank0 and bank1 and window):
+        return
+    for name, face in ((bank0, "south"), (window, "south"), (bank1, "north")):
+        master, _, orient = design["components"][name]
+        check.judge(pins_face(masters, master, orient) == face, f"orientation {name}",
+                    f"{orient}, pins face {pins_face(masters, master, orient)} (target {face})")
+    for name in (bank0, window):
+        gap = core[3] - box(design, masters, name)[3]
+        check.judge(0 <= gap < ROW_HEIGHT, f"north edge {name}", f"{gap:.2f} um below the core's north edge")
+    upper, lower = box(design, masters, bank0), box(design, masters, bank1)
+    check.judge(lower[3] <= upper[1] and abs(lower[0] - upper[0]) < 1.0, f"under bank 0 {bank1}",
+                f"x {lower[0]:.2f} against {upper[0]:.2f}, channel {upper[1] - lower[3]:.2f} um")
+
+
+def top_macros(check, design, masters, macros):
+    lanes = sorted(name for name in macros if re.fullmatch(r"u_lane[0-3]", name))
+    rings = sorted(name for name in macros if design["components"][name][0].startswith("RM_IHPSG13_2P"))
+    check.judge(len(lanes) == 4 and len(rings) == 4, "macros", f"lanes {lanes}, ring memories {rings}")
+    boxes = [box(design, masters, name) for name in lanes]
+    order = [name for _, name in sorted(zip([b[0] for b in boxes], lanes))]
+    check.judge(order == lanes, "lane order", f"west to east: {' '.join(order)}")
+    channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)] if order == lanes else []
+    check.judge(bool(channels) and max(channels) <= LANE_CHANNEL_UM, "lane channels",
+                f"{', '.join(f'{value:.1f}' for value in channels)} um (at most {LANE_CHANNEL_UM:g})")
+    for name in lanes:
+        master, _, orient = design["components"][name]
+        check.judge(orient in ("N", "R0"), f"orientation {name}", f"{orient} (target R0)")
+    for name in rings:
+        master, _, orient = design["components"][name]
+        check.judge(pins_face(masters, master, orient) == "north", f"orientation {name}",
+                    f"{orient}, pins face {pins_face(masters, master, orient)} (target north)")
+
+
+def pin_checks(check, design, level, layers, top_layer):
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if level == "lane":
+        wanted = {name: "south" for name in signal}
+    else:
+        wanted = {name: "west" if name.startswith("s_") else "east" if name.startswith("m_") else "south"
+                  for name in signal}
+    wrong = [f"{name} {side_of(design, pin['at']) if pin['at'] else 'unplaced'}"
+             for name, pin in signal.items() if not pin["at"] or side_of(design, pin["at"]) != wanted[name]]
+    check.judge(not wrong, "pin sides", f"{len(signal) - len(wrong)} of {len(signal)} signal pins on their edge"
+                + (f"; wrong: {', '.join(sorted(wrong)[:5])}" if wrong else ""))
+    if level == "top" and "clk" in signal and signal["clk"]["at"]:
+        x, y = signal["clk"]["at"]
+        distance = x - design["die"][0] + y - design["die"][1]
+        check.judge(distance <= CLOCK_CORNER_UM, "clock entry", f"clk {distance:.1f} um from the south-west corner")
+    high = [name for name, pin in signal.items()
+            if any(layer not in layers or layers.index(layer) > layers.index(top_layer) for layer in pin["layers"])]
+    check.judge(not high, "pin layers", f"{len(high)} signal pins above {top_layer}" + (f", e.g. {high[0]}" if high else ""))
+
+
+def scan_checks(check, design, masters, settings, level):
+    components = design["components"]
+    by_pin, drivers, sinks = {}, {}, {}
+    for index, net in enumerate(design["nets"]):
+        for inst, pin in net:
+            by_pin[(inst, pin)] = index
+            master = components.get(inst, (None,))[0]
+            if inst == "PIN":
+                continue
+            if pin in masters.get(master, {}).get("outputs", ()):
+                drivers[index] = (inst, pin)
+            else:
+                sinks.setdefault(index, []).append((inst, pin))
+    def clock_of(inst):
+        """The port that clocks a register, back through buffers and inverters."""
+        net = by_pin.get((inst, "CLK"))
+        for _ in range(100):
+            ports = [pin for owner, pin in design["nets"][net] if owner == "PIN"] if net is not None else []
+            if ports or net not in drivers:
+                return ports[0] if ports else None
+            owner, _ = drivers[net]
+            if not re.match(r"sg13g2_(buf|inv)", components[owner][0]):
+                return None
+            net = by_pin.get((owner, "A"))
+        return None
+
+    scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("sg13g2_sdf")}
+    # the tap's registers control the test and stay off the chains
+    plain = [name for name, (master, _, _) in components.items()
+             if re.match(r"sg13g2_df", master) and clock_of(name) != "tck"]
+
+    limit = int(settings.get("SCAN_MAX_LENGTH", "0") or 0)
+    check.judge(0 < limit <= SCAN_MAX_FLOPS, "chain length setting", f"SCAN_MAX_LENGTH is {limit} (at most {SCAN_MAX_FLOPS})")
+    check.judge(not plain, "scan flops", f"{len(scan_flops)} scan flops, {len(plain)} flops left out of scan"
+                + (f", e.g. {plain[0]}" if plain else ""))
+
+    wanted = LEVELS[level]["chains"]
+    first = 32 if level == "top" else 0
+    def reach(net):
+        """The scan inputs and ports that a net reaches through buffers and inverters, which repair may add."""
+        found, queue, visited = [], [net], set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            found += [("PIN", pin) for inst, pin in design["nets"][net] if inst == "PIN"]
+            for inst, pin in sinks.get(net, []):
+                if pin == "SCD" and inst in scan_flops:
+                    found.append((inst, pin))
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", components[inst][0]):
+                    queue.append(by_pin.get((inst, "X"), by_pin.get((inst, "Y"))))
+        return found
+
+    lengths, broken, seen, tails, clocks = [], [], set(), [], {}
+    for chain in range(first, first + sum(wanted.values())):
+        end = ("PIN", f"scan_out[{chain}]")
+        step = [("PIN", f"scan_in[{chain}]")]
+        count, inst = 0, None
+        while True:
+            step = [point for point in reach(by_pin.get(step[0] if inst is None else (inst, "Q")))
+                    if point == end or point[1] == "SCD"]
+            if step == [end]:
+                if inst and re.search(r"\.stage1\b", inst):
+                    tails.append(inst)
+                break
+            if len(step) != 1 or step[0][0] in seen:
+                broken.append(f"scan_in[{chain}] after {count} flops")
+                break
+            inst = step[0][0]
+            seen.add(inst)
+            clocks.setdefault(chain, set()).add(clock_of(inst))
+            count += 1
+        lengths.append(count)
+    check.judge(not broken, "chains stitched", f"{sum(wanted.values()) - len(broken)} of {sum(wanted.values())} chains "
+                "reach their scan_out" + (f"; broken: {', '.join(broken[:5])}" if broken else ""))
+    check.judge(bool(lengths) and max(lengths) <= SCAN_MAX_FLOPS, "chain length",
+                f"{min(lengths, default=0)} to {max(lengths, default=0)} flops a chain (at most {SCAN_MAX_FLOPS})")
+    mixed = [f"scan_in[{chain}] ({' '.join(sorted(map(str, ports)))})" for chain, ports in clocks.items() if len(ports) > 1]
+    check.judge(not mixed, "chain clocks", f"{len(mixed)} chains cross clock domains" + (f": {mixed[0]}" if mixed else ""))
+    check.judge(not tails, "chain ends", f"{len(tails)} chains end on a synchronizer's first stage"
+                + (f", e.g. {tails[0]}" if tails else ""))
+    missed = len(scan_flops - seen)
+    check.judge(not missed, "chain cover", f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("def_file", help="the placed design, after scan stitching")
+    parser.add_argument("--lef", nargs="*", default=[], help="views beside the kit's, such as the lane's abstract")
+    args = parser.parse_args()
+
+    name = LEVELS[args.level]["top"]
+    settings_path = Path(f"flow/{name}/config.mk")
+    limits = tomllib.loads(Path(f"signoff/{name}.limits.toml").read_text())
+    check = Checker()
+    try:
+        layers, masters = read_lefs(kit_lefs() + args.lef)
+        design = read_def(args.def_file)
+        settings = read_settings(settings_path)
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"FAIL  inputs: {error}")
+        return 1
+
+    top_layer = limits["routing"]["top_layer"]
+    check.judge(settings.get("MAX_ROUTING_LAYER") == top_layer, "routing layers",
+                f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')} (target {top_layer})")
+    missing = sorted({master for master, _, _ in design["components"].values() if master not in masters})
+    if missing:
+        print(f"FAIL  views: no LEF for {', '.join(missing[:5])}")
+        return 1
+    core, macros = placement_checks(check, design, masters, settings, args.level)
+    if args.level == "lane":
+        lane_macros(check, design, masters, core, macros)
+    else:
+        top_macros(check, design, masters, macros)
+    pin_checks(check, design, args.level, layers, top_layer)
+    scan_checks(check, design, masters, settings, args.level)
+    print(f"{name}: {'floorplan and scan targets met' if not check.failed else f'{check.failed} targets missed'}")
+    return 1 if check.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
