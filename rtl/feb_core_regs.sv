@@ -1,5 +1,5 @@
 module feb_core_regs #(
-  parameter int CLAIM_ENTRIES = 16
+  parameter int CLAIM_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
