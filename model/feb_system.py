@@ -68,7 +68,7 @@ class Ingest:
     windows: list
 
 
-def ingest(beats, entries=16):
+def ingest(beats, entries=8):
     counters = dict.fromkeys(COUNTERS, 0)
     events = []
     windows = []
@@ -167,7 +167,7 @@ class Run:
 
 
 class System:
-    def __init__(self, entries=16, claim_tol=1, track_tol=3, cand_max=4, lanes=None):
+    def __init__(self, entries=8, claim_tol=1, track_tol=3, cand_max=4, lanes=None):
         self.entries = entries
         self.claim_tol = claim_tol
         self.track_tol = track_tol

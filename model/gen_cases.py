@@ -117,8 +117,8 @@ def workload():
     case = Case("workload", "Sustained workload of four interleaved packets", Scene([], noise=100, seed=11))
     a = packet(case, "A", tag=1, ts0=2000, freq=40.3, delay=12, rate=0.25)
     b = packet(case, "B", tag=6, ts0=2128, freq=-75.6, delay=-30, rate=-0.4)
-    c = packet(case, "C", tag=9, ts0=2256, freq=150.5, delay=50, rate=0.1)
-    d = packet(case, "D", tag=14, ts0=2384, freq=-210.2, delay=-8, rate=0.6)
+    c = packet(case, "C", tag=2, ts0=2256, freq=150.5, delay=50, rate=0.1)
+    d = packet(case, "D", tag=5, ts0=2384, freq=-210.2, delay=-8, rate=0.6)
     case.interleaved([a, b, c, d])
     for item in (a, b, c, d):
         case.release(item.tag, item.ts0 + 8 * 1024)
@@ -152,7 +152,7 @@ def collide_down():
 def strong_late():
     case = Case("strong_late", "Stronger late packet over a tracked one", Scene([], noise=100, seed=13))
     a = packet(case, "A", tag=2, ts0=20000, freq=280.4, delay=20, rate=0.1, amplitude=4000)
-    b = packet(case, "B", tag=11, ts0=21636, freq=200.25, delay=20, rate=-0.2, amplitude=12000)
+    b = packet(case, "B", tag=5, ts0=21636, freq=200.25, delay=20, rate=-0.2, amplitude=12000)
     case.interleaved([a, b])
     case.release(a.tag, 27000)
     case.release(b.tag, 28000)
@@ -167,9 +167,9 @@ def half_bin():
     case = Case("half_bin", "Three stronger packets at half-bin offsets over a weaker one",
                 Scene([], noise=100, seed=14))
     w = packet(case, "W", tag=5, ts0=30000, freq=60.0, delay=10, amplitude=3000)
-    s1 = packet(case, "S1", tag=8, ts0=30032, freq=180.5, delay=0, amplitude=8000)
-    s2 = packet(case, "S2", tag=10, ts0=30064, freq=300.5, delay=0, amplitude=8000)
-    s3 = packet(case, "S3", tag=12, ts0=30096, freq=420.5, delay=0, amplitude=8000)
+    s1 = packet(case, "S1", tag=1, ts0=30032, freq=180.5, delay=0, amplitude=8000)
+    s2 = packet(case, "S2", tag=2, ts0=30064, freq=300.5, delay=0, amplitude=8000)
+    s3 = packet(case, "S3", tag=4, ts0=30096, freq=420.5, delay=0, amplitude=8000)
     case.interleaved([w, s1, s2, s3])
     for number, item in enumerate((w, s1, s2, s3)):
         case.release(item.tag, 36000 + number)
@@ -185,7 +185,7 @@ def slot_order():
     case = Case("slot_order", "Windows that reuse ring slots out of slot order", Scene([], noise=100, seed=15))
     a = packet(case, "A", tag=0, ts0=40000, freq=100.2, delay=-15, rate=0.3)
     b = packet(case, "B", tag=3, ts0=42760, freq=-150.7, delay=40)
-    c = packet(case, "C", tag=13, ts0=44060, freq=20.0, delay=-60, rate=-0.5)
+    c = packet(case, "C", tag=6, ts0=44060, freq=20.0, delay=-60, rate=-0.5)
     d = packet(case, "D", tag=0, ts0=46200, freq=230.6, delay=5)
     for k in range(6):
         case.window(a, k)
@@ -223,7 +223,7 @@ def malformed():
     case.window(p, 6)
     case.window(p, 7, samples=0)
     case.window(p, 7)
-    case.window(p, 8, kind=KIND_DOWN, ts=53600, tag=9)
+    case.window(p, 8, kind=KIND_DOWN, ts=53600, tag=6)
     case.release(31, 53700)
     case.window(p, 8)
     case.window(p, 9)
@@ -242,7 +242,7 @@ def malformed():
         "window of 100 samples and one of none, each sent again in full.",
         "Dropped on the tag: a window on tag 20, a release on tag 31 and a start on tag 16.",
         "Dropped as inactive: an up-chirp on free tag 5, a release on free tag 6, a down-chirp on "
-        "free tag 9, and an up-chirp and a second release on tag 2 after P's release.",
+        "free tag 6, and an up-chirp and a second release on tag 2 after P's release.",
         "Q reuses tag 2 at once after P's release, so its start waits until P's windows are done.",
     ]
     return case
@@ -253,7 +253,7 @@ def early_release():
     e1 = packet(case, "E1", tag=3, ts0=60000, freq=15.6, delay=-35, rate=0.15)
     e2 = packet(case, "E2", tag=7, ts0=60256, freq=-190.1, delay=60, rate=-0.3)
     e3 = packet(case, "E3", tag=3, ts0=65420, freq=200.9, delay=-5, rate=0.05)
-    e4 = packet(case, "E4", tag=9, ts0=65600, freq=-90.0, delay=100)
+    e4 = packet(case, "E4", tag=5, ts0=65600, freq=-90.0, delay=100)
     case.interleaved([e1, e2])
     case.release(e1.tag, 65300)
     case.release(e2.tag, 65310)
@@ -276,7 +276,7 @@ def early_release():
 def missing_up():
     case = Case("missing_up", "Packets with one up-chirp missing", Scene([], noise=100, seed=18))
     m1 = packet(case, "M1", tag=4, ts0=70000, freq=-60.4, delay=33, rate=0.25)
-    m2 = packet(case, "M2", tag=10, ts0=70300, freq=120.0, delay=-44)
+    m2 = packet(case, "M2", tag=1, ts0=70300, freq=120.0, delay=-44)
     for k in range(PREAMBLE):
         if k != 3:
             case.window(m1, k)
@@ -302,12 +302,12 @@ def claim_expiry():
     case = Case("claim_expiry", "Claims of a finished preamble", Scene([], noise=100, seed=19))
     base = 100000
     a = packet(case, "A", tag=6, ts0=base, freq=5.0, delay=5)
-    b = packet(case, "B", tag=13, ts0=base + 20 * SYMBOL, freq=5.0, delay=5)
+    b = packet(case, "B", tag=5, ts0=base + 20 * SYMBOL, freq=5.0, delay=5)
     c = packet(case, "C", tag=1, ts0=base + (1 << 23) + 100, freq=5.0, delay=105)
     case.preamble(a)
     case.preamble(b)
     for number in range(1, 5):
-        step = packet(case, f"X{number}", tag=8 + number, ts0=base + 20000 + number * 2000000,
+        step = packet(case, f"X{number}", tag=(0, 2, 3, 4)[number - 1], ts0=base + 20000 + number * 2000000,
                       freq=100.0 * number, delay=0)
         case.window(step, 0)
         case.release(step.tag, step.ts0 + SYMBOL)
@@ -434,7 +434,7 @@ def write_readme(done):
     lines += paragraph(
         "The counters in ``meta.hex`` follow the order of the register map: ``DROP_TAG``, "
         "``DROP_START``, ``DROP_INACTIVE``, ``DROP_SHORT``, ``DROP_LONG``, ``WINDOWS`` and "
-        "``ESTIMATES``. Every case runs with ``CLAIM_ENTRIES`` = 16 and the register defaults "
+        "``ESTIMATES``. Every case runs with ``CLAIM_ENTRIES`` = 8 and the register defaults "
         "(``CLAIM_TOL`` = 0x301, ``CAND_MAX`` = 4).")
     lines += paragraph(
         "The outcome of every case is the same for any order in which windows of different packets "
