@@ -434,7 +434,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously. ``rst_n`` and ``hresetn`` are released through two-flop
-synchronizers in their own domains; the TAP flops take ``trst_n`` directly.
+synchronizers in their own domains, so the logic behind them leaves reset on the second rising edge
+of its clock after the pin rises. Until then its ports accept nothing: ``s_ready`` and ``m_valid``
+stay low, an AHB-Lite transfer to the block is ignored and ends OKAY with ``hrdata`` zero, and a
+core register access ends with ERROR until two ``hclk`` edges after ``rst_n`` rises. A bus master
+must therefore wait two ``hclk`` cycles after ``hresetn`` rises before its first transfer. The TAP
+flops take ``trst_n`` directly, so the controller moves on the first TCK edge after it rises.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,10 @@ Units
 The top holds the ring writer, the four ring slots, the dispatcher and read crossbar, the claim
 table (the peak-claim disambiguator), the result packer, the AHB-Lite register port, the TAP and
 the memory BIST controller. ``CLAIM_ENTRIES`` (a parameter of ``fornax_feb``, accepted 8 to 32) sets
-the claim-table size, which equals the number of concurrently tracked packets.
+the claim-table size, which equals the number of concurrently tracked packets. It is 8: with it the
+four lanes and the top come to 86,204 cells after synthesis (81,780 without buffers), the nearest
+to the planned 81,000, because the lane (16,314) and the top's own logic (20,948, of which the claim
+table is the largest part) both came out above the plan's estimates (``runs/cell_count_1.rst``).
 
 Lane arithmetic
 ---------------
@@ -404,3 +407,64 @@ Modes
 
 In shift the SRAM wrappers hold every enable low. While ``test_mode`` is high the TAP's requests into
 ``clk`` are held inactive.
+
+Floorplan
+---------
+
+The lane is hardened once and placed four times, unmirrored. Its outline follows from the cell
+area of its first synthesis: 273,385 um2 of standard cells (every flip-flop counted at the size of
+its scan twin) plus 15% for the clock tree and repair, and 239,160 um2 for the three memories, at
+52% utilization, give a core of 1,032 by 1,032 um and a die of 1,052.08 by 1,053.28 um
+(``runs/lane_place_1.rst``). Bank 0 and the window memory stand in the north corners with their pins
+facing south, and bank 1 is mirrored under bank 0, so that the two banks' pin rows face the 103.5 um
+butterfly channel between them. The rest of the lane lies south of the memories, and every signal
+pin is on the south edge, where the port registers stand.
+
+The top is a 2:1 rectangle of 4,431.28 by 2,217.52 um. The four lanes stand in a row along the
+north edge, ``u_lane0`` in the west, with channels of 39.9 um between them and beside the outer two.
+Below them lies a channel band of 300 um that holds the crossbar, dispatcher, claim table and
+packer, and below the band the four ring memories stand in a row, mirrored so that their pins face
+north into it. The AHB-Lite port, the TAP and the memory BIST controller lie along the south edge
+next to their pins. The sample stream pins are on the west edge and the result pins on the east
+edge, both at the height of the band, and ``clk`` enters within 50 um of the south-west corner.
+``flow/floorplan.py`` derives both outlines, the macro places and the pin sides from the netlist
+and the LEF files.
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner. A trunk runs to the middle of the channel band and forks
+twice as an H-tree to the four lane clock pins, so all four lanes see the same trunk length. The
+top's own leaves hang from the same trunk and are balanced to the lane latency that the lane's
+timing view gives. Trunk segments are at least three times the minimum width (0.6 um on Metal4 and
+Metal5) with double spacing. The budget is about 2.5 ns of trunk and 1.5 ns inside a lane against
+the limit of 5.9 ns from the corner pin, and skew must stay within 0.7 ns over all core registers.
+The far lane lies about 3 mm from the corner, so the trunk is buffered along its length.
+
+Power grid
+----------
+
+Supply enters through five VDD and five VSS TopMetal2 taps, three on the north edge and two on the
+south. TopMetal2 runs east to west over the whole die and TopMetal1 north to south. North-south
+current over the lane row flows in top-owned TopMetal1 risers (two 8 um straps in each channel and
+beside the outer lanes) and in the lanes' own TopMetal1. In the south half the top has Metal1
+rails, TopMetal1 and TopMetal2 straps, and Metal5 straps across the ring memories' Metal4 supply
+pins. A lane has Metal1 rails, Metal5 straps across its memories' Metal4 supply pins, and TopMetal1
+straps as its pins. A TopMetal2 line keeps 5 um from its neighbour wherever either is wider than
+5 um and they run side by side for more than 50 um.
+
+The static drop limit of 2% per rail at 1.25 times the sustained workload's power is 1.6% at the
+workload's own power, shared as 1.0% for the top and 0.6% for the lane. The lane's sign-off takes
+as its sources the points where the top's TopMetal2 straps cross its TopMetal1 pins, so its share
+includes the drop along its TopMetal1. A flat analysis of top and lanes, with the ten taps as the
+only sources, must show the sum within 1.6%, and every grid segment and via, in the lanes too, under
+48% of the technology LEF's DC current limit at the workload's power (60% at 1.25 times it).
+
+Scan
+----
+
+Every flop of the ``clk`` and ``hclk`` domains is a mux-D scan flop. The TAP's flops stay off the
+chains because the TAP controls the test. Chains do not cross clock domains, no chain ends on a
+synchronizer's first stage, and no chain holds more than 600 flops. Each lane has eight chains,
+which reach the top's ``scan_in[31:0]`` and ``scan_out[31:0]`` directly. The top has eleven ``clk``
+chains and one ``hclk`` chain. ``test_mode`` bypasses the reset synchronizers.

@@ -41,10 +41,22 @@ reports, and its share of the core.
      - not routed
      - not routed
      - 5,742,476 (59%)
+   * - `top_place_2`_
+     - ``fornax_feb``
+     - ``9b6823e821dc``
+     - placed
+     - +0.009
+     - 0.000
+     - -0.404
+     - not routed
+     - not routed
+     - 5,491,285 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
+.. _top_place_2: top_place_2.rst
 
+`cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.
 
 Cell counts
@@ -71,18 +83,30 @@ Cell counts
      - 1,884
      - 16,539
      - 2,243
-   * - ``fornax_feb``
+   * - ``fornax_feb``, 16 entries
      - synthesis
      - 32,593
      - 2,392
      - 30,201
      - 6,642
-   * - ``fornax_feb``
+   * - ``fornax_feb``, 16 entries
      - placed (scan stitched, repaired)
      - 39,644
      - 5,332
      - 34,312
      - 6,642
+   * - ``fornax_feb``, 8 entries
+     - synthesis
+     - 20,948
+     - 1,468
+     - 19,480
+     - 4,137
+   * - ``fornax_feb``, 8 entries
+     - placed (scan stitched, repaired)
+     - 27,090
+     - 4,533
+     - 22,557
+     - 4,137
 
 Buffers are the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells (``flow/cell_count.py``). The top's
 counts leave out the four lanes, which it holds as blocks, and include its four ring memories.
