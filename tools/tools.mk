@@ -56,3 +56,10 @@ check-tools:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 .PHONY: check-tools
+
+# every bench run in the four-state simulator, from reset values and from a random start
+bench-sim:
+	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --out $(BUILD)/bench_sim; first=$$?; \
+	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --random-start 7 --out $(BUILD)/bench_sim_random; \
+	  [ $$first -eq 0 ] && [ $$? -eq 0 ]
+.PHONY: bench-sim
