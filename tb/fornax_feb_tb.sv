@@ -1,0 +1,1604 @@
+`timescale 1ns / 1ps
+
+module fornax_feb_tb;
+
+  import feb_tb_pkg::*;
+
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real TCK_PERIOD  = 50.0;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LONG   = 2;
+  localparam int READY_LOW    = 3;
+
+  localparam int META_BEATS     = 0;
+  localparam int META_ESTIMATES = 1;
+  localparam int META_WINDOWS   = 7;
+  localparam int META_COUNT     = 8;
+
+  real     clk_period    = 8.51;
+  string   test_name     = "workload";
+  string   case_root     = "tests/cases";
+  string   traffic_case  = "workload";
+  realtime watchdog_ns   = 1.0e6;
+  int      gap_override  = -1;
+  int      stall_override = -1;
+  int      seed          = 1;
+
+  // clocks
+  logic clk  = 1'b0;
+  logic hclk = 1'b0;
+  logic tck  = 1'b0;
+  bit   tck_enable = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #3;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #7;
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #13;
+    forever begin
+      tck = tck_enable;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  longint core_cycle = 0;
+
+  always @(posedge clk) begin
+    core_cycle++;
+  end
+
+  // resets fall at 1 ns so that every asynchronous reset sees an edge
+  logic rst_n   = 1'b1;
+  logic hresetn = 1'b1;
+  logic trst_n  = 1'b1;
+
+  logic        s_valid;
+  logic        s_ready;
+  logic [39:0] s_data;
+  logic        m_valid;
+  logic        m_ready;
+  logic [63:0] m_data;
+  logic        m_last;
+  logic        hsel;
+  logic [31:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic        hready;
+  logic [31:0] hwdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_en;
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [43:0] scan_in   = '0;
+  logic [43:0] scan_out;
+
+  // the only slave on the bus
+  assign hready = hreadyout;
+
+  fornax_feb dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .s_valid   (s_valid),
+    .s_ready   (s_ready),
+    .s_data    (s_data),
+    .m_valid   (m_valid),
+    .m_ready   (m_ready),
+    .m_data    (m_data),
+    .m_last    (m_last),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hready    (hready),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .tck       (tck),
+    .trst_n    (trst_n),
+    .tms       (tms),
+    .tdi       (tdi),
+    .tdo       (tdo),
+    .tdo_en    (tdo_en),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  feb_stream_driver u_stream (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .s_valid (s_valid),
+    .s_data  (s_data),
+    .s_ready (s_ready)
+  );
+
+  feb_result_checker u_results (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .m_valid (m_valid),
+    .m_ready (m_ready),
+    .m_data  (m_data),
+    .m_last  (m_last)
+  );
+
+  feb_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hmastlock (hmastlock),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  feb_tap_driver u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo),
+    .tdo_en (tdo_en)
+  );
+
+  // run control
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  function automatic string register_name(input logic [31:0] addr);
+    case (addr[7:0])
+      8'h00:   return "ID";
+      8'h04:   return "CORE_STATUS";
+      8'h08:   return "CLAIM_TOL";
+      8'h0C:   return "CAND_MAX";
+      8'h10:   return "ENTRIES";
+      8'h14:   return "DROP_TAG";
+      8'h18:   return "DROP_START";
+      8'h1C:   return "DROP_INACTIVE";
+      8'h20:   return "DROP_SHORT";
+      8'h24:   return "DROP_LONG";
+      8'h28:   return "WINDOWS";
+      8'h2C:   return "ESTIMATES";
+      8'h30:   return "MAX_WINDOW_CYCLES";
+      default: return $sformatf("0x%08h", addr);
+    endcase
+  endfunction
+
+  function automatic string reset_name(input bit test_reset);
+    return test_reset ? "trst_n" : "rst_n";
+  endfunction
+
+  function automatic string transfer_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string status_name(input int status);
+    case (status)
+      AHB_OKAY:      return "OKAY";
+      AHB_ERROR:     return "ERROR";
+      AHB_ABANDONED: return "abandoned";
+      default:       return "no response";
+    endcase
+  endfunction
+
+  // register access
+  task automatic read_okay(input logic [31:0] addr, output logic [31:0] data);
+    int status;
+    u_ahb.read(addr, data, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("read of %s: expected OKAY, seen %s", register_name(addr), status_name(status)));
+    end
+  endtask
+
+  task automatic write_okay(input logic [31:0] addr, input logic [31:0] data);
+    int status;
+    u_ahb.write(addr, data, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("write of %s: expected OKAY, seen %s", register_name(addr), status_name(status)));
+    end
+  endtask
+
+  task automatic expect_register(input logic [31:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    int status;
+    u_ahb.read(addr, data, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("read of %s: expected OKAY, seen %s", register_name(addr), status_name(status)));
+    end else if (data !== value) begin
+      fail($sformatf("%s: expected 0x%08h, seen 0x%08h", register_name(addr), value, data));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [31:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata);
+    logic [31:0] data;
+    int status;
+    int waits;
+    u_ahb.access(write, addr, size, wdata, data, status, waits);
+    if (status != AHB_ERROR) begin
+      fail($sformatf("%s of %s with hsize %0d: expected ERROR, seen %s", write ? "write" : "read",
+                     register_name(addr), size, status_name(status)));
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    int status;
+    for (int i = 0; i < 40; i++) begin
+      u_ahb.read(REG_CORE_STATUS, data, status);
+      if (status == AHB_OKAY && data === 32'h0) begin
+        return;
+      end
+      if (status == AHB_OKAY && data !== 32'h1) begin
+        fail($sformatf("CORE_STATUS: expected 0 or 1, seen 0x%08h", data));
+        return;
+      end
+    end
+    fail("CORE_STATUS still shows the core in reset after 40 reads");
+  endtask
+
+  // resets at their minimum lengths
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    #(4.0 * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_hresetn();
+    hresetn = 1'b0;
+    #(4.0 * HCLK_PERIOD);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic pulse_trst_n();
+    trst_n = 1'b0;
+    #50.0;
+    trst_n = 1'b1;
+    u_tap.abort = 0;
+  endtask
+
+  // release 2 ns after a rising hclk edge, so that the next access has its address phase in
+  // the first hclk cycle after the reset
+  function automatic real hclk_lead(input real length);
+    int periods;
+    periods = int'($ceil(length / HCLK_PERIOD));
+    return periods * HCLK_PERIOD + 2.0 - length;
+  endfunction
+
+  task automatic pulse_rst_n_aligned();
+    @(posedge hclk);
+    #(hclk_lead(4.0 * clk_period));
+    pulse_rst_n();
+  endtask
+
+  task automatic pulse_hresetn_aligned();
+    @(posedge hclk);
+    #2.0;
+    pulse_hresetn();
+  endtask
+
+  // trst_n released in the low phase of tck with TMS high; the next rising edge already has
+  // TMS low, so the controller must leave Test-Logic-Reset on the first edge
+  task automatic trst_then_idcode();
+    logic [63:0] data;
+    @(negedge tck);
+    #5.0;
+    pulse_trst_n();
+    u_tap.step_now(1'b0);
+    u_tap.shift_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE from the first edge after trst_n: expected 0x%08h, seen 0x%08h",
+                     IDCODE_VALUE, data[31:0]));
+    end
+  endtask
+
+  task automatic power_on(input bit release_core);
+    #1.0;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    trst_n  = 1'b0;
+    #100.0;
+    trst_n = 1'b1;
+    @(posedge hclk);
+    #2.0;
+    hresetn = 1'b1;
+    u_tap.go_idle();
+    if (release_core) begin
+      rst_n = 1'b1;
+      wait_core_ready();
+    end
+  endtask
+
+  // test access port
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    u_tap.shift_ir(code, captured);
+    if (!u_tap.abort && captured !== IR_CAPTURE) begin
+      fail($sformatf("Capture-IR: expected %b, seen %b", IR_CAPTURE, captured));
+    end
+  endtask
+
+  task automatic bist_control(input logic [3:0] value, output logic [3:0] previous);
+    logic [63:0] data;
+    tap_instruction(IR_MBIST_CTRL);
+    u_tap.shift_dr(4, {60'h0, value}, data);
+    previous = data[3:0];
+  endtask
+
+  task automatic bist_status(output logic [19:0] status);
+    logic [63:0] data;
+    tap_instruction(IR_MBIST_STATUS);
+    u_tap.shift_dr(20, 64'h0, data);
+    status = data[19:0];
+  endtask
+
+  task automatic wait_s_ready(input logic value, input int limit, output int cycles);
+    cycles = 0;
+    forever begin
+      @(negedge clk);
+      if (s_ready === value) begin
+        return;
+      end
+      cycles++;
+      if (cycles > limit) begin
+        cycles = -1;
+        return;
+      end
+    end
+  endtask
+
+  // no memory BIST run starts: s_ready stays high
+  task automatic expect_no_run(input int length, input string when);
+    int cycles;
+    wait_s_ready(1'b1, 200, cycles);
+    if (cycles < 0) begin
+      fail($sformatf("s_ready low 200 cycles %s", when));
+      return;
+    end
+    repeat (length) begin
+      @(negedge clk);
+      if (s_ready !== 1'b1) begin
+        fail($sformatf("s_ready fell %s: a memory BIST run started by itself", when));
+        return;
+      end
+    end
+  endtask
+
+  realtime s_ready_fall_time = 0;
+  realtime s_ready_rise_time = 0;
+  realtime run_start_latency = 0;
+  realtime last_run_time     = 0;
+
+  always @(negedge s_ready) begin
+    s_ready_fall_time = $realtime;
+  end
+
+  always @(posedge s_ready) begin
+    s_ready_rise_time = $realtime;
+  end
+
+  // one complete run: s_ready falls, busy, then done and pass
+  task automatic bist_run(input bit checkerboard, output int run_cycles);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    longint      start;
+    realtime     request_time;
+    int          cycles;
+    bit          done;
+
+    bist_control({2'b00, checkerboard, 1'b1}, previous);
+    request_time = u_tap.update_dr_time;
+    start        = core_cycle;
+    wait_s_ready(1'b0, 100, cycles);
+    if (cycles < 0) begin
+      fail("s_ready did not fall within 100 cycles of a memory BIST start");
+    end
+    done = 0;
+    for (int poll = 0; poll < 200 && !done; poll++) begin
+      bist_status(status);
+      if (status[0]) begin
+        done = 1;
+      end else if (status[2] !== 1'b1 || status[1] !== 1'b0 || status[3] !== 1'b0) begin
+        fail($sformatf("MBIST_STATUS during a run: expected busy alone, seen 0x%05h", status));
+      end
+    end
+    if (!done) begin
+      fail("memory BIST not done after 200 status reads");
+      run_cycles = -1;
+      return;
+    end
+    if (status !== 20'h00001) begin
+      fail($sformatf("MBIST_STATUS after a run (%s): expected 0x00001 (done, pass), seen 0x%05h",
+                     checkerboard ? "checkerboard" : "solid", status));
+    end
+    wait_s_ready(1'b1, 5000, cycles);
+    if (cycles < 0) begin
+      fail("s_ready did not rise within 5000 cycles of the BIST result");
+    end
+    run_cycles        = int'(core_cycle - start);
+    run_start_latency = s_ready_fall_time - request_time;
+    last_run_time     = s_ready_rise_time - request_time;
+    if (run_cycles < 5120) begin
+      fail($sformatf("memory BIST run of %0d cycles, shorter than the 5120 accesses of March C-", run_cycles));
+    end
+  endtask
+
+  // case files
+  logic [31:0] meta [9];
+  bit          parse_agrees;
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 0;
+    end
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string directory;
+    int    parsed [7];
+    string names [7];
+
+    directory = {case_root, "/", name};
+    ok = file_exists({directory, "/stream.hex"}) && file_exists({directory, "/expected.hex"}) &&
+         file_exists({directory, "/meta.hex"});
+    if (!ok) begin
+      fail($sformatf("case %s: stream.hex, expected.hex or meta.hex missing in %s", name, directory));
+      return;
+    end
+    for (int i = 0; i < 9; i++) begin
+      meta[i] = 'x;
+    end
+    $readmemh({directory, "/meta.hex"}, meta);
+    for (int i = 0; i < 9; i++) begin
+      if ($isunknown(meta[i])) begin
+        fail($sformatf("case %s: meta.hex has no value %0d", name, i));
+        ok = 0;
+        return;
+      end
+    end
+    if (meta[META_BEATS] > u_stream.MAX_BEATS || meta[META_ESTIMATES] > u_results.MAX_ESTIMATES) begin
+      fail($sformatf("case %s: %0d beats or %0d estimates exceed the bench's memories", name,
+                     meta[META_BEATS], meta[META_ESTIMATES]));
+      ok = 0;
+      return;
+    end
+    u_stream.load({directory, "/stream.hex"}, meta[META_BEATS]);
+    u_results.load({directory, "/expected.hex"}, meta[META_ESTIMATES]);
+
+    // the bench's own reading of the header checks, against the model's
+    parsed = '{u_stream.parsed_drop_tag, u_stream.parsed_drop_start, u_stream.parsed_drop_inactive,
+               u_stream.parsed_drop_short, u_stream.parsed_drop_long, u_stream.parsed_windows, -1};
+    names  = '{"DROP_TAG", "DROP_START", "DROP_INACTIVE", "DROP_SHORT", "DROP_LONG", "WINDOWS", ""};
+    parse_agrees = 1;
+    for (int i = 0; i < 6; i++) begin
+      if (parsed[i] != meta[2 + i]) begin
+        note($sformatf("case %s: %s is %0d in meta.hex, %0d by the bench's reading of the stream",
+                       name, names[i], meta[2 + i], parsed[i]));
+        parse_agrees = 0;
+      end
+    end
+    $display("case %s: %0d beats, %0d estimates, %0d windows", name, meta[META_BEATS],
+             meta[META_ESTIMATES], meta[META_WINDOWS]);
+  endtask
+
+  // counters against the model
+  task automatic check_counters();
+    logic [31:0] data;
+    logic [31:0] addresses [7];
+    addresses = '{REG_DROP_TAG, REG_DROP_START, REG_DROP_INACTIVE, REG_DROP_SHORT, REG_DROP_LONG,
+                  REG_WINDOWS, REG_ESTIMATES};
+    for (int i = 0; i < 7; i++) begin
+      expect_register(addresses[i], meta[2 + i]);
+    end
+    if (parse_agrees) begin
+      expect_register(REG_ENTRIES, (32'(u_stream.parsed_free) << 16) | CLAIM_ENTRIES);
+    end
+    expect_register(REG_CORE_STATUS, 32'h0);
+    read_okay(REG_MAX_WINDOW_CYCLES, data);
+    if (data[31:16] !== 16'h0) begin
+      fail($sformatf("MAX_WINDOW_CYCLES: bits 31:16 are 0x%04h", data[31:16]));
+    end
+    if (meta[META_WINDOWS] != 0 && (data == 0 || data > 6000)) begin
+      fail($sformatf("MAX_WINDOW_CYCLES is %0d after %0d windows, outside 1 to 6000", data,
+                     meta[META_WINDOWS]));
+    end
+  endtask
+
+  // traffic
+  task automatic start_traffic(input int gap, input int ready_mode, input int stall);
+    u_results.new_epoch();
+    u_stream.gap_percent    = gap;
+    u_results.ready_mode    = ready_mode;
+    u_results.stall_percent = stall;
+    u_stream.sending        = 1;
+    fork
+      u_stream.send(0, u_stream.beat_count);
+    join_none
+  endtask
+
+  task automatic wait_accepted(input int beats);
+    while (u_stream.sending && u_stream.accepted < beats) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // until every window and estimate is out, or nothing moves for 40,000 cycles
+  task automatic wait_drain();
+    logic [31:0] windows;
+    logic [31:0] estimates;
+    longint      last_progress;
+    int          last_received;
+    int          last_accepted;
+    logic [31:0] last_windows;
+
+    last_progress = core_cycle;
+    last_received = -1;
+    last_accepted = -1;
+    last_windows  = '1;
+    forever begin
+      repeat (1000) @(posedge clk);
+      read_okay(REG_WINDOWS, windows);
+      read_okay(REG_ESTIMATES, estimates);
+      if (!u_stream.sending && u_results.received >= u_results.expected_count &&
+          windows == meta[META_WINDOWS] && estimates == meta[META_COUNT]) begin
+        break;
+      end
+      if (u_results.received != last_received || u_stream.accepted != last_accepted ||
+          windows != last_windows) begin
+        last_progress = core_cycle;
+        last_received = u_results.received;
+        last_accepted = u_stream.accepted;
+        last_windows  = windows;
+      end else if (core_cycle - last_progress > 40000) begin
+        fail($sformatf("no progress for 40000 cycles: %0d of %0d beats taken, %0d of %0d estimates, WINDOWS %0d of %0d",
+                       u_stream.accepted, u_stream.beat_count, u_results.received,
+                       u_results.expected_count, windows, meta[META_WINDOWS]));
+        u_stream.stop();
+        break;
+      end
+    end
+    repeat (500) @(posedge clk);
+  endtask
+
+  task automatic finish_traffic();
+    wait_drain();
+    check_counters();
+    void'(u_results.finish_epoch(1));
+  endtask
+
+  function automatic int plusarg_or(input string name, input int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value)) begin
+      return value;
+    end
+    return fallback;
+  endfunction
+
+  // runs
+  task automatic test_workload();
+    bit          ok;
+    logic [31:0] symbol_cycles;
+    logic [31:0] windows;
+    longint      last_offer;
+    longint      preamble;
+    longint      start;
+    longint      window_cycles;
+
+    watchdog_ns = 3.0e6;
+    power_on(1);
+    load_case("workload", ok);
+    if (!ok) begin
+      return;
+    end
+    start_traffic(0, READY_ALWAYS, 0);
+    finish_traffic();
+
+    read_okay(REG_MAX_WINDOW_CYCLES, symbol_cycles);
+    read_okay(REG_WINDOWS, windows);
+    last_offer = -1;
+    preamble   = -1;
+    for (int i = 0; i < u_results.expected_count; i++) begin
+      if (u_results.offer_cycle[i] > last_offer) begin
+        last_offer = u_results.offer_cycle[i];
+      end
+      start = u_stream.start_of({u_results.expected[i][127:123], u_results.expected[i][111:89]});
+      if (start >= 0 && u_results.offer_cycle[i] >= 0 && u_results.offer_cycle[i] - start > preamble) begin
+        preamble = u_results.offer_cycle[i] - start;
+      end
+    end
+    if (windows == 0 || last_offer < 0 || u_stream.first_header_cycle < 0) begin
+      fail("workload gave no windows or estimates to measure");
+      return;
+    end
+    window_cycles = (last_offer - u_stream.first_header_cycle) * 4 / longint'(windows);
+    $display("FIGURE symbol_cycles %0d", symbol_cycles[15:0]);
+    $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE preamble_cycles %0d", preamble);
+    if (symbol_cycles[15:0] > 6000) begin
+      fail($sformatf("symbol_cycles %0d exceeds 6000", symbol_cycles[15:0]));
+    end
+    if (window_cycles > 6000) begin
+      fail($sformatf("window_cycles %0d exceeds 6000", window_cycles));
+    end
+  endtask
+
+  task automatic test_case(input string name, input int gap, input int ready_mode, input int stall);
+    bit ok;
+    watchdog_ns = 4.0e6;
+    power_on(1);
+    load_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    if (gap_override >= 0) begin
+      gap = gap_override;
+    end
+    if (stall_override >= 0) begin
+      stall = stall_override;
+    end
+    $display("case %s: s_valid gaps %0d%%, m_ready pattern %0d with %0d%% stalls", name, gap,
+             ready_mode, stall);
+    start_traffic(gap, ready_mode, stall);
+    finish_traffic();
+  endtask
+
+  // the stream restarts from its first beat while the core is in reset
+  task automatic restart_stream(input realtime release_at);
+    u_stream.stop();
+    u_results.new_epoch();
+    u_stream.sending = 1;
+    fork
+      u_stream.send(0, u_stream.beat_count);
+    join_none
+    if (release_at > $realtime) begin
+      #(release_at - $realtime);
+    end
+  endtask
+
+  // counters and settings as after reset
+  task automatic expect_core_cleared();
+    logic [31:0] cleared [8];
+    cleared = '{REG_DROP_TAG, REG_DROP_START, REG_DROP_INACTIVE, REG_DROP_SHORT, REG_DROP_LONG,
+                REG_WINDOWS, REG_ESTIMATES, REG_MAX_WINDOW_CYCLES};
+    foreach (cleared[i]) begin
+      expect_register(cleared[i], 32'h0);
+    end
+    expect_register(REG_ENTRIES, (32'(CLAIM_ENTRIES) << 16) | CLAIM_ENTRIES);
+    expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+    expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+  endtask
+
+  // a core register access in the first hclk cycle after rst_n rises
+  task automatic first_access_after_core_reset(input bit write);
+    logic [31:0] data;
+    int          status;
+    int          waits;
+    int          count;
+
+    count = u_ahb.address_count;
+    fork
+      pulse_rst_n_aligned();
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        u_ahb.access(write, REG_CLAIM_TOL, 3'd2, 32'h0000_0A05, data, status, waits);
+      end
+    join
+    if (status != AHB_OKAY && status != AHB_ERROR) begin
+      fail($sformatf("%s of CLAIM_TOL in the first cycle after rst_n: %s", write ? "write" : "read",
+                     status_name(status)));
+    end else if (!write && status == AHB_OKAY && data !== CLAIM_TOL_RESET) begin
+      fail($sformatf("CLAIM_TOL read in the first cycle after rst_n: expected 0x%08h, seen 0x%08h",
+                     CLAIM_TOL_RESET, data));
+    end
+    wait_core_ready();
+    expect_register(REG_CLAIM_TOL, (write && status == AHB_OKAY) ? 32'h0000_0A05 : CLAIM_TOL_RESET);
+    $display("core register %s in the first hclk cycle after rst_n: %s", transfer_name(write),
+             status_name(status));
+  endtask
+
+  // reset sweeps over one core register transfer
+  task automatic sweep_ahb(input bit hreset, input bit write);
+    logic [31:0] data;
+    logic [31:0] value;
+    int          status;
+    int          waits;
+    int          points;
+    int          count;
+    real         offset;
+    real         duration;
+    logic [31:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    target    = write ? REG_CLAIM_TOL : REG_CAND_MAX;
+    old_value = write ? 32'h0000_0A05 : 32'h0000_0002;
+    new_value = write ? 32'h0000_050A : 32'h0000_0002;
+    write_okay(REG_CLAIM_TOL, 32'h0000_0A05);
+    write_okay(REG_CAND_MAX, 32'h0000_0002);
+    u_ahb.access(write, target, 3'd2, new_value, data, status, waits);
+    duration = (waits + 1) * HCLK_PERIOD;
+    points   = int'($ceil((duration + 3.0 * HCLK_PERIOD) / clk_period)) + 1;
+    write_okay(target, old_value);
+
+    for (int point = 0; point < points; point++) begin
+      offset = HCLK_PERIOD / 2.0 + 1.0 + point * clk_period;
+      count  = u_ahb.address_count;
+      fork
+        u_ahb.access(write, target, 3'd2, new_value, data, status, waits);
+        begin
+          wait (u_ahb.address_count != count);
+          #(offset);
+          if (hreset) begin
+            pulse_hresetn();
+          end else begin
+            pulse_rst_n();
+          end
+        end
+      join
+      repeat (2) @(posedge hclk);
+
+      if (hreset) begin
+        // abandoned or complete, never half written, never written later
+        if (status != AHB_OKAY && status != AHB_ABANDONED) begin
+          fail($sformatf("hresetn at %0.2f ns into a %s of %s: %s", offset, write ? "write" : "read",
+                         register_name(target), status_name(status)));
+        end
+        if (!write && status == AHB_OKAY && data !== old_value) begin
+          fail($sformatf("hresetn at %0.2f ns into a read of CAND_MAX: OKAY with 0x%08h, expected 0x%08h",
+                         offset, data, old_value));
+        end
+        if (!write) begin
+          expect_register(REG_CLAIM_TOL, 32'h0000_0A05);
+        end
+        read_okay(target, value);
+        if (value !== old_value && value !== new_value) begin
+          fail($sformatf("hresetn at %0.2f ns into a write of %s: 0x%08h, neither 0x%08h nor 0x%08h",
+                         offset, register_name(target), value, old_value, new_value));
+        end else if (status == AHB_OKAY && value !== new_value) begin
+          fail($sformatf("hresetn at %0.2f ns after a write of %s ended OKAY: 0x%08h, expected 0x%08h",
+                         offset, register_name(target), value, new_value));
+        end
+        repeat (40) @(posedge hclk);
+        expect_register(target, value);
+        write_okay(target, old_value);
+      end else begin
+        // ERROR once the core reset has cut the handshake; read data only from before it
+        if (status != AHB_OKAY && status != AHB_ERROR) begin
+          fail($sformatf("rst_n at %0.2f ns into a %s of %s: %s", offset, write ? "write" : "read",
+                         register_name(target), status_name(status)));
+        end
+        if (point == 0 && status != AHB_ERROR) begin
+          fail($sformatf("rst_n at %0.2f ns, before the core could answer, gave %s", offset,
+                         status_name(status)));
+        end
+        if (offset > duration + 2.5 * HCLK_PERIOD && status != AHB_OKAY) begin
+          fail($sformatf("rst_n at %0.2f ns, after a %0.0f ns transfer, turned it into %s", offset,
+                         duration, status_name(status)));
+        end
+        if (!write && status == AHB_OKAY && data !== old_value) begin
+          fail($sformatf("rst_n at %0.2f ns into a read of CAND_MAX: OKAY with 0x%08h, expected 0x%08h",
+                         offset, data, old_value));
+        end
+        wait_core_ready();
+        expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+        expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+        write_okay(REG_CLAIM_TOL, 32'h0000_0A05);
+        write_okay(REG_CAND_MAX, 32'h0000_0002);
+      end
+    end
+    $display("%s swept over %0d points of a core register %s (%0.0f ns)",
+             hreset ? "hresetn" : reset_name(1'b0), points, transfer_name(write), duration);
+    write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+    write_okay(REG_CAND_MAX, CAND_MAX_RESET);
+  endtask
+
+  // reset sweeps over the BIST request as it crosses into clk, in clk periods from Update-DR
+  task automatic sweep_bist_request(input bit test_reset, input int first, input int last);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          count;
+    int          cycles;
+    real         offset;
+    int          runs;
+    bit          started;
+
+    runs = 0;
+    for (int point = first; point <= last; point++) begin
+      offset = point * clk_period;
+      count  = u_tap.exit1_dr_count;
+      fork
+        bist_control(4'b0001, previous);
+        begin
+          wait (u_tap.exit1_dr_count != count);
+          #(75.0 + offset);
+          if (test_reset) begin
+            pulse_trst_n();
+          end else begin
+            pulse_rst_n();
+          end
+        end
+      join
+      u_tap.abort = 0;
+      u_tap.go_idle();
+      if (!test_reset) begin
+        wait_core_ready();
+      end
+
+      started = 0;
+      repeat (300) begin
+        @(negedge clk);
+        if (s_ready !== 1'b1) begin
+          started = 1;
+          break;
+        end
+      end
+      if (started) begin
+        runs++;
+        // rst_n ends at least three cycles after the request rose from point -1 on, so the
+        // core has never seen the request low since its reset
+        if (!test_reset && point >= -1) begin
+          fail($sformatf("rst_n at %0.2f ns from Update-DR (released %0.2f ns after it): a run started after the reset",
+                         offset, offset + 4.0 * clk_period));
+        end
+        wait_s_ready(1'b1, 20000, cycles);
+        if (cycles < 0) begin
+          fail($sformatf("%s at %0.2f ns from Update-DR: s_ready low for 20000 cycles", reset_name(test_reset), offset));
+        end
+        expect_no_run(300, $sformatf("after the run that followed %s at %0.2f ns from Update-DR",
+                                     reset_name(test_reset), offset));
+      end
+
+      if (test_reset) begin
+        // a run that the core has seen finishes there, and its result is dropped
+        bist_control(4'b0000, previous);
+        if (previous[0] !== 1'b0) begin
+          fail($sformatf("trst_n at %0.2f ns from Update-DR left the run request high", offset));
+        end
+        bist_status(status);
+        if (status[0] !== 1'b0 || status[1] !== 1'b0 || status[3] !== 1'b0) begin
+          fail($sformatf("trst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h, expected no done, fail or lost",
+                         offset, status));
+        end
+      end else begin
+        bist_status(status);
+        if (status[1] !== 1'b0 || status[0] !== started) begin
+          fail($sformatf("rst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h with %s run after the reset",
+                         offset, status, started ? "a" : "no"));
+        end
+        bist_control(4'b0000, previous);
+        for (int poll = 0; poll < 6; poll++) begin
+          bist_status(status);
+          if (status[2] === 1'b0) begin
+            break;
+          end
+        end
+        if (status[2] !== 1'b0 || status[0] !== started) begin
+          fail($sformatf("rst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h after the request fell",
+                         offset, status));
+        end
+      end
+    end
+    $display("%s swept over %0d points of the BIST request, %0d runs after it", reset_name(test_reset),
+             last - first + 1, runs);
+  endtask
+
+  // reset sweeps over the end of a run, as the result crosses back into tck, in clk periods
+  // from the rise of s_ready; from kept_from on the run has ended and its result must be kept
+  task automatic sweep_bist_result(input bit test_reset, input realtime run_time, input int first,
+                                   input int last, input int step, input int kept_from);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          cycles;
+    realtime     target;
+    int          finished;
+    int          lost;
+    string       when;
+
+    finished = 0;
+    lost     = 0;
+    for (int point = first; point <= last; point += step) begin
+      when = $sformatf("%s %0d cycles from the end of a run", reset_name(test_reset), point);
+      bist_control(4'b0001, previous);
+      target = u_tap.update_dr_time + run_time + point * clk_period;
+      wait_s_ready(1'b0, 100, cycles);
+      if (cycles < 0) begin
+        fail("s_ready did not fall after a memory BIST start");
+      end
+      if (target > $realtime) begin
+        #(target - $realtime);
+      end
+      if (test_reset) begin
+        pulse_trst_n();
+        u_tap.go_idle();
+      end else begin
+        pulse_rst_n();
+        wait_core_ready();
+      end
+      wait_s_ready(1'b1, 20000, cycles);
+      expect_no_run(300, $sformatf("after %s", when));
+
+      bist_status(status);
+      if (status[1] !== 1'b0 || status[19:4] !== 16'h0) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%05h shows a failure", when, status));
+      end else if (status[0] === 1'b1 && (status[3] !== 1'b0 || status[2] !== 1'b0)) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%05h", when, status));
+      end else if (test_reset && status[3] !== 1'b0) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%05h shows lost without a core reset", when, status));
+      end else if (!test_reset && status[0] !== 1'b1 && status[3] !== 1'b1) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%05h, expected done or lost", when, status));
+      end else if (!test_reset && point >= kept_from && status[0] !== 1'b1) begin
+        fail($sformatf("%s: MBIST_STATUS 0x%05h, expected the finished run's result 0x00001", when, status));
+      end
+      if (status[0] === 1'b1) begin
+        finished++;
+      end else begin
+        lost++;
+      end
+      bist_control(4'b0000, previous);
+      if (!test_reset && status[2] === 1'b1) begin
+        for (int poll = 0; poll < 6; poll++) begin
+          bist_status(status);
+          if (status[2] === 1'b0) begin
+            break;
+          end
+        end
+        if (status[2] !== 1'b0) begin
+          fail($sformatf("%s: busy still high after the request fell, MBIST_STATUS 0x%05h", when, status));
+        end
+      end
+    end
+    $display("%s swept over the end of a run: %0d results kept, %0d not", reset_name(test_reset),
+             finished, lost);
+  endtask
+
+  task automatic test_resets();
+    bit          ok;
+    logic [31:0] data;
+    logic [63:0] tap_out;
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          status_in_flight;
+    int          count;
+    int          run_cycles;
+    realtime     run_time;
+    realtime     asserted;
+    int          request_points;
+
+    watchdog_ns = 2.0e7;
+    power_on(1);
+    load_case(traffic_case, ok);
+    if (!ok) begin
+      return;
+    end
+
+    // rst_n alone in mid-traffic, a core register read in flight
+    start_traffic(5, READY_RANDOM, 20);
+    wait_accepted(u_stream.beat_count * 3 / 10);
+    count = u_ahb.address_count;
+    fork
+      u_ahb.read(REG_CLAIM_TOL, data, status_in_flight);
+      begin
+        wait (u_ahb.address_count != count);
+        repeat (2) @(posedge hclk);
+        #5.0;
+        rst_n    = 1'b0;
+        asserted = $realtime;
+        restart_stream(asserted + 4.0 * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+    if (status_in_flight != AHB_ERROR && !(status_in_flight == AHB_OKAY && data === CLAIM_TOL_RESET)) begin
+      fail($sformatf("core register read cut by rst_n: %s with 0x%08h", status_name(status_in_flight), data));
+    end
+    wait_core_ready();
+
+    // hresetn alone in mid-traffic, a core register read in flight, then a read in the first cycle
+    wait_accepted(u_stream.beat_count * 4 / 10);
+    count = u_ahb.address_count;
+    fork
+      u_ahb.read(REG_WINDOWS, data, status_in_flight);
+      begin
+        wait (u_ahb.address_count != count);
+        pulse_hresetn_aligned();
+        expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+      end
+    join
+    if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
+      fail($sformatf("core register read cut by hresetn: %s", status_name(status_in_flight)));
+    end
+    expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+
+    // trst_n alone in mid-traffic, in the middle of a scan
+    wait_accepted(u_stream.beat_count * 6 / 10);
+    fork
+      bist_status(status);
+      begin
+        repeat (20) @(posedge tck);
+        trst_then_idcode();
+      end
+    join
+    finish_traffic();
+
+    // rst_n alone clears the core; accesses in the first cycle after it
+    write_okay(REG_CAND_MAX, 32'h0000_0002);
+    first_access_after_core_reset(1'b0);
+    expect_core_cleared();
+    first_access_after_core_reset(1'b1);
+    pulse_rst_n();
+    wait_core_ready();
+
+    // all three together in mid-traffic, with a transfer and a scan in flight
+    start_traffic(5, READY_RANDOM, 20);
+    wait_accepted(u_stream.beat_count * 3 / 10);
+    fork
+      begin
+        repeat (2) @(posedge tck);
+        u_ahb.read(REG_ESTIMATES, data, status_in_flight);
+      end
+      bist_status(status);
+      begin
+        repeat (3) @(posedge tck);
+        @(posedge hclk);
+        #2.0;
+        rst_n    = 1'b0;
+        hresetn  = 1'b0;
+        trst_n   = 1'b0;
+        asserted = $realtime;
+        fork
+          begin
+            #(4.0 * clk_period);
+            rst_n = 1'b1;
+          end
+          begin
+            #50.0;
+            trst_n = 1'b1;
+            u_tap.abort = 0;
+            u_tap.step_now(1'b0);
+            tap_instruction(IR_IDCODE);
+            u_tap.shift_dr(32, 64'h0, tap_out);
+            if (tap_out[31:0] !== IDCODE_VALUE) begin
+              fail($sformatf("IDCODE after all resets: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
+            end
+          end
+          begin
+            #(4.0 * HCLK_PERIOD);
+            hresetn = 1'b1;
+            expect_register(REG_ID, ID_VALUE);
+          end
+          restart_stream(asserted + 4.0 * clk_period);
+        join
+      end
+    join
+    if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
+      fail($sformatf("read in flight at hresetn: %s", status_name(status_in_flight)));
+    end
+    wait_core_ready();
+    finish_traffic();
+    pulse_rst_n();
+    wait_core_ready();
+
+    // sweeps over core register transfers
+    sweep_ahb(1'b0, 1'b1);
+    sweep_ahb(1'b0, 1'b0);
+    sweep_ahb(1'b1, 1'b1);
+    sweep_ahb(1'b1, 1'b0);
+
+    // one-sided resets after a finished run start nothing
+    bist_run(1'b0, run_cycles);
+    pulse_rst_n();
+    wait_core_ready();
+    expect_no_run(500, "after rst_n alone with the run request high");
+    bist_status(status);
+    if (status !== 20'h00001) begin
+      fail($sformatf("MBIST_STATUS after rst_n alone: expected the kept result 0x00001, seen 0x%05h", status));
+    end
+    pulse_hresetn();
+    expect_no_run(500, "after hresetn alone with the run request high");
+    bist_status(status);
+    if (status !== 20'h00001) begin
+      fail($sformatf("MBIST_STATUS after hresetn alone: expected 0x00001, seen 0x%05h", status));
+    end
+    pulse_trst_n();
+    u_tap.go_idle();
+    expect_no_run(500, "after trst_n alone with the run request high");
+    bist_control(4'b0000, previous);
+    if (previous !== 4'b0000) begin
+      fail($sformatf("MBIST_CTRL after trst_n: expected 0000, seen %b", previous));
+    end
+    bist_run(1'b1, run_cycles);
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    trst_n  = 1'b0;
+    #(4.0 * HCLK_PERIOD);
+    rst_n   = 1'b1;
+    hresetn = 1'b1;
+    trst_n  = 1'b1;
+    u_tap.abort = 0;
+    u_tap.go_idle();
+    wait_core_ready();
+    expect_no_run(500, "after all resets with the run request high");
+
+    // reset sweeps over the BIST handshake, spanning the measured crossing and run end
+    bist_run(1'b0, run_cycles);
+    bist_control(4'b0000, previous);
+    run_time = last_run_time;
+    request_points = int'($ceil(run_start_latency / clk_period)) + 3;
+    $display("memory BIST: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
+             run_start_latency, run_time);
+    sweep_bist_request(1'b0, -3, request_points);
+    sweep_bist_request(1'b1, -3, request_points);
+    sweep_bist_result(1'b0, run_time, -28, 32, 4, 30);
+    sweep_bist_result(1'b1, run_time, -28, 32, 4, 30);
+    bist_run(1'b1, run_cycles);
+    bist_control(4'b0000, previous);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [63:0] tap_out;
+    logic [3:0]  captured;
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          waits;
+    int          result;
+    logic [31:0] core_registers [11];
+    logic [31:0] read_only [11];
+    logic [3:0]  code;
+
+    watchdog_ns = 1.0e6;
+    core_registers = '{REG_CLAIM_TOL, REG_CAND_MAX, REG_ENTRIES, REG_DROP_TAG, REG_DROP_START,
+                       REG_DROP_INACTIVE, REG_DROP_SHORT, REG_DROP_LONG, REG_WINDOWS, REG_ESTIMATES,
+                       REG_MAX_WINDOW_CYCLES};
+    read_only = '{REG_ID, REG_CORE_STATUS, REG_ENTRIES, REG_DROP_TAG, REG_DROP_START,
+                  REG_DROP_INACTIVE, REG_DROP_SHORT, REG_DROP_LONG, REG_WINDOWS, REG_ESTIMATES,
+                  REG_MAX_WINDOW_CYCLES};
+
+    // core held in reset: ERROR on every core register, hclk registers served
+    power_on(0);
+    repeat (4) @(posedge hclk);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CORE_STATUS, 32'h1);
+    foreach (core_registers[i]) begin
+      expect_error(1'b0, core_registers[i], 3'd2, 32'h0);
+    end
+    expect_error(1'b1, REG_CLAIM_TOL, 3'd2, 32'h0000_0A05);
+    expect_error(1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0002);
+    rst_n = 1'b1;
+    wait_core_ready();
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CORE_STATUS, 32'h0);
+    expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+    expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+    expect_register(REG_ENTRIES, (32'(CLAIM_ENTRIES) << 16) | CLAIM_ENTRIES);
+    for (int i = 3; i < 11; i++) begin
+      expect_register(core_registers[i], 32'h0);
+    end
+
+    // read-write fields
+    write_okay(REG_CLAIM_TOL, 32'hFFFF_FFFF);
+    expect_register(REG_CLAIM_TOL, 32'h0000_0F0F);
+    write_okay(REG_CLAIM_TOL, 32'h0000_0000);
+    expect_register(REG_CLAIM_TOL, 32'h0000_0000);
+    write_okay(REG_CLAIM_TOL, 32'h5A5A_A5A5);
+    expect_register(REG_CLAIM_TOL, 32'h0000_0505);
+    write_okay(REG_CLAIM_TOL, 32'hA5A5_5A5A);
+    expect_register(REG_CLAIM_TOL, 32'h0000_0A0A);
+    for (int value = 0; value < 8; value++) begin
+      write_okay(REG_CAND_MAX, 32'hFFFF_FFF8 | value);
+      expect_register(REG_CAND_MAX, value);
+    end
+
+    // read-only registers ignore writes
+    write_okay(REG_CLAIM_TOL, 32'h0000_0A05);
+    write_okay(REG_CAND_MAX, 32'h0000_0003);
+    foreach (read_only[i]) begin
+      u_ahb.read(read_only[i], data, result);
+      write_okay(read_only[i], ~data);
+      expect_register(read_only[i], data);
+    end
+    expect_register(REG_CLAIM_TOL, 32'h0000_0A05);
+    expect_register(REG_CAND_MAX, 32'h0000_0003);
+
+    // wait states on core registers
+    foreach (core_registers[i]) begin
+      u_ahb.access(1'b0, core_registers[i], 3'd2, 32'h0, data, result, waits);
+      if (result != AHB_OKAY || waits < 1) begin
+        fail($sformatf("read of %s: %s with %0d wait states, expected OKAY after wait states",
+                       register_name(core_registers[i]), status_name(result), waits));
+      end
+    end
+    u_ahb.access(1'b1, REG_CLAIM_TOL, 3'd2, 32'h0000_0A05, data, result, waits);
+    if (result != AHB_OKAY || waits < 1) begin
+      fail($sformatf("write of CLAIM_TOL: %s with %0d wait states, expected OKAY after wait states",
+                     status_name(result), waits));
+    end
+    $display("core register write: %0d wait states", waits);
+
+    // unmapped words and other sizes
+    for (int offset = 'h34; offset < 'h100; offset += 4) begin
+      expect_error(1'b0, 32'(offset), 3'd2, 32'h0);
+      expect_error(1'b1, 32'(offset), 3'd2, 32'hFFFF_FFFF);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      expect_error(1'b0, REG_ID, 3'(size), 32'h0);
+      expect_error(1'b0, REG_CLAIM_TOL, 3'(size), 32'h0);
+      expect_error(1'b1, REG_CLAIM_TOL, 3'(size), 32'h0000_0F0F);
+      expect_error(1'b1, REG_CAND_MAX, 3'(size), 32'h0000_0001);
+    end
+    expect_register(REG_CLAIM_TOL, 32'h0000_0A05);
+    expect_register(REG_CAND_MAX, 32'h0000_0003);
+
+    // only haddr[7:2] is decoded
+    expect_register(32'hABCD_EF00, ID_VALUE);
+    expect_register(32'h1234_5608, 32'h0000_0A05);
+
+    // a transfer with hsel low is not for this slave
+    u_ahb.acquire();
+    u_ahb.add(1'b0, 1'b1, REG_CLAIM_TOL, 3'd2, 32'h0000_0F0F);
+    u_ahb.add(1'b0, 1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0001);
+    u_ahb.execute();
+    expect_register(REG_CLAIM_TOL, 32'h0000_0A05);
+    expect_register(REG_CAND_MAX, 32'h0000_0003);
+
+    // back-to-back transfers, an ERROR among them, a read straight after a write
+    u_ahb.acquire();
+    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b0, REG_CLAIM_TOL, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b1, REG_CLAIM_TOL, 3'd2, 32'h0000_0703);
+    u_ahb.add(1'b1, 1'b0, REG_CLAIM_TOL, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b0, 32'h0000_0040, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b0, REG_CORE_STATUS, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0001);
+    u_ahb.add(1'b1, 1'b0, REG_CAND_MAX, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b1, REG_ID, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+    u_ahb.execute();
+    begin
+      int          expected_status [10];
+      logic [31:0] expected_data [10];
+      bit          compare [10];
+      expected_status = '{AHB_OKAY, AHB_OKAY, AHB_OKAY, AHB_OKAY, AHB_ERROR, AHB_OKAY, AHB_OKAY,
+                          AHB_OKAY, AHB_OKAY, AHB_OKAY};
+      expected_data   = '{ID_VALUE, 32'h0000_0A05, 32'h0, 32'h0000_0703, 32'h0, 32'h0, 32'h0,
+                          32'h0000_0001, 32'h0, ID_VALUE};
+      compare         = '{1, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+      for (int i = 0; i < 10; i++) begin
+        if (u_ahb.result_status[i] != expected_status[i]) begin
+          fail($sformatf("back-to-back transfer %0d (%s): expected %s, seen %s", i,
+                         register_name(u_ahb.request_addr[i]), status_name(expected_status[i]),
+                         status_name(u_ahb.result_status[i])));
+        end else if (compare[i] && u_ahb.result_rdata[i] !== expected_data[i]) begin
+          fail($sformatf("back-to-back transfer %0d (%s): expected 0x%08h, seen 0x%08h", i,
+                         register_name(u_ahb.request_addr[i]), expected_data[i], u_ahb.result_rdata[i]));
+        end
+      end
+    end
+    write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+    write_okay(REG_CAND_MAX, CAND_MAX_RESET);
+
+    // test access port: IDCODE after trst_n without an instruction
+    u_tap.shift_dr(32, 64'h0, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
+    end
+
+    // IDCODE by code, also through Pause-DR
+    tap_instruction(IR_IDCODE);
+    u_tap.scan(1'b0, 32, 64'hFFFF_FFFF, 13, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE through Pause-DR: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
+    end
+
+    // the instruction register is four bits: eight shifted bits come back after four
+    u_tap.scan(1'b1, 8, 64'h0000_0000_0000_00F6, 0, tap_out);
+    if (tap_out[7:0] !== {4'h6, IR_CAPTURE}) begin
+      fail($sformatf("eight bits through the instruction register: expected %b, seen %b",
+                     {4'h6, IR_CAPTURE}, tap_out[7:0]));
+    end
+
+    // BYPASS for 1111 and every code without a register
+    for (int value = 0; value < 16; value++) begin
+      code = 4'(value);
+      if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) begin
+        continue;
+      end
+      tap_instruction(code);
+      u_tap.shift_dr(12, 64'h0000_0000_0000_0B2D, tap_out);
+      if (tap_out[11:0] !== {11'h32D, 1'b0}) begin
+        fail($sformatf("BYPASS under code %b: expected %b, seen %b", code, {11'h32D, 1'b0}, tap_out[11:0]));
+      end
+    end
+
+    // Test-Logic-Reset by TMS loads IDCODE
+    tap_instruction(IR_BYPASS);
+    u_tap.reset_by_tms();
+    u_tap.go_idle();
+    u_tap.shift_dr(32, 64'h0, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after Test-Logic-Reset: expected 0x%08h, seen 0x%08h", IDCODE_VALUE,
+                     tap_out[31:0]));
+    end
+
+    // BIST registers without a run
+    bist_status(status);
+    if (status !== 20'h0) begin
+      fail($sformatf("MBIST_STATUS before any run: expected 0x00000, seen 0x%05h", status));
+    end
+    bist_control(4'b0010, previous);
+    if (previous !== 4'b0000) begin
+      fail($sformatf("MBIST_CTRL after reset: expected 0000, seen %b", previous));
+    end
+    bist_control(4'b0000, previous);
+    if (previous !== 4'b0010) begin
+      fail($sformatf("MBIST_CTRL capture: expected 0010, seen %b", previous));
+    end
+    expect_no_run(300, "after MBIST_CTRL writes without a run request");
+
+    // trst_n with TMS high, tck running, then 0,1,1,0,0 from the first edge to Shift-IR
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    #5.0;
+    pulse_trst_n();
+    u_tap.step_now(1'b0);
+    u_tap.scan(1'b1, 4, 64'h1, 0, tap_out);
+    if (tap_out[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("Capture-IR from the first edge after trst_n: expected %b, seen %b", IR_CAPTURE,
+                     tap_out[3:0]));
+    end
+    u_tap.shift_dr(32, 64'h0, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE loaded from the first edge after trst_n: expected 0x%08h, seen 0x%08h",
+                     IDCODE_VALUE, tap_out[31:0]));
+    end
+
+    // trst_n with tck stopped, first edge with TMS low
+    tap_instruction(IR_BYPASS);
+    @(negedge tck);
+    tck_enable = 0;
+    #60.0;
+    pulse_trst_n();
+    #20.0;
+    u_tap.tms = 1'b0;
+    #20.0;
+    tck_enable = 1;
+    @(posedge tck);
+    #1.0;
+    u_tap.shift_dr(32, 64'h0, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n with tck stopped: expected 0x%08h, seen 0x%08h", IDCODE_VALUE,
+                     tap_out[31:0]));
+    end
+
+    // trst_n in the middle of Shift-DR
+    fork
+      u_tap.shift_dr(32, 64'h0, tap_out);
+      begin
+        repeat (12) @(posedge tck);
+        #10.0;
+        pulse_trst_n();
+      end
+    join
+    trst_then_idcode();
+  endtask
+
+  task automatic test_mbist();
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          run_cycles;
+    int          cycles;
+    bit          ok;
+
+    watchdog_ns = 3.0e6;
+    power_on(1);
+
+    // both data backgrounds
+    bist_run(1'b0, run_cycles);
+    $display("memory BIST, solid background: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
+             run_start_latency, last_run_time);
+    bist_control(4'b0001, previous);
+    if (previous !== 4'b0001) begin
+      fail($sformatf("MBIST_CTRL during a finished run: expected 0001, seen %b", previous));
+    end
+    expect_no_run(300, "with the run request held high after a run");
+    bist_control(4'b0000, previous);
+    bist_status(status);
+    if (status !== 20'h00001) begin
+      fail($sformatf("MBIST_STATUS after the request fell: expected 0x00001, seen 0x%05h", status));
+    end
+    bist_run(1'b1, run_cycles);
+    $display("memory BIST, checkerboard background: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
+             run_start_latency, last_run_time);
+    bist_control(4'b0000, previous);
+    pulse_hresetn();
+    pulse_rst_n();
+    wait_core_ready();
+
+    // a run started while results wait at the output
+    load_case(traffic_case, ok);
+    if (!ok) begin
+      return;
+    end
+    start_traffic(0, READY_LOW, 0);
+    cycles = 0;
+    while (m_valid !== 1'b1 && cycles < 150000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (m_valid !== 1'b1) begin
+      fail("no estimate on offer after 150000 cycles of traffic");
+      return;
+    end
+    repeat (50) @(negedge clk);
+    if (s_ready !== 1'b0 && s_ready !== 1'b1) begin
+      fail("s_ready unknown during traffic");
+    end
+    $display("BIST start with an estimate on offer, %0d of %0d beats taken", u_stream.accepted,
+             u_stream.beat_count);
+    u_results.withdraw_allowed = 1;
+    bist_control(4'b0001, previous);
+    cycles = 0;
+    while ((s_ready !== 1'b0 || m_valid !== 1'b0) && cycles < 100) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (s_ready !== 1'b0 || m_valid !== 1'b0) begin
+      fail($sformatf("100 cycles after a BIST start in traffic: s_ready %b m_valid %b, expected both low",
+                     s_ready, m_valid));
+    end
+    u_stream.stop();
+    u_results.ready_mode = READY_ALWAYS;
+
+    // the run is over when s_ready rises; m_valid stays low throughout
+    cycles = 0;
+    while (s_ready !== 1'b1 && cycles < 20000) begin
+      @(negedge clk);
+      cycles++;
+      if (m_valid !== 1'b0) begin
+        fail($sformatf("m_valid is %b during a memory BIST run", m_valid));
+        break;
+      end
+    end
+    if (s_ready !== 1'b1) begin
+      fail("s_ready did not rise within 20000 cycles of a memory BIST start in traffic");
+    end else if (cycles < 5000) begin
+      fail($sformatf("s_ready rose %0d cycles after a BIST start in traffic, too soon for March C-", cycles));
+    end
+    bist_status(status);
+    if (status !== 20'h00001) begin
+      fail($sformatf("MBIST_STATUS after a run in traffic: expected 0x00001, seen 0x%05h", status));
+    end
+    repeat (2000) begin
+      @(negedge clk);
+      if (m_valid !== 1'b0) begin
+        fail("an estimate from before the BIST run came out after it");
+        break;
+      end
+    end
+    u_results.withdraw_allowed = 0;
+    bist_control(4'b0000, previous);
+
+    // the function after the required resets
+    pulse_hresetn();
+    pulse_rst_n();
+    wait_core_ready();
+    start_traffic(0, READY_RANDOM, 10);
+    finish_traffic();
+  endtask
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("traffic=%s", traffic_case));
+    gap_override   = plusarg_or("gaps", -1);
+    stall_override = plusarg_or("stall", -1);
+    seed           = plusarg_or("seed", 1);
+    void'($urandom(seed));
+    scan_in = {12'($urandom), $urandom};
+    $display("test %s, clk period %0.3f ns", test_name, clk_period);
+
+    case (test_name)
+      "workload":      test_workload();
+      "collide_down":  test_case("collide_down", 10, READY_RANDOM, 30);
+      "strong_late":   test_case("strong_late", 10, READY_RANDOM, 30);
+      "half_bin":      test_case("half_bin", 10, READY_RANDOM, 30);
+      "slot_order":    test_case("slot_order", 0, READY_RANDOM, 30);
+      "malformed":     test_case("malformed", 10, READY_RANDOM, 30);
+      "early_release": test_case("early_release", 5, READY_LONG, 20);
+      "missing_up":    test_case("missing_up", 10, READY_RANDOM, 30);
+      "claim_expiry":  test_case("claim_expiry", 5, READY_RANDOM, 20);
+      "resets":        test_resets();
+      "regs":          test_regs();
+      "mbist":         test_mbist();
+      "probe": begin
+        logic [31:0] probe_data;
+        int probe_status;
+        power_on(1);
+        for (int d = 0; d < 4; d++) begin
+          pulse_hresetn_aligned();
+          repeat (d) @(posedge hclk);
+          u_ahb.read(REG_ID, probe_data, probe_status);
+          $display("PROBE hresetn then %0d idle hclk: ID %s 0x%08h", d, status_name(probe_status), probe_data);
+          pulse_hresetn_aligned();
+          repeat (d) @(posedge hclk);
+          u_ahb.read(REG_CAND_MAX, probe_data, probe_status);
+          $display("PROBE hresetn then %0d idle hclk: CAND_MAX %s 0x%08h", d, status_name(probe_status), probe_data);
+        end
+      end
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
