@@ -423,8 +423,12 @@ the falling edge of TCK.
      - BYPASS
      - 1 bit, captures 0.
 
-A run starts when the run request rises, and only if the core has seen the request low since its
-own reset. ``busy`` is high from then until the result arrives. ``done`` rises with the result and
+The instruction register and MBIST_CTRL are written on the rising TCK edge that leaves Update-IR or
+Update-DR. The run request to the core is a register of its own, which follows MBIST_CTRL[0] on the
+next rising TCK edge, so it rises about one and a half TCK periods after the falling edge in
+Update-DR. A run starts when the run request rises, and only if the core has seen the request low
+since its own reset ended. A request that rises while the core is in reset therefore starts no run
+until it has been lowered; the TAP marks it ``lost``. ``busy`` is high from then until the result arrives. ``done`` rises with the result and
 stays until the next run starts. ``fail`` is the OR of the memory flags. ``lost`` rises when the core
 is reset during a run; such a run never reads as done. The request must be lowered before the next
 run. Memory flags 0 to 3 are the ring slots 0 to 3, and flag ``4 + 3n + m`` is lane ``n``'s memory
