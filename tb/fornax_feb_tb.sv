@@ -733,6 +733,18 @@ module fornax_feb_tb;
     expect_register(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
+  // a read in the first hclk cycle after the port leaves reset, two hclk edges after hresetn rises
+  task automatic first_read_after_hresetn(input logic [31:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    int          status;
+    repeat (2) @(posedge hclk);
+    u_ahb.read(addr, data, status);
+    if (status != AHB_OKAY || data !== value) begin
+      fail($sformatf("read of %s in the first hclk cycle after the port leaves reset: expected OKAY 0x%08h, seen %s 0x%08h",
+                     register_name(addr), value, status_name(status), data));
+    end
+  endtask
+
   // a core register access in the first hclk cycle after rst_n rises
   task automatic first_access_after_core_reset(input bit write);
     logic [31:0] data;
@@ -858,7 +870,8 @@ module fornax_feb_tb;
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
-  // reset sweeps over the BIST request as it crosses into clk, in clk periods from Update-DR
+  // reset sweeps over the BIST request as it crosses into clk, in clk periods from the rise of the
+  // request, which follows MBIST_CTRL one rising TCK edge after the edge that leaves Update-DR
   task automatic sweep_bist_request(input bit test_reset, input int first, input int last);
     logic [3:0]  previous;
     logic [19:0] status;
@@ -867,8 +880,11 @@ module fornax_feb_tb;
     real         offset;
     int          runs;
     bit          started;
+    bit          legal;
+    string       outcome;
 
-    runs = 0;
+    runs    = 0;
+    outcome = "";
     for (int point = first; point <= last; point++) begin
       offset = point * clk_period;
       count  = u_tap.exit1_dr_count;
@@ -876,7 +892,7 @@ module fornax_feb_tb;
         bist_control(4'b0001, previous);
         begin
           wait (u_tap.exit1_dr_count != count);
-          #(75.0 + offset);
+          #(75.0 + 1.5 * TCK_PERIOD + offset);
           if (test_reset) begin
             pulse_trst_n();
           end else begin
@@ -903,14 +919,14 @@ module fornax_feb_tb;
         // rst_n ends at least three cycles after the request rose from point -1 on, so the
         // core has never seen the request low since its reset
         if (!test_reset && point >= -1) begin
-          fail($sformatf("rst_n at %0.2f ns from Update-DR (released %0.2f ns after it): a run started after the reset",
+          fail($sformatf("rst_n at %0.2f ns from the request (released %0.2f ns after it): a run started after the reset",
                          offset, offset + 4.0 * clk_period));
         end
         wait_s_ready(1'b1, 20000, cycles);
         if (cycles < 0) begin
-          fail($sformatf("%s at %0.2f ns from Update-DR: s_ready low for 20000 cycles", reset_name(test_reset), offset));
+          fail($sformatf("%s at %0.2f ns from the request: s_ready low for 20000 cycles", reset_name(test_reset), offset));
         end
-        expect_no_run(300, $sformatf("after the run that followed %s at %0.2f ns from Update-DR",
+        expect_no_run(300, $sformatf("after the run that followed %s at %0.2f ns from the request",
                                      reset_name(test_reset), offset));
       end
 
@@ -918,17 +934,18 @@ module fornax_feb_tb;
         // a run that the core has seen finishes there, and its result is dropped
         bist_control(4'b0000, previous);
         if (previous[0] !== 1'b0) begin
-          fail($sformatf("trst_n at %0.2f ns from Update-DR left the run request high", offset));
+          fail($sformatf("trst_n at %0.2f ns from the request left the run request high", offset));
         end
         bist_status(status);
         if (status[0] !== 1'b0 || status[1] !== 1'b0 || status[3] !== 1'b0) begin
-          fail($sformatf("trst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h, expected no done, fail or lost",
+          fail($sformatf("trst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h, expected no done, fail or lost",
                          offset, status));
         end
       end else begin
+        legal = !started || point < -1;
         bist_status(status);
-        if (status[1] !== 1'b0 || status[0] !== started) begin
-          fail($sformatf("rst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h with %s run after the reset",
+        if (legal && (status[1] !== 1'b0 || status[0] !== started)) begin
+          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h with %s run after the reset",
                          offset, status, started ? "a" : "no"));
         end
         bist_control(4'b0000, previous);
@@ -938,14 +955,15 @@ module fornax_feb_tb;
             break;
           end
         end
-        if (status[2] !== 1'b0 || status[0] !== started) begin
-          fail($sformatf("rst_n at %0.2f ns from Update-DR: MBIST_STATUS 0x%05h after the request fell",
+        if (status[2] !== 1'b0 || (legal && status[0] !== started)) begin
+          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h after the request fell",
                          offset, status));
         end
       end
+      outcome = {outcome, started ? "R" : "-"};
     end
-    $display("%s swept over %0d points of the BIST request, %0d runs after it", reset_name(test_reset),
-             last - first + 1, runs);
+    $display("%s swept over the BIST request from %0d to %0d cycles: %0d runs after the reset (%s)",
+             reset_name(test_reset), first, last, runs, outcome);
   endtask
 
   // reset sweeps over the end of a run, as the result crosses back into tck, in clk periods
@@ -959,9 +977,11 @@ module fornax_feb_tb;
     int          finished;
     int          lost;
     string       when;
+    string       outcome;
 
     finished = 0;
     lost     = 0;
+    outcome  = "";
     for (int point = first; point <= last; point += step) begin
       when = $sformatf("%s %0d cycles from the end of a run", reset_name(test_reset), point);
       bist_control(4'b0001, previous);
@@ -997,8 +1017,10 @@ module fornax_feb_tb;
       end
       if (status[0] === 1'b1) begin
         finished++;
+        outcome = {outcome, "K"};
       end else begin
         lost++;
+        outcome = {outcome, "-"};
       end
       bist_control(4'b0000, previous);
       if (!test_reset && status[2] === 1'b1) begin
@@ -1013,8 +1035,8 @@ module fornax_feb_tb;
         end
       end
     end
-    $display("%s swept over the end of a run: %0d results kept, %0d not", reset_name(test_reset),
-             finished, lost);
+    $display("%s swept from %0d to %0d cycles around the end of a run in steps of %0d: %0d results kept, %0d not (%s)",
+             reset_name(test_reset), first, last, step, finished, lost, outcome);
   endtask
 
   task automatic test_resets();
@@ -1066,7 +1088,7 @@ module fornax_feb_tb;
       begin
         wait (u_ahb.address_count != count);
         pulse_hresetn_aligned();
-        expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+        first_read_after_hresetn(REG_CAND_MAX, CAND_MAX_RESET);
       end
     join
     if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
@@ -1129,7 +1151,7 @@ module fornax_feb_tb;
           begin
             #(4.0 * HCLK_PERIOD);
             hresetn = 1'b1;
-            expect_register(REG_ID, ID_VALUE);
+            first_read_after_hresetn(REG_ID, ID_VALUE);
           end
           restart_stream(asserted + 4.0 * clk_period);
         join
@@ -1193,7 +1215,7 @@ module fornax_feb_tb;
              run_start_latency, run_time);
     sweep_bist_request(1'b0, -3, request_points);
     sweep_bist_request(1'b1, -3, request_points);
-    sweep_bist_result(1'b0, run_time, -28, 32, 4, 30);
+    sweep_bist_result(1'b0, run_time, -28, 32, 2, 30);
     sweep_bist_result(1'b1, run_time, -28, 32, 4, 30);
     bist_run(1'b1, run_cycles);
     bist_control(4'b0000, previous);
@@ -1581,21 +1603,6 @@ module fornax_feb_tb;
       "resets":        test_resets();
       "regs":          test_regs();
       "mbist":         test_mbist();
-      "probe": begin
-        logic [31:0] probe_data;
-        int probe_status;
-        power_on(1);
-        for (int d = 0; d < 4; d++) begin
-          pulse_hresetn_aligned();
-          repeat (d) @(posedge hclk);
-          u_ahb.read(REG_ID, probe_data, probe_status);
-          $display("PROBE hresetn then %0d idle hclk: ID %s 0x%08h", d, status_name(probe_status), probe_data);
-          pulse_hresetn_aligned();
-          repeat (d) @(posedge hclk);
-          u_ahb.read(REG_CAND_MAX, probe_data, probe_status);
-          $display("PROBE hresetn then %0d idle hclk: CAND_MAX %s 0x%08h", d, status_name(probe_status), probe_data);
-        end
-      end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
