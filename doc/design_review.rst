@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, for faults in
 at limits, errors and mode changes, and against the budgets. A second review of the plan added the
 cases S1 to S6. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named by their plusargs
-(``tb/fornax_feb_tb.sv``); the state of each cover is in the last column, and a cover that has not
-run yet says so.
+(``tb/fornax_feb_tb.sv``). Every bench run named here passes on the RTL, in Verilator through the
+sign-off ``bench`` check and in the four-state simulator from reset values and from a random start
+(``make bench-sim``), and the assertions named here are in the RTL and were on in those runs. A
+cover that has not run yet says so.
 
 .. list-table::
    :header-rows: 1

@@ -12,19 +12,14 @@ Views
 
    * - View
      - Made by
-     - Notes
-   * - GDS
-     - ``make gds``
-     - Top with the lane GDS merged.
-   * - LEF abstract
-     - ``make views``
-     - Pins on the edges named below, TopMetal2 obstructed.
-   * - Liberty, slow, typical and fast
-     - ``make views``
-     - Each corner written in a session of its own, from constraints without driving cells.
-   * - Netlist and SPEF
-     - ``make views``
-     - Final routed netlist with extracted parasitics.
+     - State
+   * - Lane LEF abstract and Liberty (slow, typical, fast)
+     - ``make abstract-lane``
+     - From the placed lane; each corner is written in a session of its own, from constraints
+       without driving cells.
+   * - Top GDS with the lane GDS merged, LEF, Liberty, netlist and SPEF
+     - 
+     - Not built yet: the levels are placed but not routed.
    * - SDC
      - ``constraints/fornax_feb_func.sdc`` and the three test modes
      - The block's own constraints, by mode.

@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of ``make`` on the RTL and constraints named by the hash of the synthesis
-inputs (``build/<level>/synth.stamp``). Slacks are from the placed database with estimated
-parasitics and ideal clocks, setup at the slow corner and hold at the fast corner, in the ``func``
-mode. Hold before the clock tree is built is shown for completeness only. Overflow and DRC belong
-to routing, which no run has reached yet. Area is the cell and macro area that the placement
-reports, and its share of the core.
+inputs (``build/<level>/synth.stamp``). Slacks are the flow's own, setup at the slow corner and
+hold at the fast corner. A placed row has estimated parasitics and ideal clocks in the ``func``
+mode, and its hold is shown for completeness only. A routed row has the built tree and the
+extracted parasitics, with the test pins free as in the flow's constraints. Overflow is that of
+global routing after its extra iterations, and DRC the router's count of violations. Area is the
+cell and macro area without fill, and its share of the core. Sign-off's own figures are in the
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +53,32 @@ reports, and its share of the core.
      - not routed
      - not routed
      - 5,491,285 (57%)
+   * - `lane_route_1`_
+     - ``feb_lane``
+     - ``0f5db390171d``
+     - routed
+     - +0.918
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 537,019 (50%)
+   * - `top_route_1`_
+     - ``fornax_feb``
+     - ``ad0eedda75fc``
+     - routed
+     - +0.730
+     - 0.000
+     - +0.044
+     - 0
+     - 21
+     - 5,505,064 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_place_2: top_place_2.rst
+.. _lane_route_1: lane_route_1.rst
+.. _top_route_1: top_route_1.rst
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.

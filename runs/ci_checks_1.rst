@@ -36,3 +36,21 @@ matches nothing.
 Not checked by these probes: an unconnected memory supply pin (the grid check after the power grid
 covers it in the flow, and stops the floorplan), and constraint faults of the test modes, whose
 files the flow does not read.
+
+Project scripts outside the flow
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Outcome
+   * - ``scripts/check_floorplan.py``
+     - a placed lane with bank 1 unmirrored and ``win_credit`` moved to the north edge; a placed
+       lane with one scan chain cut
+     - two failing targets, exit 1; one failing target, exit 1
+   * - ``tools/bench_sim.py`` (``make bench-sim``)
+     - the testbench before its reset sweeps were timed to the specified reset release, whose
+       ``test=resets`` run printed BENCH FAIL
+     - ``11 passed, 1 failed``, exit 1
