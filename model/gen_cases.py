@@ -156,10 +156,21 @@ def strong_late():
     case.interleaved([a, b])
     case.release(a.tag, 27000)
     case.release(b.tag, 28000)
-    case.checks = [recovered("A"), recovered("B"), counted(WINDOWS=20, ESTIMATES=2)]
-    case.mutants = [("no tracking tolerance", [], {"track_tol": 511})]
+    # c drifts a bin a symbol while every up-chirp header repeats the first coarse bin, so only
+    # tracking against its own last claim keeps its later up-chirps
+    c = packet(case, "C", tag=6, ts0=29000, freq=-120.3, delay=15, rate=1.0, amplitude=6000)
+    for k in range(PREAMBLE):
+        case.window(c, k, coarse=c.coarse(0) if k < 8 else None)
+    case.release(c.tag, 35000)
+    case.checks = [recovered("A"), recovered("B"), recovered("C", rate_tol=0.12),
+                   counted(WINDOWS=30, ESTIMATES=3)]
+    case.mutants = [("no tracking tolerance", [], {"track_tol": 511}),
+                    ("tracking against the coarse bin only", [(ClaimTable, "claim", coarse_tracking)], {})]
     case.notes = ["B, three times stronger, starts while A is tracked at bin 300 and puts its tone at "
-                  "bin 120 in A's windows."]
+                  "bin 120 in A's windows.",
+                  "C drifts by one bin a symbol while its up-chirp headers all carry the coarse bin "
+                  "of its first window, so its later up-chirps are kept only by tracking its own "
+                  "last claim."]
     return case
 
 
@@ -296,6 +307,21 @@ def no_overlap(self, entry, kind, ts):
 
 def no_sweep(self, newest):
     return None
+
+
+CLAIM = ClaimTable.claim
+
+
+def coarse_tracking(self, tag, kind, ts, coarse, cand):
+    entry = self.entries[tag]
+    saved = entry.claims
+    hidden = list(saved)
+    hidden[kind] = None
+    entry.claims = tuple(hidden)
+    granted = CLAIM(self, tag, kind, ts, coarse, cand)
+    if not granted:
+        entry.claims = saved
+    return granted
 
 
 def claim_expiry():
