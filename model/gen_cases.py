@@ -158,7 +158,7 @@ def strong_late():
     case.release(b.tag, 28000)
     # c drifts a bin a symbol while every up-chirp header repeats the first coarse bin, so only
     # tracking against its own last claim keeps its later up-chirps
-    c = packet(case, "C", tag=6, ts0=29000, freq=-120.3, delay=15, rate=1.0, amplitude=6000)
+    c = packet(case, "C", tag=7, ts0=29000, freq=-120.3, delay=15, rate=1.0, amplitude=6000)
     for k in range(PREAMBLE):
         case.window(c, k, coarse=c.coarse(0) if k < 8 else None)
     case.release(c.tag, 35000)
