@@ -59,6 +59,11 @@ names = ["est_ctx[102]", "est_ctx[103]", "est_ctx[104]"]
 reason = "context bits 104:102 are zero in every context"
 
 [[allow]]
+what = "constant_output"
+names = ["est_result[16]", "est_result[17]", "est_result[18]", "est_result[19]", "est_result[20]", "est_result[21]", "est_result[22]", "est_result[23]", "est_result[24]", "est_result[64]", "est_result[65]", "est_result[66]", "est_result[67]", "est_result[68]", "est_result[69]", "est_result[70]", "est_result[71]", "est_result[72]", "est_result[73]", "est_result[74]", "est_result[75]", "est_result[76]", "est_result[77]", "est_result[78]", "est_result[79]"]
+reason = "bits 24:16 of result beat 0 and 15:0 of beat 1 are zero in the result format"
+
+[[allow]]
 what = "unread_input"
 names = ["clm_ctx[102]", "clm_ctx[103]", "clm_ctx[104]"]
 reason = "context bits 104:102 are zero in every context"
