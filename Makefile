@@ -31,7 +31,8 @@ TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
 .PHONY: ci all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
-  floorplan-top place-top images clean FORCE
+  floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
+  route-top gds-top images-final
 all: place-lane abstract-lane place-top images
 
 # a stage's stamp holds the hash of its inputs' content, and of its settings, and changes only with them
@@ -41,10 +42,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# $(call flow,level,sdc) runs the stock flow's make on a level; the flow copies its SDC, so it gets
-# one that sources the constraints where they stand
+# $(call flow,level,sdc[,settings]) runs the stock flow's make on a level, with flow/LEVEL/config.mk
+# or the later stages' settings; the flow copies its SDC, so it gets one that sources the
+# constraints where they stand
 flow = mkdir -p $(BUILD)/$(1) && echo "source $(2)" > $(BUILD)/$(1)/flow.sdc && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(or $(3),config).mk \
   WORK_HOME=$(BUILD)/$(1)/orfs LEVEL_BUILD=$(BUILD)/$(1) SDC_FILE=$(BUILD)/$(1)/flow.sdc \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
@@ -87,20 +89,86 @@ $(LANE)/place/feb_lane.def: $(LANE)/place.stamp $(LANE)/floorplan/2_floorplan.od
 	mkdir -p $(LANE)/place
 	$(call flow,feb_lane,$(LANE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place REPORT_DIR=$(LANE)/place
-	cp $(LANE)/$(call RESULTS,feb_lane)/3_place.odb $(LANE)/place/3_place.odb
+	cp $(LANE)/$(call RESULTS,feb_lane)/3_place.odb $(LANE)/$(call RESULTS,feb_lane)/3_place.sdc $(LANE)/place/
 
-# the lane's abstract for the top: LEF, and a timing model for each corner from its own session
+# clock tree, global route, detailed route and the final layout; each stage starts from the
+# database that the stage before saved
+cts-lane: $(LANE)/cts/4_cts.odb
+grt-lane: $(LANE)/grt/5_1_grt.odb
+route-lane: $(LANE)/route/5_route.odb
+gds-lane: $(LANE)/final/feb_lane.gds
+
+CTS_INPUTS = $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/report_stage.tcl
+GRT_INPUTS = $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/report_stage.tcl
+ROUTE_INPUTS = $(ROOT)/flow/fill.tcl
+
+# $(call restart,level,files) puts a saved database back where the stock flow looks for it
+restart = mkdir -p $(BUILD)/$(1)/$(call RESULTS,$(1)) && cp $(2) $(BUILD)/$(1)/$(call RESULTS,$(1))/
+
+# $(call later_stages,level,sdc,more inputs of the tree,more inputs of global routing) writes the
+# rules from the tree to the stream
+define later_stages
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.stamp FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.stamp $$($(2)_FILES) $$(CTS_INPUTS) $(3) $(ROOT)/flow/$(1)/cts.mk)
+
+$(BUILD)/$(1)/cts/4_cts.odb: $(BUILD)/$(1)/cts.stamp $(BUILD)/$(1)/place/$(1).def
+	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/[456]_*
+	$$(call restart,$(1),$(BUILD)/$(1)/place/3_place.odb $(BUILD)/$(1)/place/3_place.sdc)
+	$$(call flow,$(1),$$($(2)),cts) do-cts REPORT_STAGE=cts
+	mkdir -p $(BUILD)/$(1)/cts
+	cp $(BUILD)/$(1)/$(call RESULTS,$(1))/4_cts.odb $(BUILD)/$(1)/$(call RESULTS,$(1))/4_cts.sdc $(BUILD)/$(1)/cts/
+
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.stamp FORCE
+	$$(call stamp,$(BUILD)/$(1)/cts.stamp $$(GRT_INPUTS) $(4) $(ROOT)/flow/$(1)/route.mk)
+
+$(BUILD)/$(1)/grt/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp $(BUILD)/$(1)/cts/4_cts.odb
+	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/[56]_*
+	$$(call restart,$(1),$(BUILD)/$(1)/cts/4_cts.odb $(BUILD)/$(1)/cts/4_cts.sdc)
+	$$(call flow,$(1),$$($(2)),route) do-grt REPORT_STAGE=grt
+	mkdir -p $(BUILD)/$(1)/grt
+	cp $(BUILD)/$(1)/$(call RESULTS,$(1))/5_1_grt.odb $(BUILD)/$(1)/$(call RESULTS,$(1))/5_1_grt.sdc $(BUILD)/$(1)/grt/
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/grt.stamp FORCE
+	$$(call stamp,$(BUILD)/$(1)/grt.stamp $$(ROUTE_INPUTS))
+
+$(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/grt/5_1_grt.odb
+	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/5_[23]_* $(BUILD)/$(1)/$(call RESULTS,$(1))/5_route* \
+	  $(BUILD)/$(1)/$(call RESULTS,$(1))/6_*
+	$$(call restart,$(1),$(BUILD)/$(1)/grt/5_1_grt.odb $(BUILD)/$(1)/grt/5_1_grt.sdc)
+	$$(call flow,$(1),$$($(2)),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(BUILD)/$(1)/route
+	cp $(BUILD)/$(1)/$(call RESULTS,$(1))/5_route.odb $(BUILD)/$(1)/$(call RESULTS,$(1))/5_route.sdc $(BUILD)/$(1)/route/
+
+# the final database, DEF, netlist and extracted parasitics, and the stream with the cells' and
+# the macros' layouts merged in; the flow's layer file finds its LEFs from the DEF's folder, so
+# the DEF is streamed where the flow wrote it and copied after
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/5_route.odb
+	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/6_*
+	$$(call restart,$(1),$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc)
+	$$(call flow,$(1),$$($(2)),route) do-finish do-gds
+	$$(call flow,$(1),$$($(2)),route) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	  REPORT_SPEF=$(BUILD)/$(1)/$(call RESULTS,$(1))/6_final.spef
+	mkdir -p $(BUILD)/$(1)/final
+	cd $(BUILD)/$(1)/$(call RESULTS,$(1)) && cp 6_final.odb 6_final.sdc 6_final.spef $(BUILD)/$(1)/final/ && \
+	  cp 6_final.def $(BUILD)/$(1)/final/$(1).def && cp 6_final.v $(BUILD)/$(1)/final/$(1).v && \
+	  cp 6_final.gds $(BUILD)/$(1)/final/$(1).gds
+endef
+$(eval $(call later_stages,feb_lane,LANE_SDC))
+
+# the routed lane's abstract for the top: LEF, and a timing model for each corner from its own session
 abstract-lane: $(LANE)/views/feb_lane.lef
 
-$(LANE)/abstract.stamp: $(LANE)/place.stamp FORCE
-	$(call stamp,$(LANE)/place.stamp $(LANE_SDC_FILES) $(ROOT)/flow/abstract.tcl)
+$(LANE)/abstract.stamp: $(LANE)/route.stamp FORCE
+	$(call stamp,$(LANE)/route.stamp $(LANE_SDC_FILES) $(ROOT)/flow/abstract.tcl)
 
-$(LANE)/views/feb_lane.lef: $(LANE)/abstract.stamp $(LANE)/place/feb_lane.def
+$(LANE)/views/feb_lane.lef: $(LANE)/abstract.stamp $(LANE)/final/feb_lane.gds
 	rm -rf $(LANE)/views && mkdir -p $(LANE)/views/sdc
 	for file in $(LANE_SDC_FILES); do grep -v set_driving_cell $$file > $(LANE)/views/sdc/$$(basename $$file); done
 	for corner in fast typ slow; do \
 	  $(call flow,feb_lane,$(LANE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(LANE)/views ABSTRACT_ODB=$(LANE)/place/3_place.odb \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(LANE)/views ABSTRACT_ODB=$(LANE)/final/6_final.odb \
+	    ABSTRACT_SPEF=$(LANE)/final/6_final.spef \
 	    ABSTRACT_SDC=$(LANE)/views/sdc/$(notdir $(LANE_SDC)) > $(LANE)/views/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE)/views/abstract_$$corner.log; exit 1; }; \
 	done
@@ -144,7 +212,16 @@ $(TOP)/place/fornax_feb.def: $(TOP)/place.stamp $(TOP)/floorplan/2_floorplan.odb
 	mkdir -p $(TOP)/place
 	$(call flow,fornax_feb,$(TOP_SDC)) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=report_place REPORT_DIR=$(TOP)/place
-	cp $(TOP)/$(call RESULTS,fornax_feb)/3_place.odb $(TOP)/place/3_place.odb
+	cp $(TOP)/$(call RESULTS,fornax_feb)/3_place.odb $(TOP)/$(call RESULTS,fornax_feb)/3_place.sdc $(TOP)/place/
+
+# the top's clock tree, routing and stream, with the routed lane's layout merged in
+cts-top: $(TOP)/cts/4_cts.odb
+grt-top: $(TOP)/grt/5_1_grt.odb
+route-top: $(TOP)/route/5_route.odb
+gds-top: $(TOP)/final/fornax_feb.gds
+
+$(eval $(call later_stages,fornax_feb,TOP_SDC,$(ROOT)/flow/clock_trunk.tcl $(LANE)/final/feb_lane.gds,\
+  $(ROOT)/flow/block_diodes.tcl))
 
 # pictures of the placed levels, from their DEFs
 images: $(LANE)/place/feb_lane.png $(TOP)/place/fornax_feb.png
@@ -155,6 +232,17 @@ $(LANE)/place/feb_lane.png: $(LANE)/place/feb_lane.def $(ROOT)/flow/image.tcl
 
 $(TOP)/place/fornax_feb.png: $(TOP)/place/fornax_feb.def $(ROOT)/flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$< \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=1400 openroad -no_splash -exit $(ROOT)/flow/image.tcl > $@.log 2>&1
+
+# pictures of the routed levels
+images-final: $(LANE)/final/feb_lane.png $(TOP)/final/fornax_feb.png
+
+$(LANE)/final/feb_lane.png: $(LANE)/final/feb_lane.gds $(ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CELL_LEFS) $(SRAM_DIR)/lef/$(LANE_SRAM).lef" IMAGE_DEF=$(LANE)/final/feb_lane.def \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=800 openroad -no_splash -exit $(ROOT)/flow/image.tcl > $@.log 2>&1
+
+$(TOP)/final/fornax_feb.png: $(TOP)/final/fornax_feb.gds $(ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_LEFS)" IMAGE_DEF=$(TOP)/final/fornax_feb.def \
 	  IMAGE_PNG=$@ IMAGE_WIDTH=1400 openroad -no_splash -exit $(ROOT)/flow/image.tcl > $@.log 2>&1
 
 # checks for CI: constraints, macros and supplies on the placed lane, then its netlist against the RTL

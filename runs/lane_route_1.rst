@@ -113,4 +113,37 @@ the DEF's folder, and merges the kit's cell and memory layouts.
 Sign-off
 --------
 
-See `signoff_feb_lane_1 <signoff_feb_lane_1.txt>`_ for the verdict and every failing item.
+``signoff run signoff/feb_lane.toml --out build/signoff/feb_lane.full -j 8`` took 24.6 minutes
+in at most 3.4 GB, and ended in SIGNOFF FAIL. Every layout, deck and timing check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - setup worst slack (``func``, slow corner)
+     - +0.899 ns, ``bank0_data_q[9]`` to ``u_cmul.is_low_q[23]``
+   * - hold worst slack (all modes and corners)
+     - +0.029 ns
+   * - registers at ports, farthest from the mean arrival
+     - 38 ps at the slow corner (at most 500)
+   * - clock slew at the registers (typical)
+     - 52 ps (at most 150)
+   * - DRC (862 rules, extra rules included), LVS, router rules, antenna
+     - 0 markers, clean, 0 violations, 0 nets
+   * - signal wire
+     - 945,602 um
+   * - power on ``test=workload``, IR drop
+     - 25.6 mW, 0.018%
+
+The failing checks are ``structure`` (25 constant outputs that no ``[[allow]]`` entry lists:
+``est_result[16]`` to ``[24]`` and ``[64]`` to ``[79]``, tied in the netlist), ``record`` (no row
+for ``feb_lane`` in ``runs/signoff.csv`` yet), and ``coverage``, ``mutants`` and ``gatesim``,
+which all stop on the bench run ``test=resets`` (``CAND_MAX`` reads 0x00000000 where 0x00000004 is
+expected, at 136.4 us). That run read the testbench as it stood before its reset sweeps were
+retimed. The excerpt is in `signoff_feb_lane_1 <signoff_feb_lane_1.txt>`_.
+
+The function checks were run again on the current bench (``--only bench,coverage,mutants,gatesim``,
+`signoff_feb_lane_2 <signoff_feb_lane_2.txt>`_): every bench run and every gate-level run now
+passes, mutants pass, and coverage fails at 88.8% of lines and 82.8% of branches against 90%, the misses being
+mostly in ``rtl/feb_lane_ctrl.sv``.

@@ -19,8 +19,8 @@ the H-tree's root, halfway between the clock pins of the two inner lanes. The ro
 buffer halfway to each branch point, a buffer at each branch point between two lanes, and one
 buffer 20 um under each lane's clock pin, so that every lane sees the same number of stages and
 the same length of wire. The root also drives a tap, which takes the top's own registers and the
-ring memories, and the tree builder builds below that tap only, and the trees of ``hclk`` and
-``tck``. The trunk and the H-tree are routed at three times the minimum width with double spacing
+ring memories. The tree builder then builds below that tap only (``-clk_nets``), besides the
+trees of ``hclk`` and ``tck``. The trunk and the H-tree are routed at three times the minimum width with double spacing
 (non-default rule ``clock_trunk``). The script made 16 buffers.
 
 With the extracted parasitics, the four lanes' clock pins are reached at 1.483, 1.490, 1.527 and
@@ -97,13 +97,49 @@ fill cells were placed.
 The router leaves 21 violations, all on TopMetal2 at the two VDD supply taps on the south edge
 (x = 1447.093 and 2924.187 um): 16 off the manufacturing grid, since their centres are not on the
 0.005 um grid, and 5 shorts, because each VDD stub runs from the edge up to the lowest VDD strap
-and crosses the VSS strap below it. Both come from the floorplan's supply taps
-(``flow/floorplan.py`` and ``flow/supply_taps.tcl``), not from routing, and are not mended here.
+and crosses the VSS strap below it. Sign-off's own trace finds the same fault on the north edge (VDD to VSS on TopMetal2 at
+1137.820, 2191.340 um, the VSS tap's stub across a VDD strap), and its LVS a VDD to VSS short.
+Both come from the floorplan's supply taps (``flow/floorplan.py`` and ``flow/supply_taps.tcl``),
+not from routing, and are not mended here.
 
 On 3 threads the tree took 18 s, global route 18 s, detailed route with fill and antenna repair
 42 s, and the final report, extraction and stream 23 s, in at most 0.9 GB.
 
+Antennas at the lanes' inputs
+-----------------------------
+
+Sign-off's antenna check failed on this layout with 49 nets, every one at a lane's input
+(``u_lane0/win_data[1]`` at a ratio of 372.73, ``u_lane3/clm_ctx[19]`` at 496.39, against 200 on
+Metal3). The lane's abstract carries the partial metal inside the lane, which counts toward the
+cumulative ratio of the net outside it, and the flow's own check after routing found none.
+``flow/block_diodes.tcl`` now puts an ``sg13g2_antennanp`` beside each lane input (816 in all)
+before global routing. Routed again from the same tree in a scratch folder, the layout had 2
+violating nets left by the same ``check_antennas`` on the DEF (``u_lane0/clm_ctx[0]`` and
+``u_lane1/clm_ctx[0]``, 469 on Metal3), against 49 before, with setup +0.596 ns and hold +0.100 ns
+at global route. That layout is not the one in ``build/`` and has had no sign-off run, because the
+run below was reading the build folder.
+
 Sign-off
 --------
 
-See `signoff_fornax_feb_1 <signoff_fornax_feb_1.txt>`_ for the verdict and every failing item.
+The top was signed off in two runs side by side, ``--only`` every group but ``drc``
+(``build/signoff/fornax_feb.nodrc``, 5 threads) and ``--only drc`` (``build/signoff/fornax_feb.drc``,
+3 threads). The ``drc`` run was stopped after 12 minutes, still reading the GDS, so that its
+threads could run the lane's function checks again; the top's DRC has not been run.
+
+The other run took 37.8 minutes in at most 6.0 GB and ended in SIGNOFF FAIL. It passed slack
+in every mode and corner (setup +0.061 ns at the slow corner, ``u_lane3/clm_req`` to
+``u_claim_table.pend_down_q[3]``, by the lane's Liberty view; hold +0.014 ns at the fast corner,
+into ``u_ring.u_slot2.u_macro/A_DIN[12]``), clocks (registers at ports within 71 ps of clk's mean
+arrival of 2.079 ns, clock slew 54 ps), power (138 mW), the testbench (17
+of 17 runs), gate-level simulation, IR drop, equivalence and crossings. It failed antenna
+(49 nets, above), routing and LVS (the supply tap short, above), electrical (``u_lane1/est_ctx[28]``
+loads 306.7 fF against the lane view's 300 fF at the slow corner, in every mode), coverage
+(branches 88.9% against 90%), mutants (21 of 30, already listed), rtl (161 of 4,137 registers'
+next states differ from the RTL, not diagnosed here), levels (the lane's run says FAIL) and record
+(no row in ``runs/signoff.csv``). The setup slack at sign-off is 0.67 ns below the flow's, and that
+gap has not been looked into. See `signoff_fornax_feb_1 <signoff_fornax_feb_1.txt>`_ for the excerpt.
+
+The capacitance miss is a lane output that crosses the band. A capacitance margin for the repair
+at global route (``CAP_MARGIN``) should cover it, since extraction at the slow corner adds 12% to
+the estimate, but it has not been tried.

@@ -1,0 +1,13 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree: Liberty's fanout limit of 8 binds the leaf clusters too
+export CTS_CLUSTER_SIZE = 8
+
+# timing repair waits until the constraints are read again on the built tree, because the port
+# budgets count from the mean clock arrival at the registers
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
+export TREE_SDC = $(ROOT)/constraints/feb_lane_flow.sdc
+
+# hold into the memories' pins needs the larger margin
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,17 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree: clk's trunk and H-tree to the lanes are built by script, and the tree builder
+# builds only below its tap, and the bus and test clocks; Liberty's fanout limit of 8 binds the
+# leaf clusters too
+export PRE_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -clk_nets {clk_tap_net hclk tck}
+
+# timing repair waits until the constraints are read again on the built tree, because the port
+# budgets count from the mean clock arrival at the registers
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
+export TREE_SDC = $(ROOT)/constraints/fornax_feb_flow.sdc
+
+# hold into the memories' pins needs the larger margin
+export HOLD_SLACK_MARGIN = 0.1
