@@ -33,7 +33,7 @@ RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 .PHONY: ci all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
-all: place-lane abstract-lane place-top images
+all: gds-lane abstract-lane gds-top images images-final
 
 # a stage's stamp holds the hash of its inputs' content, and of its settings, and changes only with them
 define stamp
