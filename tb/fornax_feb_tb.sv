@@ -745,6 +745,27 @@ module fornax_feb_tb;
     end
   endtask
 
+  // transfers on the two hclk edges after hresetn rises are ignored, the third is served
+  task automatic transfers_leaving_hresetn();
+    u_ahb.acquire();
+    u_ahb.add(1'b1, 1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0002);
+    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+    pulse_hresetn_aligned();
+    u_ahb.execute();
+    if (u_ahb.result_status[0] != AHB_OKAY || u_ahb.result_status[1] != AHB_OKAY ||
+        u_ahb.result_rdata[1] !== 32'h0) begin
+      fail($sformatf("transfers on the first two hclk edges after hresetn: expected OKAY and OKAY with zero, seen %s and %s with 0x%08h",
+                     status_name(u_ahb.result_status[0]), status_name(u_ahb.result_status[1]),
+                     u_ahb.result_rdata[1]));
+    end
+    if (u_ahb.result_status[2] != AHB_OKAY || u_ahb.result_rdata[2] !== ID_VALUE) begin
+      fail($sformatf("read of ID on the third hclk edge after hresetn: expected OKAY 0x%08h, seen %s 0x%08h",
+                     ID_VALUE, status_name(u_ahb.result_status[2]), u_ahb.result_rdata[2]));
+    end
+    expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+  endtask
+
   // a core register access in the first hclk cycle after rst_n rises
   task automatic first_access_after_core_reset(input bit write);
     logic [31:0] data;
@@ -761,15 +782,12 @@ module fornax_feb_tb;
         u_ahb.access(write, REG_CLAIM_TOL, 3'd2, 32'h0000_0A05, data, status, waits);
       end
     join
-    if (status != AHB_OKAY && status != AHB_ERROR) begin
-      fail($sformatf("%s of CLAIM_TOL in the first cycle after rst_n: %s", write ? "write" : "read",
-                     status_name(status)));
-    end else if (!write && status == AHB_OKAY && data !== CLAIM_TOL_RESET) begin
-      fail($sformatf("CLAIM_TOL read in the first cycle after rst_n: expected 0x%08h, seen 0x%08h",
-                     CLAIM_TOL_RESET, data));
+    if (status != AHB_ERROR) begin
+      fail($sformatf("%s of CLAIM_TOL in the first hclk cycle after rst_n: expected ERROR, seen %s",
+                     transfer_name(write), status_name(status)));
     end
     wait_core_ready();
-    expect_register(REG_CLAIM_TOL, (write && status == AHB_OKAY) ? 32'h0000_0A05 : CLAIM_TOL_RESET);
+    expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
     $display("core register %s in the first hclk cycle after rst_n: %s", transfer_name(write),
              status_name(status));
   endtask
@@ -880,7 +898,6 @@ module fornax_feb_tb;
     real         offset;
     int          runs;
     bit          started;
-    bit          legal;
     string       outcome;
 
     runs    = 0;
@@ -916,9 +933,9 @@ module fornax_feb_tb;
       end
       if (started) begin
         runs++;
-        // rst_n ends at least three cycles after the request rose from point -1 on, so the
-        // core has never seen the request low since its reset
-        if (!test_reset && point >= -1) begin
+        // at every point rst_n is low as the request rises or during the run that follows it,
+        // so the request is lost and may start nothing
+        if (!test_reset) begin
           fail($sformatf("rst_n at %0.2f ns from the request (released %0.2f ns after it): a run started after the reset",
                          offset, offset + 4.0 * clk_period));
         end
@@ -942,11 +959,11 @@ module fornax_feb_tb;
                          offset, status));
         end
       end else begin
-        legal = !started || point < -1;
+        // the request is lost: busy stays until it falls, and nothing reads as done
         bist_status(status);
-        if (legal && (status[1] !== 1'b0 || status[0] !== started)) begin
-          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h with %s run after the reset",
-                         offset, status, started ? "a" : "no"));
+        if (status !== 20'h0000C) begin
+          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h, expected busy and lost 0x0000c",
+                         offset, status));
         end
         bist_control(4'b0000, previous);
         for (int poll = 0; poll < 6; poll++) begin
@@ -955,8 +972,8 @@ module fornax_feb_tb;
             break;
           end
         end
-        if (status[2] !== 1'b0 || (legal && status[0] !== started)) begin
-          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h after the request fell",
+        if (status !== 20'h00008) begin
+          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h after the request fell, expected lost 0x00008",
                          offset, status));
         end
       end
@@ -1112,6 +1129,7 @@ module fornax_feb_tb;
     first_access_after_core_reset(1'b0);
     expect_core_cleared();
     first_access_after_core_reset(1'b1);
+    transfers_leaving_hresetn();
     pulse_rst_n();
     wait_core_ready();
 
