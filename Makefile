@@ -139,12 +139,24 @@ $(BUILD)/$(1)/route/5_route.odb: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/grt/5_1
 	mkdir -p $(BUILD)/$(1)/route
 	cp $(BUILD)/$(1)/$(call RESULTS,$(1))/5_route.odb $(BUILD)/$(1)/$(call RESULTS,$(1))/5_route.sdc $(BUILD)/$(1)/route/
 
+# final fixes: the nets that the router's report names are routed again alone (flow/eco.tcl)
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.stamp FORCE
+	$$(call stamp,$(BUILD)/$(1)/route.stamp $(ROOT)/flow/eco.tcl)
+
+$(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/route/5_route.odb
+	mkdir -p $(BUILD)/$(1)/eco
+	cp $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/eco/route_drc.rpt
+	$$(call restart,$(1),$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc)
+	$$(call flow,$(1),$$($(2)),route) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DRC_REPORT=$(BUILD)/$(1)/eco/route_drc.rpt ECO_ODB=$(BUILD)/$(1)/eco/5_route.odb
+	cp $(BUILD)/$(1)/route/5_route.sdc $(BUILD)/$(1)/eco/
+
 # the final database, DEF, netlist and extracted parasitics, and the stream with the cells' and
 # the macros' layouts merged in; the flow's layer file finds its LEFs from the DEF's folder, so
 # the DEF is streamed where the flow wrote it and copied after
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/5_route.odb
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/eco/5_route.odb
 	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/6_*
-	$$(call restart,$(1),$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc)
+	$$(call restart,$(1),$(BUILD)/$(1)/eco/5_route.odb $(BUILD)/$(1)/eco/5_route.sdc)
 	$$(call flow,$(1),$$($(2)),route) do-finish do-gds
 	$$(call flow,$(1),$$($(2)),route) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
