@@ -63,3 +63,10 @@ bench-sim:
 	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --random-start 7 --out $(BUILD)/bench_sim_random; \
 	  [ $$first -eq 0 ] && [ $$? -eq 0 ]
 .PHONY: bench-sim
+
+# gate-level simulation of the final netlists in Poppy, with the kit's cell and SRAM models
+# $(call gate_sim,name,bench top,bench files,lane netlist,top netlist,folder,report,plusargs)
+GATE_SIM_THREADS ?= 3
+gate_sim = $(or $(PYTHON),python3) $(TOOLS_DIR)/gate_sim.py --name $(1) --top $(2) --bench $(3) \
+  --netlist $(4) $(5) --out $(6) --report $(7) --threads $(GATE_SIM_THREADS) \
+  $(foreach plusarg,$(8),--plusarg=$(plusarg))
