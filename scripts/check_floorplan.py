@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Hold a placed level and the flow's settings to the floorplan and scan targets.
+"""Hold a placed or routed level and the flow's settings to the floorplan and scan targets.
 
     python3 scripts/check_floorplan.py lane build/feb_lane/place/feb_lane.def
     python3 scripts/check_floorplan.py top build/fornax_feb/place/fornax_feb.def --lef build/feb_lane/views/feb_lane.lef
+    python3 scripts/check_floorplan.py lane build/feb_lane/final/feb_lane.def --final
 
 Each target prints one line, PASS or FAIL, and the script exits 1 if any fails or cannot be judged.
 """
@@ -152,7 +153,7 @@ def side_of(design, location, tolerance=1.0):
     return "inside"
 
 
-def placement_checks(check, design, masters, settings, level):
+def placement_checks(check, design, masters, settings, level, final):
     components = design["components"]
     unplaced = [name for name, (_, at, _) in components.items() if at is None]
     check.judge(not unplaced, "placed", f"{len(unplaced)} instances without a place" + (f", e.g. {unplaced[0]}" if unplaced else ""))
@@ -168,13 +169,19 @@ def placement_checks(check, design, masters, settings, level):
     macro_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1] for name in macros)
     placed = 100 * (cell_area + macro_area) / core_area
     planned = 100 * (cell_area * TREE_AND_REPAIR + macro_area) / core_area
-    if level == "lane":
+    if level == "lane" and final:
+        # the routed lane holds its tree and repair, so its own figure is held to the target
+        check.judge(abs(placed - UTILIZATION_PCT) <= UTILIZATION_SLACK_PCT, "utilization",
+                    f"{placed:.1f}% routed, {cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
+                    f"in a core of {core_area:.0f} um2, fill and decap left out "
+                    f"(target {UTILIZATION_PCT:.0f} +- {UTILIZATION_SLACK_PCT:.0f}%)")
+    elif level == "lane":
         check.judge(placed <= UTILIZATION_PCT and abs(planned - UTILIZATION_PCT) <= UTILIZATION_SLACK_PCT,
                     "utilization",
                     f"{placed:.1f}% placed, {planned:.1f}% with {100 * (TREE_AND_REPAIR - 1):.0f}% of cell area "
                     f"for the tree and repair (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_SLACK_PCT:.0f}%)")
     else:
-        check.judge(placed <= 100, "utilization", f"{placed:.1f}% placed")
+        check.judge(placed <= 100, "utilization", f"{placed:.1f}% {'routed' if final else 'placed'}")
 
     halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()[:2])
     check.judge(halo_x > 0 and halo_y > 0, "halo setting", f"MACRO_PLACE_HALO is {halo_x:g} {halo_y:g} um")
@@ -212,7 +219,7 @@ def lane_macros(check, design, masters, core, macros):
                 f"x {lower[0]:.2f} against {upper[0]:.2f}, channel {upper[1] - lower[3]:.2f} um")
 
 
-def top_macros(check, design, masters, macros):
+def top_macros(check, design, masters, core, macros):
     lanes = sorted(name for name in macros if re.fullmatch(r"u_lane[0-3]", name))
     rings = sorted(name for name in macros if design["components"][name][0].startswith("RM_IHPSG13_2P"))
     check.judge(len(lanes) == 4 and len(rings) == 4, "macros", f"lanes {lanes}, ring memories {rings}")
@@ -222,6 +229,11 @@ def top_macros(check, design, masters, macros):
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)] if order == lanes else []
     check.judge(bool(channels) and max(channels) <= LANE_CHANNEL_UM, "lane channels",
                 f"{', '.join(f'{value:.1f}' for value in channels)} um (at most {LANE_CHANNEL_UM:g})")
+    if order == lanes:
+        west, east = boxes[0][0] - core[0], core[2] - boxes[-1][2]
+        print(f"INFO  outer channels: {west:.1f} um west of {lanes[0]} and {east:.1f} um east of {lanes[-1]} "
+              f"to the core's edge, {boxes[0][0] - design['die'][0]:.1f} and {design['die'][2] - boxes[-1][2]:.1f} um "
+              "to the die's edge")
     for name in lanes:
         master, _, orient = design["components"][name]
         check.judge(orient in ("N", "R0"), f"orientation {name}", f"{orient} (target R0)")
@@ -340,18 +352,19 @@ def scan_checks(check, design, masters, settings, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("def_file", help="the placed design, after scan stitching")
+    parser.add_argument("def_file", help="the placed design after scan stitching, or the routed one")
     parser.add_argument("--lef", nargs="*", default=[], help="views beside the kit's, such as the lane's abstract")
+    parser.add_argument("--final", action="store_true", help="the routed design, which holds its tree and repair")
     args = parser.parse_args()
 
     name = LEVELS[args.level]["top"]
-    settings_path = Path(f"flow/{name}/config.mk")
-    limits = tomllib.loads(Path(f"signoff/{name}.limits.toml").read_text())
+    root = Path(__file__).resolve().parent.parent
     check = Checker()
     try:
+        limits = tomllib.loads((root / f"signoff/{name}.limits.toml").read_text())
         layers, masters = read_lefs(kit_lefs() + args.lef)
         design = read_def(args.def_file)
-        settings = read_settings(settings_path)
+        settings = read_settings(root / f"flow/{name}/config.mk")
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL  inputs: {error}")
         return 1
@@ -363,11 +376,11 @@ def main():
     if missing:
         print(f"FAIL  views: no LEF for {', '.join(missing[:5])}")
         return 1
-    core, macros = placement_checks(check, design, masters, settings, args.level)
+    core, macros = placement_checks(check, design, masters, settings, args.level, args.final)
     if args.level == "lane":
         lane_macros(check, design, masters, core, macros)
     else:
-        top_macros(check, design, masters, macros)
+        top_macros(check, design, masters, core, macros)
     pin_checks(check, design, args.level, layers, top_layer)
     scan_checks(check, design, masters, settings, args.level)
     print(f"{name}: {'floorplan and scan targets met' if not check.failed else f'{check.failed} targets missed'}")

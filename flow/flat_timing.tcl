@@ -1,0 +1,51 @@
+# slack of one mode at one corner on the flat hierarchy
+source [file join [file dirname [info script]] flat_load.tcl]
+set out $::env(FLAT_OUT)
+
+set results [open $out/results.txt w]
+puts $results "setup_worst_ns [format %.4f [worst_slack -max]]"
+puts $results "setup_tns_ns [format %.4f [total_negative_slack -max]]"
+puts $results "hold_worst_ns [format %.4f [worst_slack -min]]"
+puts $results "hold_tns_ns [format %.4f [total_negative_slack -min]]"
+close $results
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} > $out/hold.rpt
+check_setup -verbose > $out/check_setup.rpt
+
+# the registers that port budgets count from, with each clock's mean arrival over the flat hierarchy
+set references [open $out/references.txt w]
+dict for { clock pins } $::flat_references {
+  foreach pin [dict keys $pins] {
+    puts $references "$clock $pin [format %.4f [mean_clock_arrival $clock]]"
+  }
+}
+close $references
+
+# the worst paths by where they start and end: inside the blocks, across their edges, in the top
+set block_registers {}
+set top_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  set inside 0
+  foreach block $::env(FLAT_BLOCKS) {
+    if { [string match $block/* $name] } {
+      set inside 1
+    }
+  }
+  if { $inside } {
+    lappend block_registers $register
+  } else {
+    lappend top_registers $register
+  }
+}
+set top_starts [concat $top_registers [all_inputs]]
+set top_ends [concat $top_registers [all_outputs]]
+
+foreach { name from to } [list blocks $block_registers $block_registers \
+                             block_to_top $block_registers $top_ends \
+                             top_to_block $top_starts $block_registers \
+                             top $top_starts $top_ends] {
+  report_checks -from $from -to $to -path_delay max -group_path_count 1 -format json > $out/setup_$name.json
+  report_checks -from $from -to $to -path_delay min -group_path_count 1 -format json > $out/hold_$name.json
+}

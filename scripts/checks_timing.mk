@@ -1,0 +1,40 @@
+# flat timing of the top with the lanes linked from their own netlists, which sign-off does not
+# measure across the hierarchy; included by the Makefile after tools/tools.mk, which gives OPENROAD_EXE
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(ROOT)/build
+PYTHON ?= python3
+KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Each level's parasitics come from its sign-off run (PARASITICS/CORNER.spef). A missing corner
+# fails, unless FLAT_NOMINAL = 1 lets the level's final SPEF from the flow (nominal RC) serve, which
+# the report then says.
+FLAT_TOP_FINAL ?= $(BUILD)/fornax_feb/final
+FLAT_LANE_FINAL ?= $(BUILD)/feb_lane/final
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/fornax_feb/parasitics
+FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/feb_lane/parasitics
+FLAT_CONSTRAINTS ?= $(ROOT)/constraints
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= slow fast
+FLAT_NOMINAL ?= 0
+CHECKS_DIR ?= $(BUILD)/checks
+# sessions side by side, one thread each
+FLAT_JOBS ?= 3
+
+FLAT_ARGS = --top fornax_feb --top-dir $(FLAT_TOP_FINAL) --block feb_lane --block-dir $(FLAT_LANE_FINAL) \
+  --top-parasitics $(FLAT_TOP_PARASITICS) --block-parasitics $(FLAT_LANE_PARASITICS) \
+  --constraints $(FLAT_CONSTRAINTS) --kit $(KIT) --sram-dir $(SRAM_DIR) --openroad $(OPENROAD_EXE) \
+  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) --threads 1 \
+  $(if $(filter 1,$(FLAT_NOMINAL)),--nominal)
+
+# setup and hold in every mode at each corner
+check-flat-timing:
+	$(PYTHON) $(ROOT)/scripts/flat_timing.py timing $(FLAT_ARGS) --script $(ROOT)/flow/flat_timing.tcl \
+	  --out $(CHECKS_DIR)/flat_timing --report $(CHECKS_DIR)/flat_timing.rpt
+
+# clk's insertion delay and skew at every register, and clock-pin slew against the constraints
+check-flat-clock:
+	$(PYTHON) $(ROOT)/scripts/flat_timing.py clock $(FLAT_ARGS) --script $(ROOT)/flow/flat_clock.tcl \
+	  --out $(CHECKS_DIR)/flat_clock --report $(CHECKS_DIR)/flat_clock.rpt
+
+.PHONY: check-flat-timing check-flat-clock
