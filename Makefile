@@ -30,7 +30,7 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks signoff all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
 all: gds-lane abstract-lane gds-top images images-final
@@ -47,11 +47,12 @@ endef
 # constraints where they stand
 flow = mkdir -p $(BUILD)/$(1) && echo "source $(2)" > $(BUILD)/$(1)/flow.sdc && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(or $(3),config).mk \
-  WORK_HOME=$(BUILD)/$(1)/orfs LEVEL_BUILD=$(BUILD)/$(1) SDC_FILE=$(BUILD)/$(1)/flow.sdc \
+  WORK_HOME=$(BUILD)/$(1)/orfs LEVEL_BUILD=$(BUILD)/$(1) LANE_BUILD=$(BUILD)/feb_lane SDC_FILE=$(BUILD)/$(1)/flow.sdc \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 FLOORPLAN_INPUTS = $(ROOT)/flow/floorplan.py $(ROOT)/flow/tracks.tcl $(ROOT)/flow/scan_clock.tcl \
-  $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/macro_halos.tcl $(ROOT)/flow/check_grid.tcl
+  $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/macro_halos.tcl $(ROOT)/flow/check_grid.tcl \
+  $(ROOT)/flow/layer_rc.tcl
 PLACE_INPUTS = $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/pins.tcl $(ROOT)/flow/report_place.tcl
 
 # lane
@@ -148,7 +149,7 @@ $(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/route/5_rou
 	cp $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/eco/route_drc.rpt
 	$$(call restart,$(1),$(BUILD)/$(1)/route/5_route.odb $(BUILD)/$(1)/route/5_route.sdc)
 	$$(call flow,$(1),$$($(2)),route) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_DRC_REPORT=$(BUILD)/$(1)/eco/route_drc.rpt ECO_ODB=$(BUILD)/$(1)/eco/5_route.odb
+	  ECO_DRC_REPORT=$(BUILD)/$(1)/eco/route_drc.rpt ECO_ODB=$(BUILD)/$(1)/eco/5_route.odb ECO_DIR=$(BUILD)/$(1)/eco
 	cp $(BUILD)/$(1)/route/5_route.sdc $(BUILD)/$(1)/eco/
 
 # the final database, DEF, netlist and extracted parasitics, and the stream with the cells' and
@@ -271,6 +272,40 @@ $(LANE)/place/check.log: $(LANE)/place/feb_lane.def $(ROOT)/flow/check_place.tcl
 $(LANE)/equivalence/run.log: $(LANE)/place/feb_lane.def
 	$(call prove,feb_lane,$(RTL),$(LANE)/place/feb_lane.v,$(LANE)/synth,$(CELL_SLOW) \
 	  $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib,$(LANE)/equivalence,clk)
+
+# the project's own checks on the final layouts, for what sign-off does not measure: timing and the
+# clock flat across the levels, the flat power grid, TopMetal2 spacing, the trunk's width, the
+# floorplan's measures, and gate-level scan shift, reset and memory test; the power and timing
+# checks read the sign-off runs' folders under build/signoff
+include $(ROOT)/scripts/checks_timing.mk
+include $(ROOT)/scripts/checks_power.mk
+include $(ROOT)/scripts/checks_layout.mk
+include $(ROOT)/scripts/checks_gate.mk
+
+CHECKS = check-flat-timing check-flat-clock check-flat-ir check-current-density check-tm2-spacing check-trunk \
+  check-floorplan-final check-scan-shift check-reset check-mbist-gates
+
+checks:
+	@failed=""; for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+# every level to GDS, sign-off of the lane and then the top, each recorded in runs/signoff.csv,
+# then the checks; only SIGNOFF PASS at both levels and passing checks end well
+SIGNOFF_CORES ?= $(NUM_CORES)
+
+signoff: all
+	mkdir -p $(BUILD)/signoff && cd $(ROOT) && for level in feb_lane fornax_feb; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$level \
+	    2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	done
+	-$(MAKE) --no-print-directory checks 2>&1 | tee $(BUILD)/checks.log
+	@status=0; for level in feb_lane fornax_feb; do \
+	  tail -1 $(BUILD)/signoff/$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level: not signed off"; status=1; }; \
+	done; \
+	grep -q '^checks passed' $(BUILD)/checks.log || { echo "project checks: not all passed"; status=1; }; \
+	exit $$status
 
 # the landing checks that CI runs
 ci:

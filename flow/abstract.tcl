@@ -25,4 +25,15 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+  # each input's gate area is counted from the lowest layer, as sign-off's antenna check counts
+  # it, so that the top's router repairs a long wire into a lane pin before the wire reaches
+  # its diode through a higher layer
+  set file [open $out/$name.lef]
+  set text [read $file]
+  close $file
+  regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;} $text {\1 ;} text
+  set file [open $out/$name.lef w]
+  puts -nonewline $file $text
+  close $file
 }

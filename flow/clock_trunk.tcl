@@ -103,8 +103,8 @@ foreach iterm $other_sinks {
 }
 
 # trunk and H-tree wires at three times the minimum width, with double spacing
-create_ndr -name clock_trunk -width {Metal2:Metal5:0.6 TopMetal1:4.92} -spacing {Metal2:Metal5:0.42 TopMetal1:3.28}
-foreach name $::trunk_nets {
+create_ndr -name clock_trunk -width {Metal2:Metal5 0.6 TopMetal1 4.92} -spacing {Metal2:Metal5 0.42 TopMetal1 3.28}
+foreach name [concat [[[[ord::get_db_block] findBTerm clk] getNet] getName] $::trunk_nets] {
   if { $name ne "clk_tap_net" } {
     assign_ndr -ndr clock_trunk -net $name
   }

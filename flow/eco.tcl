@@ -1,8 +1,24 @@
-# final fixes on the routed database: each net that the router's last report still names loses
-# its wires and is routed again, with everything else held as it stands
+# final fixes on the routed database: electrical and timing repair on the extracted wires, and a
+# new route for every net whose cells changed or whose wires the router's report still names
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc eco_report { stage } {
+  foreach corner {slow fast} {
+    puts "eco: $stage, $corner: setup [format %.3f [worst_slack -max -corner $corner]] ns,\
+      hold [format %.3f [worst_slack -min -corner $corner]] ns"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/before.spef
+read_spef $::env(ECO_DIR)/before.spef
+eco_report "routed"
 
 # nets named in the router's report
 set names {}
@@ -18,29 +34,67 @@ while { [gets $report line] >= 0 } {
   }
 }
 close $report
-puts "eco: [llength $names] nets named in the router's report: $names"
+puts "eco: [llength $names] nets named in the router's report"
 
-if { [llength $names] > 0 } {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      error "eco: no net $name in the routed database"
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-
-  set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  if { ![design_is_routed] } {
-    error "eco: the design has unrouted nets"
-  }
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# repair, with the flow's capacitance and hold margins; setup keeps 0.15 ns for the paths into and
+# out of the lanes, which flat timing reads about 0.1 ns worse than the lanes' views
+set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0 }]
+set hold_margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.15
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# nets of every new, resized or moved cell lose their wires
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $names } {
+      lappend names [$net getName]
+    }
+  }
+}
+puts "eco: [llength $names] nets routed again"
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# route, then one round of antenna repair on what the new wires broke
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+
+# the result, on its own extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/after.spef
+read_spef $::env(ECO_DIR)/after.spef
+eco_report "after the ECO"
 write_db $::env(ECO_ODB)

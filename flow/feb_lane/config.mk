@@ -7,6 +7,9 @@ export DESIGN_NAME = feb_lane
 export DESIGN_NICKNAME = feb_lane
 export PLATFORM = ihp-sg13g2
 
+# parasitics of the layers and cuts
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/layer_rc.tcl
+
 # synthesis
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/feb_lane.v
 export SDC_FILE ?= $(ROOT)/constraints/feb_lane_func.sdc

@@ -1,12 +1,16 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_BUILD ?= $(ROOT)/build/fornax_feb
-LANE_VIEWS ?= $(ROOT)/build/feb_lane/views
+LANE_BUILD ?= $(ROOT)/build/feb_lane
+LANE_VIEWS ?= $(LANE_BUILD)/views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export DESIGN_NAME = fornax_feb
 export DESIGN_NICKNAME = fornax_feb
 export PLATFORM = ihp-sg13g2
+
+# parasitics of the layers and cuts
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/layer_rc.tcl
 
 # synthesis, with the lanes as hardened blocks
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/fornax_feb.v

@@ -10,7 +10,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/fill.tcl
 
 # stream: the cells, the ring memories and the routed lane
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(ROOT)/build/feb_lane/final/feb_lane.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LANE_BUILD)/final/feb_lane.gds
 
 # antenna diodes at the lanes' inputs, before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/block_diodes.tcl
