@@ -148,7 +148,8 @@ cover that has not run yet says so.
      - serious
      - The current-density check runs on the flat top-and-lanes analysis with the ten taps as the
        only sources, over every lane and top segment and via.
-     - The flat current-density script (not built yet: the levels are not routed).
+     - ``make check-current-density`` (``scripts/flat_ir.py``), on the flat grid of the final
+       layouts with the lanes' TopMetal1 carrying the through current.
    * - S4
      - A start on a release-pending tag is dropped, and the new packet's later windows join the old
        context and keep the entry from being freed.

@@ -438,7 +438,9 @@ twice as an H-tree to the four lane clock pins, so all four lanes see the same t
 top's own leaves hang from the same trunk and are balanced to the lane latency that the lane's
 timing view gives. Trunk segments are at least three times the minimum width (0.6 um on Metal4 and
 Metal5) with double spacing. The budget is about 2.5 ns of trunk and 1.5 ns inside a lane against
-the limit of 5.9 ns from the corner pin, and skew must stay within 0.7 ns over all core registers.
+the limit of 5.9 ns from the corner pin, and skew must stay within 0.7 ns over all core registers,
+measured flat over the flip-flops of the top and the four lanes. The memories' clock pins are timed
+by sign-off's setup and hold checks, and their arrival is reported beside the skew.
 The far lane lies about 3 mm from the corner, so the trunk is buffered along its length.
 
 Power grid

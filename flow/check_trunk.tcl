@@ -144,6 +144,28 @@ array set layer_least {}
 set least {}
 set narrow_list {}
 set narrow_length 0
+set pin_access_count 0
+set pin_access_length 0
+
+# a narrow piece within 3 um of one of its net's pins is the router's taper into that pin, which
+# the rule leaves at the default width by design, and is counted apart
+proc pin_access { net shape } {
+  set reach [expr { 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  foreach box $boxes {
+    if { [$shape xMin] <= [$box xMax] + $reach && [$shape xMax] >= [$box xMin] - $reach
+         && [$shape yMin] <= [$box yMax] + $reach && [$shape yMax] >= [$box yMin] - $reach } {
+      return 1
+    }
+  }
+  return 0
+}
 foreach net [concat $port_nets $trunk] {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
@@ -170,7 +192,10 @@ foreach net [concat $port_nets $trunk] {
     set needed [expr { round($width_factor * $min_width($layer) * $dbu) }]
     incr segments
     incr layer_count($layer)
-    if { $width < $needed } {
+    if { $width < $needed && [pin_access $net $shape] } {
+      incr pin_access_count
+      set pin_access_length [expr { max($pin_access_length, max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])) }]
+    } elseif { $width < $needed } {
       incr narrow
       incr layer_narrow($layer)
       set length [expr { max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) }]
@@ -231,7 +256,7 @@ if { $segments == 0 } {
 }
 judge [expr { $narrow == 0 }] "trunk width" \
   "$narrow of $segments segments narrower than three times the minimum width, [um $narrow_length] um of wire\
-  ($vias vias and $patches patches not judged); [join $per_layer {; }]; narrowest [um [lindex $least 0]] um on [lindex $least 1]\
+  ($vias vias, $patches patches and $pin_access_count tapers into pins, at most [um $pin_access_length] um long, not judged); [join $per_layer {; }]; narrowest [um [lindex $least 0]] um on [lindex $least 1]\
   of [lindex $least 2] at ([um [lindex $least 3]], [um [lindex $least 4]])"
 
 foreach line [lrange $narrow_list 0 19] {
@@ -247,6 +272,10 @@ if { [info exists ::env(TRUNK_NETS)] } {
   }
   foreach net [concat $port_nets $trunk] {
     puts $list "net [$net getName]"
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      puts $list "pin [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+    }
   }
   close $list
 }

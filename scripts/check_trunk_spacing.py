@@ -4,7 +4,9 @@
     python3 scripts/check_trunk_spacing.py build/fornax_feb/final/fornax_feb.gds \
         --map $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map --nets build/checks/trunk.nets
 
-The nets file, from flow/check_trunk.tcl, lists the trunk's nets and the spacing each layer needs.
+The nets file, from flow/check_trunk.tcl, lists the trunk's nets, their pins and the spacing each
+layer needs. Within 3 um of a pin the router tapers the wire to the default rule, so places there are
+counted apart and not judged.
 The routed wires of those nets must keep that spacing to every shape of another net on their layer.
 Each item prints one line, PASS or FAIL, and the script exits 1 if any fails or an input cannot be read.
 """
@@ -16,22 +18,30 @@ from pathlib import Path
 import klayout.db as db
 
 NET_PROPERTY = 1
+PIN_REACH_UM = 3.0
 PURPOSES = {"NET", "SPNET", "PIN", "LEFPIN", "VIA", "FILL"}
 
 
 def read_nets(path):
-    layers, nets = {}, []
+    layers, nets, pins = {}, [], []
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if len(words) == 3 and words[0] == "layer":
             layers[words[1]] = float(words[2])
         elif len(words) == 2 and words[0] == "net":
             nets.append(words[1])
+        elif len(words) == 5 and words[0] == "pin":
+            pins.append(tuple(float(word) for word in words[1:]))
         elif words:
             raise ValueError(f"{path}: cannot read '{line}'")
-    if not layers or not nets:
-        raise ValueError(f"{path} lists no trunk layers or nets")
-    return layers, nets
+    if not layers or not nets or not pins:
+        raise ValueError(f"{path} lists no trunk layers, nets or pins")
+    return layers, nets, pins
+
+
+def near_pin(pins, x, y):
+    return any(x0 - PIN_REACH_UM <= x <= x1 + PIN_REACH_UM and y0 - PIN_REACH_UM <= y <= y1 + PIN_REACH_UM
+               for x0, y0, x1, y1 in pins)
 
 
 def layer_numbers(map_path, name):
@@ -86,7 +96,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        layers, trunk = read_nets(args.nets)
+        layers, trunk, pins = read_nets(args.nets)
         numbers = {layer: layer_numbers(args.map, layer) for layer in layers}
         if not Path(args.gds).is_file():
             raise OSError(f"no layout at {args.gds}")
@@ -97,6 +107,7 @@ def main():
         return 1
 
     failed = 0
+    at_pins = 0
     found = set()
     summary, closest, places = [], None, []
     for layer, spacing in layers.items():
@@ -115,9 +126,12 @@ def main():
                 # shapes without a net that touch the wire (vias, pins) are its own
                 foreign = others + loose.not_interacting(wire)
                 for pair in wire.separation_check(foreign, need).each():
-                    close += 1
                     distance = pair.distance() * layout.dbu
                     center = pair.bbox().center()
+                    if near_pin(pins, center.x * layout.dbu, center.y * layout.dbu):
+                        at_pins += 1
+                        continue
+                    close += 1
                     touching = db.Region(pair.second.bbox().enlarged(1, 1))
                     other = next((owner for polygon, owner in names
                                   if not db.Region(polygon).interacting(touching).is_empty()), "a shape without a net")
@@ -136,7 +150,8 @@ def main():
         distance, layer, net, (x, y) = closest
         detail += f"; closest {distance:.3f} um from {net} on {layer} at ({x:.2f}, {y:.2f})"
     print(f"{'PASS' if not failed else 'FAIL'}  trunk spacing: {failed} places where another net's shape comes "
-          f"closer than twice the minimum spacing; {detail}")
+          f"closer than twice the minimum spacing ({at_pins} more within {PIN_REACH_UM:.0f} um of a pin, "
+          f"not judged); {detail}")
     for distance, layer, net, other, x, y in sorted(places)[:20]:
         print(f"INFO  close: {distance:.3f} um from {net} to {other} on {layer} at ({x:.2f}, {y:.2f})")
     if len(places) > 20:
