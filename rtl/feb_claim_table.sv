@@ -93,9 +93,9 @@ module feb_claim_table #(
   logic [2:0]   count_q      [CLAIM_ENTRIES];
   logic [22:0]  ts0_q        [CLAIM_ENTRIES];
   logic [101:0] context_q    [CLAIM_ENTRIES];
-  logic         up_valid_q   [CLAIM_ENTRIES];
+  logic [CLAIM_ENTRIES-1:0] up_valid_q;
   logic [8:0]   up_key_q     [CLAIM_ENTRIES];
-  logic         down_valid_q [CLAIM_ENTRIES];
+  logic [CLAIM_ENTRIES-1:0] down_valid_q;
   logic [8:0]   down_key_q   [CLAIM_ENTRIES];
 
   always_comb begin
