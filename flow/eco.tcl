@@ -42,15 +42,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# repair, with the flow's capacitance and hold margins; setup keeps 0.15 ns for the paths into and
-# out of the lanes, which flat timing reads about 0.1 ns worse than the lanes' views
+# repair, with the flow's capacitance, slew and hold margins; setup keeps 0.15 ns for the paths into
+# and out of the lanes, which flat timing reads about 0.1 ns worse than the lanes' views, and the
+# port buffers stay, since sign-off wants one between each port and its logic
 set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0 }]
+set slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0 }]
 set hold_margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+
+# a buffer between each data input and its logic, which sign-off wants; the placer's port buffers
+# leave out an input that timing repair has since folded into a gate
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+       || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![string match sg13g2_buf_* $master] && $master ne "sg13g2_antennanp" } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer
+    puts "eco: buffer after input [$bterm getName]"
+  }
+}
 detailed_placement
 
 # nets of every new, resized or moved cell lose their wires

@@ -46,3 +46,7 @@ export PLACE_DENSITY = 0.55
 # repair keeps a fifth below the capacitance limits, because the lane outputs cross the band on
 # long wires and extraction at the slow corner adds about 12% to the placement estimate
 export CAP_MARGIN = 20
+
+# and keeps slews to about 1 ns, 60% below Liberty's 2.5 ns: weak cells on long wires with slower
+# edges read up to 0.5 ns later in sign-off's timing than in the flow's
+export SLEW_MARGIN = 60
