@@ -841,8 +841,13 @@ def solve_command(args):
     for use, (net, lane_net) in nets.items():
         top_log = read_ir_log(args.top_ir, net)
         lane_log = read_ir_log(args.lane_ir, lane_net)
-        for label, expected, got in (("top", top_log["power_w"], top_sum + len(placements) * lane_sum),
-                                     ("lane", lane_log["power_w"], lane_sum)):
+        # the top's own analysis counts the lanes' power while no lane run has passed, and only its
+        # own cells once one has
+        for label, expected, sums in (("top", top_log["power_w"], (top_sum + len(placements) * lane_sum, top_sum)),
+                                      ("lane", lane_log["power_w"], (lane_sum,))):
+            got = min(sums, key=lambda value: abs(value - expected))
+            if label == "top":
+                lanes_counted = len(placements) > 0 and got == sums[0]
             if abs(got - expected) > 0.01 * expected + 0.005 * 10 ** np.floor(np.log10(max(expected, 1e-30))):
                 raise InputError(f"{label} {net}: instance power adds up to {got * 1e3:.2f} mW, sign-off's IR "
                                  f"run used {expected * 1e3:.2f} mW; the power and IR folders are from different runs")
@@ -883,7 +888,8 @@ def solve_command(args):
               f"worst {results['flat']['worst_mv']:.3f} mV ({results['flat']['worst_pct']:.3f}%), "
               f"{results['flat']['seconds']} s", flush=True)
 
-        # top alone, each lane's pins a wire of the top and the lane a sink where the top's vias land on them
+        # top alone, each lane's pins a wire of the top and the lane a sink where the top's vias land on
+        # them, with the lanes' current only where sign-off's top analysis counted it
         pin_layers = {pin[1] for pin in lane["pins"] if pin[0] == lane_net}
         pin_wires = {"wires": [wire for wire in lane["nets"][lane_net]["wires"] if wire[0] in pin_layers], "vias": []}
         if not pin_wires["wires"]:
@@ -901,7 +907,8 @@ def solve_command(args):
             nodes = alone.landings(name)
             if not len(nodes):
                 raise InputError(f"no via of the top lands on a {lane_net} pin of {name}")
-            alone.injection[nodes] += lane_sum / volts / len(nodes)
+            if lanes_counted:
+                alone.injection[nodes] += lane_sum / volts / len(nodes)
         alone.solve()
         results["top_alone"] = report_network(alone, tech, volts, top["dbu"])
         print(f"{net} top alone: worst {results['top_alone']['worst_mv']:.3f} mV "
