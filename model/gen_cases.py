@@ -2,13 +2,13 @@
 import contextlib
 import sys
 import textwrap
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 from unittest import mock
 
 import feb_model
-from feb_model import (KIND_DOWN, KIND_RELEASE, KIND_START, KIND_UP, TS_MASK, ClaimTable,
-                       analyse_window, fine_bin, signed)
+from feb_model import (KIND_DOWN, KIND_RELEASE, KIND_START, KIND_UP, POINTS, SINE, TS_MASK,
+                       ClaimTable, analyse_window, fine_bin, sat16, signed)
 from feb_signal import PREAMBLE, SYMBOL, Packet, Scene
 from feb_system import (COUNTERS, System, header_beat, ingest, order_variants, outcome,
                         sample_beat)
@@ -134,18 +134,102 @@ def same_way_predict(claim, kind, ts):
     return (bin_ + (ts - claim_ts)) & 511
 
 
+# fit and multiplier faults that only late windows and weak tones show
+
+def unwrap_reference_bit11(x, ref):
+    ref |= 1 << 11
+    return ref + (((x - ref + 16384) & 32767) - 16384)
+
+
+FIT = feb_model.fit
+
+
+def down_reference_bit13(ctx, kind, k, fine):
+    return FIT(replace(ctx, down_first=ctx.down_first | 1 << 13), kind, k, fine)
+
+
+def flipped_partial(x_im, w_re):
+    # the product of x_im and the low byte of w_re with its bit 11 inverted, as a change of the sum
+    product = x_im * (w_re & 0xFF)
+    return signed((product & 0xFFFFFF) ^ 0x800, 24) - product
+
+
+def dechirp_flipped(samples, kind, table=SINE):
+    bank = [None] * POINTS
+    for n, (a, b) in enumerate(samples):
+        p = (n * n + 512 * n) & 1023
+        c = feb_model.cosq(p, table)
+        s = feb_model.sinq(p, table)
+        if kind != KIND_DOWN:
+            s = -s
+        re = a * c - b * s
+        im = a * s + b * c + flipped_partial(b, c)
+        bank[feb_model.bitrev9(n)] = (sat16((re + 32768) >> 16), sat16((im + 32768) >> 16))
+    return bank
+
+
+def fft_stage_flipped(bank, stage, table=SINE):
+    h = 1 << stage
+    out = [None] * POINTS
+    for i in range(POINTS):
+        if i % (2 * h) >= h:
+            continue
+        e = (i % h) << (8 - stage)
+        c = feb_model.cosq(2 * e, table)
+        s = -feb_model.sinq(2 * e, table)
+        a_re, a_im = bank[i]
+        b_re, b_im = bank[i + h]
+        t_re = (b_re * c - b_im * s + 16384) >> 15
+        t_im = (b_re * s + b_im * c + 16384 + flipped_partial(b_im, c)) >> 15
+        out[i] = (sat16((a_re + t_re + 1) >> 1), sat16((a_im + t_im + 1) >> 1))
+        out[i + h] = (sat16((a_re - t_re + 1) >> 1), sat16((a_im - t_im + 1) >> 1))
+    return out
+
+
+LATE_UP = 272
+LATE_DOWN = 240
+
+
+def late_shift(k):
+    if 1 <= k <= 6:
+        return LATE_UP
+    return LATE_DOWN if k == 9 else 0
+
+
 def collide_down():
-    case = Case("collide_down", "Down-chirp tones of two overlapping packets", Scene([], noise=100, seed=12))
+    case = Case("collide_down", "Down-chirp tones of overlapping packets", Scene([], noise=100, seed=12))
     b = packet(case, "B", tag=4, ts0=6144, freq=140.0, delay=0, amplitude=9000)
     a = packet(case, "A", tag=7, ts0=6344, freq=370.0, delay=30, amplitude=5000)
     case.interleaved([b, a])
     case.release(b.tag, 14000)
     case.release(a.tag, 14200)
-    case.checks = [recovered("A"), recovered("B"), counted(WINDOWS=20, ESTIMATES=2)]
+    # p and q come while the lanes of a and b are still busy, so they take the other two lanes
+    p = packet(case, "P", tag=2, ts0=14400, freq=76.5, delay=10, amplitude=200)
+    q = packet(case, "Q", tag=5, ts0=14600, freq=362.5, delay=30, amplitude=200)
+    order = sorted((item.window_ts(k) + late_shift(k), item.tag, k, item)
+                   for item in (p, q) for k in range(PREAMBLE))
+    for ts, _, k, item in order:
+        case.window(item, k, ts=ts)
+    case.release(p.tag, 20400)
+    case.release(q.tag, 20600)
+    case.checks = [recovered("A"), recovered("B"), masks("P", 1, 0xFF, 3), masks("Q", 1, 0xFF, 3),
+                   counted(WINDOWS=40, ESTIMATES=4)]
     case.mutants = [("down-chirp claims moved like up-chirp claims",
-                     [(feb_model, "predict", same_way_predict)], {})]
+                     [(feb_model, "predict", same_way_predict)], {}),
+                    ("bit 11 of the unwrap reference set",
+                     [(feb_model, "unwrap", unwrap_reference_bit11)], {}),
+                    ("bit 13 of the first down-chirp bin set",
+                     [(feb_model, "fit", down_reference_bit13)], {}),
+                    ("bit 11 of one partial product of the multiplier inverted",
+                     [(feb_model, "dechirp", dechirp_flipped), (feb_model, "fft_stage", fft_stage_flipped)],
+                     {"lanes": {}})]
     case.notes = ["In A's down-chirp windows the stronger B tone lies at bin 452, and A's own tone at "
-                  "340, where a claim of B moved the up-chirp way would predict it."]
+                  "340, where a claim of B moved the up-chirp way would predict it.",
+                  "P and Q are weak packets at half-bin offsets, so that their interpolated bins "
+                  "follow the least bit of the transform. Their up-chirp windows 1 to 6 start "
+                  f"{LATE_UP} samples late and their second down-chirp window {LATE_DOWN} samples late, "
+                  "which moves their tones by as many bins and takes the unwrap across more than "
+                  "224 bins from its reference."]
     return case
 
 
@@ -388,7 +472,7 @@ def check_case(case, system=None):
         with contextlib.ExitStack() as stack:
             for target, name, value in patches:
                 stack.enter_context(mock.patch.object(target, name, value))
-            changed = outcome(System(lanes=system.lanes, **settings).run(case.beats))
+            changed = outcome(System(**{"lanes": system.lanes, **settings}).run(case.beats))
         assert changed != reference, f"{case.name}: outcome unchanged with {label}"
     return run
 

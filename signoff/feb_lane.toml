@@ -42,10 +42,12 @@ load_ff = 10.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/feb_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # the ring memories stand in the top's testbench, which tests the lane in place
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/feb_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -77,3 +79,7 @@ reason = "the flag bit of a beat; the lane tells a header by win_first"
 what = "unread_input"
 names = ["test_mode"]
 reason = "part of the lane's scan interface; the lane has no reset synchronizer for it to bypass"
+
+[[coverage.exclude]]
+module = "feb_sine_rom"
+reason = "table entries whose index is odd but not 1 mod 8 are never addressed: the chirp's phase n*n + 512*n is 0 mod 4 for even n and 1 mod 8 for odd n, and every twiddle phase is even; the entries that are addressed are checked through the estimates, which match the model bit for bit"

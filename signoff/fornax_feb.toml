@@ -24,9 +24,11 @@ sdc = ["constraints/fornax_feb_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/feb_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/feb_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "feb_lane"
@@ -99,3 +101,7 @@ reason = "htrans[1] alone tells a transfer from an idle or busy cycle, and the b
 what = "unread_input"
 names = ["hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable register field lies in these bits"
+
+[[coverage.exclude]]
+module = "feb_sine_rom"
+reason = "table entries whose index is odd but not 1 mod 8 are never addressed: the chirp's phase n*n + 512*n is 0 mod 4 for even n and 1 mod 8 for odd n, and every twiddle phase is even; the entries that are addressed are checked through the estimates, which match the model bit for bit"

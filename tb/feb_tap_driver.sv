@@ -188,6 +188,19 @@ module feb_tap_driver (
     busy = 0;
   endtask
 
+  // any TMS sequence, bit 0 first, with tdo sampled before every rising edge
+  task automatic walk(input int length, input logic [63:0] modes, input logic [63:0] data_in,
+                      output logic [63:0] data_out);
+    bit bit_out;
+    busy = 1;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(modes[i], data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    busy = 0;
+  endtask
+
   task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [63:0] data_out;
     scan(1'b1, 4, {60'b0, code}, 0, data_out);

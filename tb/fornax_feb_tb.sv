@@ -1239,6 +1239,146 @@ module fornax_feb_tb;
     bist_control(4'b0000, previous);
   endtask
 
+  // fit and estimate arithmetic
+  function automatic longint unwrap(input longint value, input longint reference);
+    return reference + (((value - reference + 16384) & 32767) - 16384);
+  endfunction
+
+  function automatic logic [127:0] estimate_beats(input logic [4:0] tag, input logic [22:0] ts0,
+                                                 input logic [7:0] up_mask, input logic [1:0] down_mask,
+                                                 input longint sum_f, input longint sum_kf,
+                                                 input longint down_sum);
+    longint      num;
+    longint      rate;
+    longint      up_ref;
+    longint      down;
+    longint      diff;
+    longint      sto;
+    longint      cfo;
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+
+    num    = 2 * sum_kf - 7 * sum_f;
+    rate   = (num * 49932 + 32768) >>> 16;
+    up_ref = ((sum_f + 4) >>> 3) + ((5 * rate + 32) >>> 6);
+    down   = (down_sum + 1) >>> 1;
+    diff   = ((up_ref - down + 16384) & 32767) - 16384;
+    sto    = diff >>> 1;
+    cfo    = ((up_ref - sto + 16384) & 32767) - 16384;
+    beat0  = {tag, up_mask == 8'hFF && down_mask == 2'b11, up_mask, down_mask, ts0, 9'h0, cfo[15:0]};
+    beat1  = {sto[15:0], rate[31:0], 16'h0};
+    return {beat0, beat1};
+  endfunction
+
+  // one window of the candidate packet, sent once CAND_MAX holds the given value; with impulses
+  // its samples 0 and 256 are 0x7FFF + j0 and the rest zero, otherwise all samples are zero
+  localparam logic [4:0]  LIMIT_TAG = 5'd5;
+  localparam logic [22:0] LIMIT_TS0 = 23'h00_2000;
+
+  task automatic candidate_window(input logic [1:0] kind, input int k, input logic [8:0] coarse,
+                                  input bit impulses, input logic [31:0] cand_max,
+                                  input logic [31:0] windows);
+    logic [31:0] returned;
+
+    write_okay(REG_CAND_MAX, cand_max);
+    u_stream.beats[0] = {1'b1, kind, LIMIT_TAG, LIMIT_TS0 + 23'(512 * k), coarse};
+    for (int n = 0; n < 512; n++) begin
+      u_stream.beats[1 + n] = (impulses && (n == 0 || n == 256)) ? 40'h00_7FFF_0000 : 40'h0;
+    end
+    u_stream.gap_percent = 10;
+    u_stream.send(0, 513);
+    returned = 0;
+    for (int poll = 0; poll < 40 && returned != windows; poll++) begin
+      repeat (500) @(posedge clk);
+      read_okay(REG_WINDOWS, returned);
+    end
+    if (returned != windows) begin
+      fail($sformatf("window k = %0d with CAND_MAX %0d: WINDOWS is %0d, expected %0d", k, cand_max,
+                     returned, windows));
+    end
+  endtask
+
+  // CAND_MAX and the tracking tolerance as the lanes use them. The impulses at n = 0 and 256
+  // (phase 0) make a spectrum of equal even bins and zero odd ones, so the candidates are bins
+  // 0, 2, 4 and 6 in that order, and a granted bin b fits at exactly 64 * b. Zero samples give
+  // no candidate.
+  task automatic candidate_limits();
+    logic [31:0] data;
+    logic [31:0] drops [5];
+    longint      first;
+    longint      fit_0;
+    longint      fit_2;
+    longint      sum_f;
+    longint      sum_kf;
+
+    // k = 0 at tolerance 3 around coarse bin 8: bin 6, the fourth, is granted under CAND_MAX 0
+    // k = 1 at tolerance 1 around the claim at bin 6: three tried under CAND_MAX 3, none fitted
+    // k = 2 as k = 1, but under CAND_MAX 5 bin 6 is granted
+    // k = 8 around coarse bin 256: all four rejected; k = 9 with no candidate gives the estimate
+    first  = 64 * 6;
+    fit_0  = unwrap(64 * 6, first);
+    fit_2  = unwrap(64 * 6, first);
+    sum_f  = fit_0 + fit_2;
+    sum_kf = 0 * fit_0 + 2 * fit_2;
+    u_results.expected[0]    = estimate_beats(LIMIT_TAG, LIMIT_TS0, 8'b0000_0101, 2'b00, sum_f, sum_kf, 0);
+    u_results.expected_count = 1;
+    u_results.new_epoch();
+    u_results.ready_mode    = READY_RANDOM;
+    u_results.stall_percent = 30;
+
+    candidate_window(2'd0, 0, 9'd8, 1'b1, 32'd0, 32'd1);
+    write_okay(REG_CLAIM_TOL, 32'h0000_0101);
+    candidate_window(2'd1, 1, 9'd8, 1'b1, 32'd3, 32'd2);
+    candidate_window(2'd1, 2, 9'd8, 1'b1, 32'd5, 32'd3);
+    write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+    candidate_window(2'd2, 8, 9'd256, 1'b1, 32'd4, 32'd4);
+    candidate_window(2'd2, 9, 9'd0, 1'b0, 32'd4, 32'd5);
+    for (int poll = 0; poll < 20 && u_results.received < 1; poll++) begin
+      repeat (200) @(posedge clk);
+    end
+    void'(u_results.finish_epoch(1));
+
+    // the release frees the entry at once, since every window has returned
+    u_stream.beats[0] = {1'b1, 2'd3, LIMIT_TAG, LIMIT_TS0 + 23'(512 * 10), 9'd0};
+    u_stream.send(0, 1);
+    repeat (50) @(posedge clk);
+    expect_register(REG_ENTRIES, (32'(CLAIM_ENTRIES) << 16) | CLAIM_ENTRIES);
+    expect_register(REG_WINDOWS, 32'd5);
+    expect_register(REG_ESTIMATES, 32'd1);
+    drops = '{REG_DROP_TAG, REG_DROP_START, REG_DROP_INACTIVE, REG_DROP_SHORT, REG_DROP_LONG};
+    foreach (drops[i]) begin
+      expect_register(drops[i], 32'h0);
+    end
+    read_okay(REG_MAX_WINDOW_CYCLES, data);
+    if (data == 0 || data > 6000) begin
+      fail($sformatf("MAX_WINDOW_CYCLES is %0d after the candidate windows, outside 1 to 6000", data));
+    end
+    u_results.ready_mode = READY_ALWAYS;
+    write_okay(REG_CAND_MAX, CAND_MAX_RESET);
+  endtask
+
+  // with test_mode high hresetn acts without its synchronizer, so the transfers from the first
+  // hclk edge after it rises are served
+  task automatic transfers_in_test_mode();
+    u_ahb.acquire();
+    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+    u_ahb.add(1'b1, 1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0002);
+    u_ahb.add(1'b1, 1'b0, REG_CAND_MAX, 3'd2, 32'h0);
+    pulse_hresetn_aligned();
+    u_ahb.execute();
+    if (u_ahb.result_status[0] != AHB_OKAY || u_ahb.result_rdata[0] !== ID_VALUE) begin
+      fail($sformatf("read of ID on the first hclk edge after hresetn with test_mode high: expected OKAY 0x%08h, seen %s 0x%08h",
+                     ID_VALUE, status_name(u_ahb.result_status[0]), u_ahb.result_rdata[0]));
+    end
+    if (u_ahb.result_status[1] != AHB_OKAY || u_ahb.result_status[2] != AHB_OKAY ||
+        u_ahb.result_rdata[2] !== 32'h0000_0002) begin
+      fail($sformatf("write and read of CAND_MAX after hresetn with test_mode high: expected OKAY, OKAY 0x00000002, seen %s, %s 0x%08h",
+                     status_name(u_ahb.result_status[1]), status_name(u_ahb.result_status[2]),
+                     u_ahb.result_rdata[2]));
+    end
+    write_okay(REG_CAND_MAX, CAND_MAX_RESET);
+  endtask
+
   task automatic test_regs();
     logic [31:0] data;
     logic [63:0] tap_out;
@@ -1387,6 +1527,9 @@ module fornax_feb_tb;
     write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
 
+    // CAND_MAX and CLAIM_TOL in use
+    candidate_limits();
+
     // test access port: IDCODE after trst_n without an instruction
     u_tap.shift_dr(32, 64'h0, tap_out);
     if (tap_out[31:0] !== IDCODE_VALUE) begin
@@ -1420,6 +1563,28 @@ module fornax_feb_tb;
       end
     end
 
+    // Capture-IR straight to Update-IR loads the captured 0101, which selects BYPASS
+    tap_instruction(IR_IDCODE);
+    u_tap.walk(6, 64'b01_1011, 64'h0, tap_out);
+    u_tap.shift_dr(12, 64'h0000_0000_0000_0B2D, tap_out);
+    if (tap_out[11:0] !== {11'h32D, 1'b0}) begin
+      fail($sformatf("BYPASS after Capture-IR, Exit1-IR, Update-IR: expected %b, seen %b", {11'h32D, 1'b0},
+                     tap_out[11:0]));
+    end
+
+    // IDCODE shifted in two halves through Pause-IR, the second leaving by Exit2-IR to Update-IR
+    u_tap.walk(16, 64'b0110_1001_0010_0011, 64'(IR_IDCODE[0]) << 4 | 64'(IR_IDCODE[1]) << 5 |
+               64'(IR_IDCODE[2]) << 10 | 64'(IR_IDCODE[3]) << 11, tap_out);
+    captured = {tap_out[11], tap_out[10], tap_out[5], tap_out[4]};
+    if (captured !== IR_CAPTURE) begin
+      fail($sformatf("Capture-IR through Pause-IR: expected %b, seen %b", IR_CAPTURE, captured));
+    end
+    u_tap.shift_dr(32, 64'h0, tap_out);
+    if (tap_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE loaded through Pause-IR and Exit2-IR: expected 0x%08h, seen 0x%08h",
+                     IDCODE_VALUE, tap_out[31:0]));
+    end
+
     // Test-Logic-Reset by TMS loads IDCODE
     tap_instruction(IR_BYPASS);
     u_tap.reset_by_tms();
@@ -1442,6 +1607,14 @@ module fornax_feb_tb;
     bist_control(4'b0000, previous);
     if (previous !== 4'b0010) begin
       fail($sformatf("MBIST_CTRL capture: expected 0010, seen %b", previous));
+    end
+
+    // Capture-DR straight to Update-DR writes back the captured value
+    bist_control(4'b0010, previous);
+    u_tap.walk(5, 64'b0_1101, 64'h0, tap_out);
+    bist_control(4'b0000, previous);
+    if (previous !== 4'b0010) begin
+      fail($sformatf("MBIST_CTRL after Capture-DR, Exit1-DR, Update-DR: expected 0010, seen %b", previous));
     end
     expect_no_run(300, "after MBIST_CTRL writes without a run request");
 
@@ -1490,6 +1663,59 @@ module fornax_feb_tb;
       end
     join
     trst_then_idcode();
+
+    // test_mode high: hresetn bypasses its synchronizer, and the run request stays out of the core
+    test_mode = 1'b1;
+    transfers_in_test_mode();
+    bist_control(4'b0001, previous);
+    expect_no_run(300, "with test_mode and the run request high");
+    bist_control(4'b0000, previous);
+    test_mode = 1'b0;
+    expect_no_run(300, "after test_mode fell with the run request low");
+    bist_status(status);
+    if (status !== 20'h0) begin
+      fail($sformatf("MBIST_STATUS after a run request under test_mode: expected 0x00000, seen 0x%05h",
+                     status));
+    end
+  endtask
+
+  // a run that ends done with exactly these memory flags
+  task automatic bist_run_faults(input bit checkerboard, input logic [15:0] flags);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    logic [19:0] expected;
+    string       background;
+    int          cycles;
+
+    expected = {flags, 2'b00, |flags, 1'b1};
+    background = checkerboard ? "checkerboard" : "solid";
+    bist_control({2'b00, checkerboard, 1'b1}, previous);
+    wait_s_ready(1'b0, 100, cycles);
+    if (cycles < 0) begin
+      fail("s_ready did not fall within 100 cycles of a memory BIST start");
+    end
+    status = '0;
+    for (int poll = 0; poll < 200 && status[0] !== 1'b1; poll++) begin
+      bist_status(status);
+      if (status[0] !== 1'b1 && status !== 20'h00004) begin
+        fail($sformatf("MBIST_STATUS during a run with faults: expected busy alone, seen 0x%05h", status));
+        break;
+      end
+    end
+    if (status !== expected) begin
+      fail($sformatf("MBIST_STATUS after a run with faults (%s): expected 0x%05h, seen 0x%05h",
+                     background, expected, status));
+    end
+    wait_s_ready(1'b1, 5000, cycles);
+    if (cycles < 0) begin
+      fail("s_ready did not rise within 5000 cycles of the BIST result");
+    end
+    bist_control(4'b0000, previous);
+    bist_status(status);
+    if (status !== expected) begin
+      fail($sformatf("MBIST_STATUS after the request fell (%s, faults): expected 0x%05h, seen 0x%05h",
+                     background, expected, status));
+    end
   endtask
 
   task automatic test_mbist();
@@ -1520,6 +1746,24 @@ module fornax_feb_tb;
     $display("memory BIST, checkerboard background: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
              run_start_latency, last_run_time);
     bist_control(4'b0000, previous);
+
+    // stuck cells in ring slot 1 and in one memory of each lane fail under both backgrounds, and
+    // shorts between neighbouring bits in ring slot 3 and in another memory of each lane only
+    // under the checkerboard
+    feb_sram_fault_pkg::add_stuck_at("u_ring.u_slot1", 37, 5, 1'b0);
+    feb_sram_fault_pkg::add_bridge("u_ring.u_slot3", 300, 12);
+    feb_sram_fault_pkg::add_stuck_at("u_lane0.u_win_mem", 0, 0, 1'b1);
+    feb_sram_fault_pkg::add_bridge("u_lane0.u_bank1", 200, 20);
+    feb_sram_fault_pkg::add_bridge("u_lane1.u_bank0", 511, 30);
+    feb_sram_fault_pkg::add_stuck_at("u_lane1.u_bank1", 128, 17, 1'b1);
+    feb_sram_fault_pkg::add_bridge("u_lane2.u_win_mem", 64, 2);
+    feb_sram_fault_pkg::add_stuck_at("u_lane2.u_bank0", 255, 9, 1'b0);
+    feb_sram_fault_pkg::add_bridge("u_lane3.u_win_mem", 5, 0);
+    feb_sram_fault_pkg::add_stuck_at("u_lane3.u_bank1", 511, 31, 1'b0);
+    bist_run_faults(1'b0, 16'b1000_1010_0001_0010);
+    bist_run_faults(1'b1, 16'b1010_1111_0101_1010);
+    feb_sram_fault_pkg::clear_faults();
+    $display("memory BIST with faults in ten memories: flags as expected under both backgrounds");
     pulse_hresetn();
     pulse_rst_n();
     wait_core_ready();
