@@ -13,11 +13,11 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+# the project's memory models, which the bench can give faults, package first
 SRAM_MODELS = [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "tb/models/feb_sram_fault_pkg.sv",
+    "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
+    "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
 ]
 
 
@@ -34,14 +34,13 @@ def main():
     design = json.load(open(args.design))
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
-    sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
     os.makedirs(args.out, exist_ok=True)
 
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
         for name in SRAM_MODELS:
-            handle.write(os.path.join(sram_dir, name) + "\n")
+            handle.write(name + "\n")
         for name in design["files"] + bench["files"]:
             handle.write(name + "\n")
 
