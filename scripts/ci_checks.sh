@@ -39,6 +39,9 @@ step model python3 -m pytest -q model
 step designs python3 scripts/make_designs.py --check
 step lane-bench signoff run signoff/feb_lane.toml -j $cores --only $source_checks --out build/ci/feb_lane.bench
 step top-bench signoff run signoff/fornax_feb.toml -j $cores --only $source_checks --out build/ci/fornax_feb.bench
+# coverage of each level by the top's bench, from RTL freeze on
+step lane-coverage signoff run signoff/feb_lane.toml -j $cores --only coverage --out build/ci/feb_lane.coverage
+step top-coverage signoff run signoff/fornax_feb.toml -j $cores --only coverage --out build/ci/fornax_feb.coverage
 # mutants of the whole RTL, lanes included, through the top's bench
 step top-mutants signoff run signoff/fornax_feb.toml -j 6 --only mutants --out build/ci/fornax_feb.mutants
 
