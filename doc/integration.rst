@@ -41,9 +41,24 @@ Clocks at the ports
 
 Port budgets are counted from the mean arrival of ``clk`` at the block's registers, not from the
 ``clk`` pin. The channelizer's register that drives ``s_data`` and the demodulator's register that
-takes ``m_data`` must therefore be clocked within the budget of that arrival. The figure for each
-corner is written into the timing views and stated in the run record of the final database; it is
-not known before the block's clock tree is built. The block's budgets are 3.4 ns on the sample
+takes ``m_data`` must therefore be clocked within the budget of that arrival. On the final
+database of ``runs/top_route_2.rst``, sign-off reads the mean arrival of ``clk`` at the top's 4,004
+clock sinks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival of ``clk`` (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.605
+   * - typical, 1.20 V, 25 C
+     - 1.650
+   * - fast, 1.32 V, -40 C
+     - 1.118
+
+The figures change with every new clock tree and are given again in the run record of each final
+database. The block's budgets are 3.4 ns on the sample
 stream, 4.3 ns on the result stream, 9 ns on AHB-Lite (to ``hclk``) and 22 ns on the TAP (to
 ``tck``), each taken by logic outside the block.
 

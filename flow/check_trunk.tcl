@@ -147,7 +147,7 @@ set narrow_length 0
 set pin_access_count 0
 set pin_access_length 0
 
-# a narrow piece within 3 um of one of its net's pins is the router's taper into that pin, which
+# a narrow piece that lies within 3 um of one of its net's pins is the router's taper into that pin, which
 # the rule leaves at the default width by design, and is counted apart
 proc pin_access { net shape } {
   set reach [expr { 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
@@ -159,8 +159,8 @@ proc pin_access { net shape } {
     lappend boxes [$bterm getBBox]
   }
   foreach box $boxes {
-    if { [$shape xMin] <= [$box xMax] + $reach && [$shape xMax] >= [$box xMin] - $reach
-         && [$shape yMin] <= [$box yMax] + $reach && [$shape yMax] >= [$box yMin] - $reach } {
+    if { [$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
+         && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach } {
       return 1
     }
   }

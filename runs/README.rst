@@ -7,8 +7,9 @@ hold at the fast corner. A placed row has estimated parasitics and ideal clocks 
 mode, and its hold is shown for completeness only. A routed row has the built tree and the
 extracted parasitics, with the test pins free as in the flow's constraints. Overflow is that of
 global routing after its extra iterations, and DRC the router's count of violations. Area is the
-cell and macro area without fill, and its share of the core. Sign-off's own figures are in the
-run records.
+cell and macro area without fill, and its share of the core. Rows before ``top_route_2`` were
+extracted with the platform's cut resistance, a tenth of the technology LEF's, and read higher
+than sign-off. Sign-off's own figures are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -73,12 +74,33 @@ run records.
      - 0
      - 21
      - 5,505,064 (57%)
+   * - `top_route_2`_
+     - ``feb_lane``
+     - ``3110c17186b8``
+     - routed, ECO
+     - +0.613
+     - 0.000
+     - +0.134
+     - 0
+     - 0
+     - 538,980 (51%)
+   * - `top_route_2`_
+     - ``fornax_feb``
+     - ``d9005670df89``
+     - routed, ECO
+     - +0.540
+     - 0.000
+     - +0.112
+     - 0
+     - 0
+     - 5,522,513 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_place_2: top_place_2.rst
 .. _lane_route_1: lane_route_1.rst
 .. _top_route_1: top_route_1.rst
+.. _top_route_2: top_route_2.rst
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.
@@ -124,6 +146,12 @@ Cell counts
      - 20,948
      - 1,468
      - 19,480
+     - 4,137
+   * - ``fornax_feb``, 8 entries, packed valid flags (``top_route_2``)
+     - synthesis
+     - 21,073
+     - 1,459
+     - 19,614
      - 4,137
    * - ``fornax_feb``, 8 entries
      - placed (scan stitched, repaired)
