@@ -30,10 +30,10 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci checks signoff all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks signoff views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
-all: gds-lane abstract-lane gds-top images images-final
+all: gds-lane abstract-lane gds-top views-top images images-final
 
 # a stage's stamp holds the hash of its inputs' content, and of its settings, and changes only with them
 define stamp
@@ -172,8 +172,8 @@ $(eval $(call later_stages,feb_lane,LANE_SDC))
 # the routed lane's abstract for the top: LEF, and a timing model for each corner from its own session
 abstract-lane: $(LANE)/views/feb_lane.lef
 
-$(LANE)/abstract.stamp: $(LANE)/route.stamp FORCE
-	$(call stamp,$(LANE)/route.stamp $(LANE_SDC_FILES) $(ROOT)/flow/abstract.tcl)
+$(LANE)/abstract.stamp: $(LANE)/eco.stamp FORCE
+	$(call stamp,$(LANE)/eco.stamp $(LANE_SDC_FILES) $(ROOT)/flow/abstract.tcl)
 
 $(LANE)/views/feb_lane.lef: $(LANE)/abstract.stamp $(LANE)/final/feb_lane.gds
 	rm -rf $(LANE)/views && mkdir -p $(LANE)/views/sdc
@@ -235,6 +235,24 @@ gds-top: $(TOP)/final/fornax_feb.gds
 
 $(eval $(call later_stages,fornax_feb,TOP_SDC,$(ROOT)/flow/clock_trunk.tcl $(LANE)/final/feb_lane.gds,\
   $(ROOT)/flow/block_diodes.tcl))
+
+# the top's hand-off views: LEF, and a timing model for each corner from its own session, beside
+# the final GDS, netlist, SPEF and the constraints by mode
+views-top: $(TOP)/views/fornax_feb.lef
+
+$(TOP)/abstract.stamp: $(TOP)/eco.stamp FORCE
+	$(call stamp,$(TOP)/eco.stamp $(TOP_SDC_FILES) $(ROOT)/flow/abstract.tcl)
+
+$(TOP)/views/fornax_feb.lef: $(TOP)/abstract.stamp $(TOP)/final/fornax_feb.gds
+	rm -rf $(TOP)/views && mkdir -p $(TOP)/views/sdc
+	for file in $(TOP_SDC_FILES); do grep -v set_driving_cell $$file > $(TOP)/views/sdc/$$(basename $$file); done
+	for corner in fast typ slow; do \
+	  $(call flow,fornax_feb,$(TOP_SDC)) run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP)/views ABSTRACT_ODB=$(TOP)/final/6_final.odb \
+	    ABSTRACT_SPEF=$(TOP)/final/6_final.spef \
+	    ABSTRACT_SDC=$(TOP)/views/sdc/$(notdir $(TOP_SDC)) > $(TOP)/views/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/views/abstract_$$corner.log; exit 1; }; \
+	done
 
 # pictures of the placed levels, from their DEFs
 images: $(LANE)/place/feb_lane.png $(TOP)/place/fornax_feb.png

@@ -15,11 +15,15 @@ Views
      - State
    * - Lane LEF abstract and Liberty (slow, typical, fast)
      - ``make abstract-lane``
-     - From the placed lane; each corner is written in a session of its own, from constraints
-       without driving cells.
-   * - Top GDS with the lane GDS merged, LEF, Liberty, netlist and SPEF
-     - 
-     - Not built yet: the levels are placed but not routed.
+     - From the routed lane after its ECO stage; each corner is written in a session of its own,
+       from constraints without driving cells. Each input's gate area is given on every layer.
+   * - Top GDS with the lane GDS merged, netlist and SPEF
+     - ``make gds-top``
+     - ``build/fornax_feb/final/`` (``fornax_feb.gds``, ``fornax_feb.v``, ``6_final.spef``), from
+       the routed top after its ECO stage.
+   * - Top LEF abstract and Liberty (slow, typical, fast)
+     - ``make views-top``
+     - ``build/fornax_feb/views/``, written as the lane's are.
    * - SDC
      - ``constraints/fornax_feb_func.sdc`` and the three test modes
      - The block's own constraints, by mode.
