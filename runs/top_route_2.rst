@@ -115,8 +115,12 @@ cells), parasitics, corners, slack (setup +0.296 ns at the slow corner into
 ``u_claim_table.ret_final_q``, hold +0.110 ns at the fast corner into a ring memory's data pin),
 clocks, electrical, sdc, constrained and exceptions. Its lvs check stopped on the lane
 (``inside/feb_lane``: nothing yet showed the lane clean), because the lane's run was still going
-when it looked. The kit's DRC decks had not ended when this record was written, so the run has not
-reached its verdict or its record row.
+when it looked; once the lane's run had passed, a run of lvs and levels alone passed both (`signoff_fornax_feb_3
+<signoff_fornax_feb_3.txt>`_). The kit's DRC decks run flat over the whole 9.8 mm2, four at a time; after 45
+minutes none had ended, and the run was stopped there, without its verdict or its record row (see
+`signoff_fornax_feb_2 <signoff_fornax_feb_2.txt>`_). The lane's nine decks take 105 CPU minutes
+in all on its 1.1 mm2, and on the layout of ``top_route_1`` three of the top's decks had run 83 CPU
+minutes each without ending, so a DRC run of the top needs several hours on its own.
 
 .. code-block:: text
 
