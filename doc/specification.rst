@@ -447,7 +447,9 @@ Power grid
 ----------
 
 Supply enters through five VDD and five VSS TopMetal2 taps, three on the north edge and two on the
-south. TopMetal2 runs east to west over the whole die and TopMetal1 north to south. North-south
+south. Each tap is a 5 um stub from the die edge to the nearest strap of its net, and it passes
+the other net's strap through a gap of 15 um cut in that strap. TopMetal2 runs east to west over
+the whole die and TopMetal1 north to south. North-south
 current over the lane row flows in top-owned TopMetal1 risers (two 8 um straps in each channel and
 beside the outer lanes) and in the lanes' own TopMetal1. In the south half the top has Metal1
 rails, TopMetal1 and TopMetal2 straps, and Metal5 straps across the ring memories' Metal4 supply
