@@ -106,6 +106,11 @@ ROUTE_INPUTS = $(ROOT)/flow/fill.tcl
 # $(call restart,level,files) puts a saved database back where the stock flow looks for it
 restart = mkdir -p $(BUILD)/$(1)/$(call RESULTS,$(1)) && cp $(2) $(BUILD)/$(1)/$(call RESULTS,$(1))/
 
+# the database that each level's final stage streams: the lane's from the ECO, the top's from the
+# trunk stage after it
+FINAL_FROM_feb_lane = eco
+FINAL_FROM_fornax_feb = trunk
+
 # $(call later_stages,level,sdc,more inputs of the tree,more inputs of global routing) writes the
 # rules from the tree to the stream
 define later_stages
@@ -155,9 +160,9 @@ $(BUILD)/$(1)/eco/5_route.odb: $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/route/5_rou
 # the final database, DEF, netlist and extracted parasitics, and the stream with the cells' and
 # the macros' layouts merged in; the flow's layer file finds its LEFs from the DEF's folder, so
 # the DEF is streamed where the flow wrote it and copied after
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/eco/5_route.odb
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/$(FINAL_FROM_$(1))/5_route.odb
 	rm -f $(BUILD)/$(1)/$(call RESULTS,$(1))/6_*
-	$$(call restart,$(1),$(BUILD)/$(1)/eco/5_route.odb $(BUILD)/$(1)/eco/5_route.sdc)
+	$$(call restart,$(1),$(BUILD)/$(1)/$(FINAL_FROM_$(1))/5_route.odb $(BUILD)/$(1)/$(FINAL_FROM_$(1))/5_route.sdc)
 	$$(call flow,$(1),$$($(2)),route) do-finish do-gds
 	$$(call flow,$(1),$$($(2)),route) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=final REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
@@ -236,12 +241,23 @@ gds-top: $(TOP)/final/fornax_feb.gds
 $(eval $(call later_stages,fornax_feb,TOP_SDC,$(ROOT)/flow/clock_trunk.tcl $(LANE)/final/feb_lane.gds,\
   $(ROOT)/flow/block_diodes.tcl))
 
+# the trunk's tapers away from pins at the trunk's rule again (flow/trunk_width.tcl), after the ECO
+$(TOP)/trunk.stamp: $(TOP)/eco.stamp FORCE
+	$(call stamp,$(TOP)/eco.stamp $(ROOT)/flow/trunk_stage.tcl $(ROOT)/flow/trunk_width.tcl)
+
+$(TOP)/trunk/5_route.odb: $(TOP)/trunk.stamp $(TOP)/eco/5_route.odb
+	mkdir -p $(TOP)/trunk
+	$(call restart,fornax_feb,$(TOP)/eco/5_route.odb $(TOP)/eco/5_route.sdc)
+	$(call flow,fornax_feb,$(TOP_SDC),route) run RUN_SCRIPT=$(ROOT)/flow/trunk_stage.tcl RUN_LOG_NAME_STEM=5_5_trunk \
+	  TRUNK_RULE=clock_trunk TRUNK_ODB=$(TOP)/trunk/5_route.odb
+	cp $(TOP)/eco/5_route.sdc $(TOP)/trunk/
+
 # the top's hand-off views: LEF, and a timing model for each corner from its own session, beside
 # the final GDS, netlist, SPEF and the constraints by mode
 views-top: $(TOP)/views/fornax_feb.lef
 
-$(TOP)/abstract.stamp: $(TOP)/eco.stamp FORCE
-	$(call stamp,$(TOP)/eco.stamp $(TOP_SDC_FILES) $(ROOT)/flow/abstract.tcl)
+$(TOP)/abstract.stamp: $(TOP)/trunk.stamp FORCE
+	$(call stamp,$(TOP)/trunk.stamp $(TOP_SDC_FILES) $(ROOT)/flow/abstract.tcl)
 
 $(TOP)/views/fornax_feb.lef: $(TOP)/abstract.stamp $(TOP)/final/fornax_feb.gds
 	rm -rf $(TOP)/views && mkdir -p $(TOP)/views/sdc
