@@ -17,13 +17,15 @@ foreach tap $supply_taps {
 }
 
 # core grid: rails; TopMetal1 risers in the channels beside the lanes and straps in the south half,
-# which the lanes cut; TopMetal2 east to west across the whole die, 5 um apart, so that TM2.bR holds
+# which the lanes cut; TopMetal2 east to west across the whole die, 10 um wide and 5 um apart, so
+# that TM2.bR (5 um beside a line wider than 5 um) holds; at 5 um wide the top's drop reached 1.03%
+# of VSS against its 1.0% share, four fifths of it on TopMetal2 within 100 um of the taps
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 8.0 -spacing 6.0 -pitch $riser_pitch -offset $riser_offset
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -pitch [expr { $riser_pitch / 5 }] \
   -offset [expr { $riser_offset + $riser_pitch / 10 }]
-add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 40.0 -offset 7.5
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
