@@ -42,16 +42,46 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# repair, with the flow's capacitance, slew and hold margins; setup keeps 0.15 ns for the paths into
-# and out of the lanes, which flat timing reads about 0.1 ns worse than the lanes' views, and the
-# port buffers stay, since sign-off wants one between each port and its logic
+# repair, with the flow's capacitance, slew and hold margins; setup keeps ECO_SETUP_MARGIN (0.15 ns
+# unless the level sets it) for the paths into and out of the lanes, which flat timing reads about
+# 0.1 ns worse than the lanes' views, and the port buffers stay, since sign-off wants one between
+# each port and its logic
 set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0 }]
 set slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0 }]
 set hold_margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15 }]
 remove_fillers
 global_route -start_incremental
+
+# the repair buffers no routed net, and sizes its driver only; where a level sets ECO_SLOW_NET_PCT,
+# each net with a pin whose slew on the extracted wires exceeds that share of the Liberty limit
+# loses its wire first, so that the repair may buffer it, and is routed again with the others
+if { [info exists ::env(ECO_SLOW_NET_PCT)] } {
+  set limit_ns [expr { $::env(ECO_SLOW_NET_PCT) / 100.0 * 2.5074 }]
+  set_max_transition $limit_ns [current_design]
+  report_check_types -max_slew -violators > $::env(ECO_DIR)/slow_pins.rpt
+  set_max_transition 100 [current_design]
+  set slow_nets {}
+  set file [open $::env(ECO_DIR)/slow_pins.rpt]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if { $net ne "" && [get_full_name $net] ni $slow_nets } {
+        lappend slow_nets [get_full_name $net]
+      }
+    }
+  }
+  close $file
+  foreach name $slow_nets {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $slow_nets] nets with a pin slower than [format %.2f $limit_ns] ns lose their wires before the repair"
+}
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # a buffer between each data input and its logic, which sign-off wants; the placer's port buffers
