@@ -1,13 +1,14 @@
 # the clock trunk at its rule's width end to end: the router leaves some pieces of a net with a
 # non-default rule at the default width (a taper), also where no pin is near; each such piece of
-# the trunk's nets gets the rule again, except a piece that lies wholly within TRUNK_PIN_REACH um of
-# one of its net's pins, which stays the router's taper into that pin; a path without a wire segment
+# the trunk's nets gets the rule again, except a piece that lies wholly within PIN_REACH_UM of one
+# of its net's pins, which stays the router's taper into that pin; a path without a wire segment
 # (a via or a patch alone) stays as it is. A piece that at full width would come closer than the
 # rule's spacing to a supply shape (the router narrows a jog beside a strap's via pad so) is moved
-# sideways by the shortfall, at most TRUNK_SHIFT_MAX, together with the ends of the pieces that meet
-# it; where that does not clear it, it stays narrow and is reported. The wires are decoded and
-# written again op by op, with every junction pointing at the same point as before
-# usage: widen_trunk TRUNK_RULE_NAME PIN_REACH_UM; prints one line a net and a total
+# sideways by the shortfall, at most SHIFT_MAX_UM, together with the ends of the pieces that meet
+# it, and a piece that the move shrinks to nothing goes; where that does not clear it, it stays
+# narrow and is reported. The wires are decoded and written again op by op, with every junction
+# pointing at the same point as before. Spacing to signal wires is left to the checks.
+# usage: widen_trunk RULE_NAME PIN_REACH_UM ?SHIFT_MAX_UM?; prints one line a net and a total
 
 proc trunk_path_near_pin { boxes points reach } {
   foreach box $boxes {
@@ -112,7 +113,7 @@ proc trunk_shift_points { paths line axis low high delta } {
   return $result
 }
 
-proc widen_trunk { rule_name reach_um {shift_max_um 0.1} } {
+proc widen_trunk { rule_name reach_um {shift_max_um 0.5} } {
   set block [ord::get_db_block]
   set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
   set rule "NULL"
