@@ -30,7 +30,7 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci checks signoff views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks signoff drc-extra-top views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
 all: gds-lane abstract-lane gds-top views-top images images-final
@@ -340,6 +340,14 @@ signoff: all
 	done; \
 	grep -q '^checks passed' $(BUILD)/checks.log || { echo "project checks: not all passed"; status=1; }; \
 	exit $$status
+
+# the top's DRC with the kit's extra rules, which the whole run leaves out (signoff/fornax_feb.toml,
+# [decks]): the same configuration without that setting, written under build/, DRC alone
+drc-extra-top:
+	mkdir -p $(BUILD)/signoff && { echo 'name = "fornax_feb"'; \
+	  sed -e '/^\[decks\]/,/^extra_rules/d' $(ROOT)/signoff/fornax_feb.toml; } > $(BUILD)/signoff/fornax_feb_extra.toml
+	cd $(ROOT) && signoff run $(BUILD)/signoff/fornax_feb_extra.toml -j $(SIGNOFF_CORES) --only drc \
+	  --out $(BUILD)/signoff/fornax_feb.drc_extra 2>&1 | tee $(BUILD)/signoff/fornax_feb.drc_extra.log
 
 # the landing checks that CI runs
 ci:

@@ -22,6 +22,12 @@ sdc = ["constraints/fornax_feb_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/fornax_feb_mbist.sdc"]
 
+# the kit's extra rules run flat, one deck to a core, and took over 80 minutes a deck on this
+# 9.8 mm2 die (over two hours in all); as at a release of over 10,000 cells, the whole run leaves
+# them out, and a DRC run of its own with them stands in runs/ (make drc-extra-top)
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/feb_sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
