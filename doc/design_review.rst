@@ -109,7 +109,9 @@ cover that has not run yet says so.
        held low under ``test_mode``; settings captured in ``clk`` at the start; ``rst_n`` and
        ``hresetn`` pulsed after a test; core reads use the same handshake.
      - ``test=malformed`` (tag check), ``test=regs``, ``test=mbist``; the shift-mode enable gating
-       by the scan shift simulation (not run yet).
+       by the scan shift simulation (``make check-scan-shift``), which checks that every memory
+       enable stays low while the 44 chains shift, and passes on the final netlists of
+       ``top_route_3``.
    * - B1
      - No level counted the north-south supply path over the lanes, so about 0.3% of drop fell
        between the shares and the sum reached 2.4% at 1.25 times the power.
@@ -117,8 +119,9 @@ cover that has not run yet says so.
      - Top-owned TopMetal1 risers in the channels and margins, the lane's sources where the top's
        TopMetal2 straps cross its TopMetal1 pins, and a flat analysis with the ten taps as the only
        sources.
-     - The lane's and top's sign-off ``ir`` with those sources, and the flat IR script (not run
-       yet: the levels are not routed).
+     - The lane's and top's sign-off ``ir`` with those sources, and the flat IR script
+       (``make check-flat-ir``). On ``top_route_3``: lane 0.038%, top 0.63% VDD and 0.77% VSS in
+       sign-off; flat 0.707% VDD and 0.673% VSS against 1.6%.
    * - B2
      - Minor: the TDO window is 2.74 ns, not 3 ns; the TopMetal2 spacing rule applies where either
        line is over 5 um wide; the ring SRAMs need Metal5 straps; the lane SRAMs' Metal5 straps stay
@@ -149,7 +152,8 @@ cover that has not run yet says so.
      - The current-density check runs on the flat top-and-lanes analysis with the ten taps as the
        only sources, over every lane and top segment and via.
      - ``make check-current-density`` (``scripts/flat_ir.py``), on the flat grid of the final
-       layouts with the lanes' TopMetal1 carrying the through current.
+       layouts with the lanes' TopMetal1 carrying the through current. On ``top_route_3`` the worst
+       is 49.7% of the LEF's limit at 1.25 times the power, in a TopMetal2 tap stub (limit 60%).
    * - S4
      - A start on a release-pending tag is dropped, and the new packet's later windows join the old
        context and keep the entry from being freed.

@@ -20,7 +20,8 @@ Views
    * - Top GDS with the lane GDS merged, netlist and SPEF
      - ``make gds-top``
      - ``build/fornax_feb/final/`` (``fornax_feb.gds``, ``fornax_feb.v``, ``6_final.spef``), from
-       the routed top after its ECO stage.
+       the routed top after its ECO stage and the trunk stage that widens the clock trunk's
+       narrow pieces.
    * - Top LEF abstract and Liberty (slow, typical, fast)
      - ``make views-top``
      - ``build/fornax_feb/views/``, written as the lane's are.
@@ -46,8 +47,9 @@ Clocks at the ports
 Port budgets are counted from the mean arrival of ``clk`` at the block's registers, not from the
 ``clk`` pin. The channelizer's register that drives ``s_data`` and the demodulator's register that
 takes ``m_data`` must therefore be clocked within the budget of that arrival. On the final
-database of ``runs/top_route_2.rst``, sign-off reads the mean arrival of ``clk`` at the top's 4,004
-clock sinks as follows.
+database of ``runs/top_route_3.rst``, sign-off's clocks check reads the mean arrival of ``clk`` at
+the 173 registers that it counts as the top's port registers as follows (on ``top_route_2`` this
+table gave the mean over 4,004 of the top's clock sinks).
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +57,11 @@ clock sinks as follows.
    * - Corner
      - Mean arrival of ``clk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 2.605
+     - 2.257
    * - typical, 1.20 V, 25 C
-     - 1.650
+     - 1.434
    * - fast, 1.32 V, -40 C
-     - 1.118
+     - 0.976
 
 The figures change with every new clock tree and are given again in the run record of each final
 database. The block's budgets are 3.4 ns on the sample

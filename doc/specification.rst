@@ -437,7 +437,10 @@ Clock tree
 twice as an H-tree to the four lane clock pins, so all four lanes see the same trunk length. The
 top's own leaves hang from the same trunk and are balanced to the lane latency that the lane's
 timing view gives. Trunk segments are at least three times the minimum width (0.6 um on Metal4 and
-Metal5) with double spacing. The budget is about 2.5 ns of trunk and 1.5 ns inside a lane against
+Metal5) with double spacing. Only where a trunk wire enters a pin, within 3 um of it, does it narrow
+to the pin's width; after the ECO a stage of its own (``flow/trunk_width.tcl``) puts every other
+piece that the router left at the default width back at the trunk's width, moving a jog sideways
+where a supply via pad would otherwise come closer than the double spacing. The budget is about 2.5 ns of trunk and 1.5 ns inside a lane against
 the limit of 5.9 ns from the corner pin, and skew must stay within 0.7 ns over all core registers,
 measured flat over the flip-flops of the top and the four lanes. The memories' clock pins are timed
 by sign-off's setup and hold checks, and their arrival is reported beside the skew.
@@ -449,7 +452,8 @@ Power grid
 Supply enters through five VDD and five VSS TopMetal2 taps, three on the north edge and two on the
 south. Each tap is a 5 um stub from the die edge to the nearest strap of its net, and it passes
 the other net's strap through a gap of 15 um cut in that strap. TopMetal2 runs east to west over
-the whole die and TopMetal1 north to south. North-south
+the whole die, in straps 10 um wide and 5 um apart at a pitch of 40 um for each net, and TopMetal1
+north to south. North-south
 current over the lane row flows in top-owned TopMetal1 risers (two 8 um straps in each channel and
 beside the outer lanes) and in the lanes' own TopMetal1. In the south half the top has Metal1
 rails, TopMetal1 and TopMetal2 straps, and Metal5 straps across the ring memories' Metal4 supply

@@ -94,6 +94,16 @@ than sign-off. Sign-off's own figures are in the run records.
      - 0
      - 0
      - 5,522,513 (57%)
+   * - `top_route_3`_
+     - ``fornax_feb``
+     - ``d9005670df89``
+     - routed, ECO, trunk stage
+     - +0.590
+     - 0.000
+     - +0.110
+     - 2
+     - 0
+     - 5,525,839 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -101,6 +111,11 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _lane_route_1: lane_route_1.rst
 .. _top_route_1: top_route_1.rst
 .. _top_route_2: top_route_2.rst
+.. _top_route_3: top_route_3.rst
+
+The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
+``top_route_3`` is that of global routing (2 tracks on 2 gcell edges), which detailed routing
+resolved.
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.
