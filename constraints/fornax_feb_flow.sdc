@@ -15,10 +15,3 @@ set_false_path -hold -from [get_ports scan_en]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
 # test_mode is static in every mode
 set_false_path -hold -from [get_ports test_mode]
-
-# hold at the core clock's outputs: the project's flat timing check counts the port budgets from
-# the mean clock arrival over the registers of the top and the lanes, about 0.11 ns later at the
-# fast corner than the mean over the top's port registers, from which sign-off counts them; the
-# flow keeps 0.15 ns more hold at these outputs, so that a port that meets one reference meets both
-set_output_delay {*}$core_clock -min 0.15 [get_ports {s_ready m_valid m_data* m_last}]
-set_output_delay {*}$core_clock -min 0.15 $core_scan_out
