@@ -147,5 +147,13 @@ On the same layouts, with the sign-off runs' parasitics and power (``make checks
      - pass: 44 chains of 13,035 flops with every memory enable low; no unknown control output
        after reset; March C- passes on all 16 memories
 
+A try to meet the flat check's port reference as well: the flow's constraints asked for 0.15 ns
+more hold at ``s_ready``, the result stream and the core scan outputs (commit ``82c8657``). The
+rebuilt top (synthesis inputs ``5770441cb41e``; flow setup +0.423 ns after the ECO) failed
+sign-off's hold at the fast corner by 0.008 ns from ``u_ring.wr_data_q[8]`` into
+``u_ring.u_slot0.u_macro/A_DIN[8]``, in func, capture and mbist, with every other check that had
+ended passing. It was taken back (``f5451c2``), the top rebuilt to the same DEF as the signed-off
+layout, and its whole run started again, to leave ``build/`` as recorded.
+
 The trunk check's 23 tapers into pins and the skew's reading of "core registers" as the
 flip-flops are the project's readings of the requirement, as in ``top_route_2``.
