@@ -103,9 +103,12 @@ clocks, crossings and levels all pass. See `signoff_fornax_feb_4 <signoff_fornax
    SIGNOFF PASS fornax_feb: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 DRC with the extra rules (``make drc-extra-top``, run by hand with the same configuration before
-the ``[decks]`` setting was added, 4 threads, from 13:37): when this record was written, at 15:10, its first four decks had
-run for 80 minutes each, one core apiece, without ending; the closing state of that run is not part
-of this record.
+the ``[decks]`` setting was added, 4 threads, from 13:37): at 16:57, when this record was written, four of its six extra
+decks had ended with no marker (the latch-up rules ``LU.a``, ``LU.d`` and ``LU.d1``, and the
+deck that begins with ``M1.c``), and the ``wells`` deck had ended with none; the extra deck that
+begins with the fill and active rules (``AFil.a``, ``Act.c``) and the one with ``LU.c`` and
+``LU.c1`` had run for over three hours, one core each, without ending, and the main decks were
+running again. That run was left going and its end is not part of this record.
 
 Project checks
 --------------
@@ -153,7 +156,8 @@ rebuilt top (synthesis inputs ``5770441cb41e``; flow setup +0.423 ns after the E
 sign-off's hold at the fast corner by 0.008 ns from ``u_ring.wr_data_q[8]`` into
 ``u_ring.u_slot0.u_macro/A_DIN[8]``, in func, capture and mbist, with every other check that had
 ended passing. It was taken back (``f5451c2``), the top rebuilt to the same DEF as the signed-off
-layout, and its whole run started again, to leave ``build/`` as recorded.
+layout, and its whole run (12 threads, 15:30 to 16:05) again ended in SIGNOFF PASS with the same
+figures; ``make checks`` on it (16:08 to 16:15) gave the same results as below.
 
 The trunk check's 23 tapers into pins and the skew's reading of "core registers" as the
 flip-flops are the project's readings of the requirement, as in ``top_route_2``.
