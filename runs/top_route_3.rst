@@ -102,13 +102,13 @@ clocks, crossings and levels all pass. See `signoff_fornax_feb_4 <signoff_fornax
    SIGNOFF PASS feb_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
    SIGNOFF PASS fornax_feb: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-DRC with the extra rules (``make drc-extra-top``, run by hand with the same configuration before
-the ``[decks]`` setting was added, 4 threads, from 13:37): at 16:57, when this record was written, four of its six extra
-decks had ended with no marker (the latch-up rules ``LU.a``, ``LU.d`` and ``LU.d1``, and the
-deck that begins with ``M1.c``), and the ``wells`` deck had ended with none; the extra deck that
-begins with the fill and active rules (``AFil.a``, ``Act.c``) and the one with ``LU.c`` and
-``LU.c1`` had run for over three hours, one core each, without ending, and the main decks were
-running again. That run was left going and its end is not part of this record.
+DRC with the extra rules (``make drc-extra-top``, run by hand with the same configuration before the
+``[decks]`` setting was added, 4 threads, from 13:37): at 16:57, when this record was written, four
+of its six extra decks had ended with no marker (the latch-up rules ``LU.a``, ``LU.d`` and
+``LU.d1``, and the deck that begins with ``M1.c``), and the ``wells`` deck had ended with none; the
+extra deck that begins with the fill and active rules (``AFil.a``, ``Act.c``) and the one with
+``LU.c`` and ``LU.c1`` had run for over three hours, one core each, without ending, and the main
+decks were running again. That run was left going and its end is not part of this record.
 
 Project checks
 --------------
