@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: 52% utilization (1052.08 x 1053.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1110000

@@ -92,3 +92,8 @@ max = 6000
 [[goal]]
 figure = "bench_window_cycles"
 max = 6000
+
+# outline at RTL freeze: 2:1, lanes at 52% utilization, 40 um channels (4431.28 x 2217.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9830000
