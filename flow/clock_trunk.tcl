@@ -96,7 +96,8 @@ foreach side {0 1} {
   }
 }
 
-# the tap for the top's own registers and the ring memories
+# the tap for the top's own registers and the ring memories, whose clock pins then wait for the
+# register tree (flow/memory_clock_detach.tcl)
 set tap [trunk_buffer clk_tap $root_x [expr {$band_y - 10.0}] $root]
 foreach iterm $other_sinks {
   $iterm connect $tap
@@ -110,3 +111,5 @@ foreach name [concat [[[[ord::get_db_block] findBTerm clk] getNet] getName] $::t
   }
 }
 puts "clock trunk: [llength $::trunk_nets] buffers, band at $band_y um, root at $root_x um"
+
+source [file join [file dirname [info script]] memory_clock_detach.tcl]

@@ -1,7 +1,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# clock tree: Liberty's fanout limit of 8 binds the leaf clusters too
+# clock tree: Liberty's fanout limit of 8 binds the leaf clusters too; the memories join the
+# register tree's leaves after it is built
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(ROOT)/flow/memory_clock_detach.tcl
 
 # timing repair waits until the constraints are read again on the built tree, because the port
 # budgets count from the mean clock arrival at the registers
