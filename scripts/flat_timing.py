@@ -329,28 +329,23 @@ def judge_clock(folder, mode, corner, blocks):
         if skipped:
             detail += f", {len(skipped)} clock gates or dividers left out"
         if judged:
-            # skew is judged over the registers (flip-flops); the memories' clock pins are timed by
-            # sign-off and their spread against the registers is given for information
-            register_pins = [register for register in own if not register["cell"].startswith("RM_IHPSG13_")]
-            if not register_pins:
-                raise InputError(f"{folder}: no flip-flop of {clock}")
-            register_latest = max(register_pins, key=lambda register: register["late"])
-            register_earliest = min(register_pins, key=lambda register: register["late"])
-            register_skew = register_latest["late"] - register_earliest["late"]
+            # skew is judged over every sink of the clock: flip-flops, memory clock pins and the
+            # lanes' sinks; the flip-flops' own spread is given for information
             insertion_ok = latest["late"] <= INSERTION_LIMIT_NS and not unreached
-            skew_ok = register_skew <= SKEW_LIMIT_NS and not unreached
+            skew_ok = skew <= SKEW_LIMIT_NS and not unreached
             if any(count == 0 for count in inside.values()):
                 insertion_ok = skew_ok = False
                 detail += ", a block has no register on this clock"
+            if not memories:
+                skew_ok = False
+                detail += ", no memory clock pin found"
             items.append(("PASS" if insertion_ok else "FAIL", f"insertion/{clock}/{mode}/{corner}",
                           f"latest {latest['late']:.3f} ns at {latest['pin']} (limit {INSERTION_LIMIT_NS}); {detail}"))
             items.append(("PASS" if skew_ok else "FAIL", f"skew/{clock}/{mode}/{corner}",
-                          f"{register_skew:.3f} ns over {len(register_pins)} registers, "
-                          f"{register_earliest['late']:.3f} at {register_earliest['pin']} to "
-                          f"{register_latest['late']:.3f} at {register_latest['pin']} (limit {SKEW_LIMIT_NS})"))
-            items.append(("INFO", f"skew_with_memories/{clock}/{mode}/{corner}",
-                          f"{skew:.3f} ns with the memories' clock pins, {earliest['late']:.3f} at {earliest['pin']} "
-                          f"to {latest['late']:.3f} (early arrivals {early_skew:.3f})"))
+                          f"{skew:.3f} ns over {len(own)} sinks ({memories} memory clock pins), "
+                          f"{earliest['late']:.3f} at {earliest['pin']} to "
+                          f"{latest['late']:.3f} at {latest['pin']} (limit {SKEW_LIMIT_NS}; early arrivals "
+                          f"{early_skew:.3f})"))
         else:
             items.append(("INFO", f"insertion/{clock}/{mode}/{corner}",
                           f"latest {latest['late']:.3f} ns at {latest['pin']}, skew {skew:.3f} ns "
