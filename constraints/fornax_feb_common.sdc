@@ -35,7 +35,9 @@ set_output_delay {*}$core_clock -max 4.3 [get_ports {m_valid m_data* m_last}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {m_valid m_data* m_last}]
 
 # ahb-lite slave
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
+# hresetn is asserted at any time but released on a rising hclk edge by the bus, so it takes the
+# bus budget and its release is checked for recovery and removal at the port's registers
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
 set_input_delay {*}$bus_clock -max 9.0 $bus_inputs
 set_input_delay {*}$bus_clock -min 0.0 $bus_inputs
 set_output_delay {*}$bus_clock -max 9.0 [get_ports {hreadyout hresp hrdata*}]
@@ -73,11 +75,6 @@ set_output_delay {*}$bus_clock -min 0.0 [get_ports "scan_out\[$last_chain\]"]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted at any time and released through the bus reset synchronizer, so its
-# paths are bounded to one hclk period in place of a recovery check
-set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
-# hresetn has no hold relation to any clock
-set_false_path -hold -from [get_ports hresetn]
 # trst_n clears the tap registers directly and rises only while tms is high or tck is
 # stopped, so the controller stays in test-logic-reset and the path needs only a bound
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]

@@ -63,8 +63,8 @@ clocks by ``sg13g2_buf_8``), and every output drives 10 fF.
      - AHB-Lite fabric clock, 50 MHz, asynchronous to ``clk``.
    * - ``hresetn``
      - in
-     - async
-     - AHB-Lite reset, active low.
+     - ``hclk``
+     - AHB-Lite reset, active low. Asserted asynchronously, released on ``hclk`` (see `Resets`_).
    * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``,
        ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hwdata[31:0]``
      - in
@@ -97,7 +97,7 @@ clocks by ``sg13g2_buf_8``), and every output drives 10 fF.
    * - ``test_mode``
      - in
      - 
-     - Test mode. Bypasses the reset synchronizers and holds the TAP's requests into ``clk``
+     - Test mode. Bypasses the ``rst_n`` synchronizer and holds the TAP's requests into ``clk``
        inactive. Low in function.
    * - ``scan_in[43:0]``, ``scan_out[43:0]``
      - in, out
@@ -437,13 +437,17 @@ run. Memory flags 0 to 3 are the ring slots 0 to 3, and flag ``4 + 3n + m`` is l
 Resets
 ------
 
-Each reset is asserted asynchronously. ``rst_n`` and ``hresetn`` are released through two-flop
-synchronizers in their own domains, so the logic behind them leaves reset on the second rising edge
-of its clock after the pin rises. Until then its ports accept nothing: ``s_ready`` and ``m_valid``
-stay low, an AHB-Lite transfer to the block is ignored and ends OKAY with ``hrdata`` zero, and a
-core register access ends with ERROR until two ``hclk`` edges after ``rst_n`` rises. A bus master
-must therefore wait two ``hclk`` cycles after ``hresetn`` rises before its first transfer. The TAP
-flops take ``trst_n`` directly, so the controller moves on the first TCK edge after it rises.
+Each reset is asserted asynchronously. ``hresetn`` is released synchronously to ``hclk``, as
+AHB-Lite defines, and the register port's flops take it directly. It must rise at or after a rising
+``hclk`` edge and at most 9 ns after it, like the other AHB-Lite inputs. The port is ready on the
+next rising edge, so a transfer may start in the first ``hclk`` cycle after ``hresetn`` rises and
+completes as it would at any later time. The TAP flops take ``trst_n`` directly, so the controller
+moves on the first TCK edge after it rises.
+
+``rst_n`` is released through a two-flop synchronizer in ``clk``, so the core leaves reset on the
+second rising ``clk`` edge after the pin rises. Until then ``s_ready`` and ``m_valid`` stay low. A
+core register access ends with ERROR until two ``hclk`` edges after ``rst_n`` rises, also when it
+is the first transfer after ``hresetn`` rises together with ``rst_n``.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,6 @@ module feb_ahb_port (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        hsel,
   input  logic [31:0] haddr,
   input  logic [1:0]  htrans,
@@ -39,7 +38,6 @@ module feb_ahb_port (
     CORE_CHECK
   } state_t;
 
-  logic        hresetn_sync;
   logic        core_in_reset;
   logic        ack_seen;
   state_t      state;
@@ -50,13 +48,6 @@ module feb_ahb_port (
   logic        is_local;
   logic        is_core;
   logic        unused_inputs;
-
-  feb_reset_sync u_hresetn_sync (
-    .clk       (hclk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_n_out (hresetn_sync)
-  );
 
   // set at once by the core reset, cleared two hclk cycles after it ends
   feb_sync #(
@@ -73,7 +64,7 @@ module feb_ahb_port (
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (hclk),
-    .rst_n (hresetn_sync),
+    .rst_n (hresetn),
     .d     (reg_ack),
     .q     (ack_seen)
   );
@@ -127,8 +118,10 @@ module feb_ahb_port (
     endcase
   end
 
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
-    if (!hresetn_sync) begin
+  // the bus releases hresetn on a rising hclk edge and it is timed as an hclk input, so the port
+  // takes it without a synchronizer and serves a transfer in the first cycle after it
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       state <= IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
@@ -140,8 +133,8 @@ module feb_ahb_port (
   end
 
   // request, raised only after the previous acknowledge is seen low
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
-    if (!hresetn_sync) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       reg_req <= 1'b0;
     end else if (state_next != CORE_HANDSHAKE) begin
       reg_req <= 1'b0;
@@ -165,8 +158,8 @@ module feb_ahb_port (
   end
 
   // read data
-  always_ff @(posedge hclk or negedge hresetn_sync) begin
-    if (!hresetn_sync) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       hrdata <= '0;
     end else if (accept && is_local && !hwrite) begin
       if (word == ADDR_ID) begin
@@ -181,16 +174,18 @@ module feb_ahb_port (
 
   // bus rules
   a_reset_ready: assert property (@(posedge hclk)
-    !hresetn_sync && $past(!hresetn_sync) |-> hreadyout && !hresp);
-  a_error_two_cycles: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+    !hresetn && $past(!hresetn) |-> hreadyout && !hresp);
+  a_error_two_cycles: assert property (@(posedge hclk) disable iff (!hresetn)
     hresp && !hreadyout |=> hresp && hreadyout);
+  a_first_cycle_served: assert property (@(posedge hclk) disable iff (!hresetn)
+    $rose(hresetn) && accept && !is_local |=> !hreadyout);
 
   // handshake rules
-  a_request_after_ack_low: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+  a_request_after_ack_low: assert property (@(posedge hclk) disable iff (!hresetn)
     $rose(reg_req) |-> !$past(ack_seen));
-  a_request_held: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+  a_request_held: assert property (@(posedge hclk) disable iff (!hresetn)
     $fell(reg_req) |-> $past(ack_seen) || $past(core_in_reset));
-  a_request_data_stable: assert property (@(posedge hclk) disable iff (!hresetn_sync)
+  a_request_data_stable: assert property (@(posedge hclk) disable iff (!hresetn)
     reg_req && $past(reg_req) |-> $stable(reg_addr) && $stable(reg_write) && $stable(reg_wdata));
 
 endmodule

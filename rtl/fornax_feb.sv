@@ -558,7 +558,6 @@ module fornax_feb #(
     .hclk      (hclk),
     .hresetn   (hresetn),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),

@@ -75,17 +75,19 @@ from = ["u_mbist.lane_fail", "u_mbist.ring_fail"]
 reason = "the bist result is held stable with the acknowledge; the tap loads it only after the synchronized acknowledge"
 
 # resets
+# hresetn is not listed, because the bus releases it on a rising hclk edge and the constraints time
+# it as an hclk input, so the register port's registers take it directly
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted at any time and released through two-flop reset synchronizers; rst_n also sets the core-in-reset flags of the register port and the tap"
+reason = "asserted at any time and released through the core's two-flop reset synchronizer; it also sets the core-in-reset flags of the register port and the tap"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so that the tester drives the resets directly"
+reason = "test_mode bypasses the core's reset synchronizer, so that the tester drives the reset directly"
 
 [[crossing]]
 scheme = "other"

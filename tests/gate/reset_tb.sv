@@ -223,6 +223,12 @@ module reset_tb;
     #1;
   endtask
 
+  // the bus releases hresetn just after a rising hclk edge, within its input budget
+  task automatic after_rise_of_hclk();
+    @(posedge hclk);
+    #1;
+  endtask
+
   task automatic wait_clk(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -242,7 +248,7 @@ module reset_tb;
       end
       begin
         repeat (4) @(posedge hclk);
-        after_fall_of_hclk();
+        after_rise_of_hclk();
         hresetn = 1'b1;
       end
       begin
@@ -270,7 +276,7 @@ module reset_tb;
     after_fall_of_hclk();
     hresetn = 1'b0;
     repeat (4) @(posedge hclk);
-    after_fall_of_hclk();
+    after_rise_of_hclk();
     hresetn = 1'b1;
     settle();
     close_window();
@@ -317,7 +323,7 @@ module reset_tb;
       end
       begin
         repeat (4) @(posedge hclk);
-        after_fall_of_hclk();
+        after_rise_of_hclk();
         hresetn = 1'b1;
       end
     join

@@ -65,7 +65,6 @@ module tb_ahb_regs;
     .hclk      (hclk),
     .hresetn   (hresetn),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -575,19 +574,6 @@ module tb_ahb_regs;
     repeat (40) @(posedge clk);
     read_expect(32'h0000_0008, 32'h0000_0301);
 
-    // test mode bypasses the reset synchronizer
-    test_mode = 1'b1;
-    #1;
-    hresetn = 1'b0;
-    #1;
-    check("test mode reset at once", {31'd0, u_port.hresetn_sync}, 32'd0);
-    hresetn = 1'b1;
-    #1;
-    check("test mode release at once", {31'd0, u_port.hresetn_sync}, 32'd1);
-    test_mode = 1'b0;
-    // leaving test mode, the synchronizer still holds the reset it took during the pulse
-    repeat (2) @(posedge hclk);
-    read_expect(32'h0000_0000, ID_VALUE);
 
     if (errors == 0) begin
       $display("%0d checks", checks);
