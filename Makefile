@@ -53,7 +53,7 @@ flow = mkdir -p $(BUILD)/$(1) && echo "source $(2)" > $(BUILD)/$(1)/flow.sdc && 
 FLOORPLAN_INPUTS = $(ROOT)/flow/floorplan.py $(ROOT)/flow/tracks.tcl $(ROOT)/flow/scan_clock.tcl \
   $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/macro_halos.tcl $(ROOT)/flow/check_grid.tcl \
   $(ROOT)/flow/layer_rc.tcl
-PLACE_INPUTS = $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/pins.tcl $(ROOT)/flow/report_place.tcl
+PLACE_INPUTS = $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/pins.tcl $(ROOT)/flow/scan_pins.tcl $(ROOT)/flow/report_place.tcl
 
 # lane
 synth-lane: $(LANE)/synth/feb_lane.v

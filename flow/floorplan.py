@@ -14,6 +14,12 @@ GRID = 0.005
 # the top's TopMetal1 risers: two straps of 8 um, 6 um apart, in each channel beside a lane
 RISER_PAIR = 22.0
 
+# the top's south edge: a stretch for each scan port, the top's own chains on clk, and the least
+# pitch of the bus and test pins
+SCAN_STRETCH = 20.0
+TOP_CHAINS = 11
+MIN_PIN_PITCH = 1.0
+
 # area shares of the plan
 UTILIZATION = 0.52
 TREE_AND_REPAIR = 1.15
@@ -48,7 +54,12 @@ def read_lef_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": None, "size": None}
+                macros[name] = {"class": None, "size": None, "pins": {}}
+                pin = None
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "RECT" and pin not in macros[name]["pins"]:
+                macros[name]["pins"][pin] = ((float(words[1]) + float(words[3])) / 2, (float(words[2]) + float(words[4])) / 2)
             elif name and words[0] == "CLASS" and macros[name]["class"] is None:
                 macros[name]["class"] = words[1].rstrip(";")
             elif name and words[0] == "SIZE":
@@ -215,15 +226,55 @@ def top_plan(instances, masters, ports, margin, halo, channel, band):
 
     sides = []
     names = [name for name, _, _ in ports]
+    width_of = {name: width for name, _, width in ports}
     west = [name for name in names if name.startswith("s_")]
     east = [name for name in names if name.startswith("m_")]
-    corner = ["clk", "rst_n"]
-    south = [name for name in names if name not in west + east + corner]
     band_low, band_high = y_ring + ring_h + halo, y_lane - halo
-    sides.append(("bottom", corner, core[0], core[0] + 40))
-    sides.append(("bottom", south, core[0] + 60, core[2] - 60))
+    sides.append(("bottom", ["clk", "rst_n"], core[0], core[0] + 40))
     sides.append(("left", west, band_low, band_high))
     sides.append(("right", east, band_low, band_high))
+
+    # each lane's scan ports under the lane's own scan pins, since its chains end there
+    lane_pins = masters[master_of[lanes[0]]]["pins"]
+    lane_chains = sum(1 for pin in lane_pins if pin.startswith("scan_in["))
+    scan_x = {}
+    for index, x in enumerate(lane_x):
+        for chain in range(lane_chains):
+            for port in ("scan_in", "scan_out"):
+                pin = f"{port}[{chain}]"
+                if pin not in lane_pins:
+                    sys.exit(f"floorplan: the lane's abstract has no pin {pin}")
+                scan_x[f"{port}[{index * lane_chains + chain}]"] = x + lane_pins[pin][0]
+    for name, x in scan_x.items():
+        sides.append(("bottom", [name], round(x - SCAN_STRETCH / 2, 3), round(x + SCAN_STRETCH / 2, 3)))
+
+    # the tap and the register port in the gap between the middle lanes' scan pins, the bus
+    # clock, bus reset and the bus chain's ports with the bus; test controls with the tap
+    middle = sorted(scan_x.values())
+    gap_low = max(x for x in middle if x < (core[0] + core[2]) / 2) + SCAN_STRETCH
+    gap_high = min(x for x in middle if x > (core[0] + core[2]) / 2) - SCAN_STRETCH
+    bus_chain = 4 * lane_chains + TOP_CHAINS
+    bus = [name for name in names if name.startswith("h")] + [f"scan_in[{bus_chain}]", f"scan_out[{bus_chain}]"]
+    test = ["tck", "trst_n", "tms", "tdi", "tdo", "tdo_en", "scan_en", "test_mode"]
+    bus_bits = sum(width_of.get(name, 1) for name in bus)
+    test_bits = sum(width_of[name] for name in test)
+    pitch = (gap_high - gap_low - SCAN_STRETCH) / (bus_bits + test_bits)
+    if pitch < MIN_PIN_PITCH:
+        sys.exit(f"floorplan: {bus_bits + test_bits} bus and test pins do not fit between {gap_low:.1f} and {gap_high:.1f} um")
+    test_high = gap_low + test_bits * pitch
+    sides.append(("bottom", test, round(gap_low, 3), round(test_high, 3)))
+    sides.append(("bottom", bus, round(test_high + SCAN_STRETCH, 3), round(gap_high, 3)))
+
+    # the top's own chains are stitched on the rough placement, so their ports may take any place
+    # along the edge; flow/scan_pins.tcl moves each one to its chain's end after global placement
+    top_scan = [f"{port}[{4 * lane_chains + chain}]" for chain in range(TOP_CHAINS) for port in ("scan_in", "scan_out")]
+    sides.append(("bottom", top_scan, core[0] + 60, core[2] - 60))
+    placed = {name for _, group, _, _ in sides for name in group}
+    missing = [name for name in names if name not in placed and not name.startswith("scan_")]
+    missing += [f"{port}[{index}]" for port in ("scan_in", "scan_out") for index in range(width_of[port])
+                if f"{port}[{index}]" not in placed]
+    if missing:
+        sys.exit(f"floorplan: ports without a stretch: {' '.join(missing)}")
 
     # grid: TopMetal1 risers in the channels beside the lanes, at the lanes' pitch
     riser_pitch = round(lane_x[1] - lane_x[0], 3)

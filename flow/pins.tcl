@@ -15,10 +15,13 @@ foreach group $pin_groups {
   lassign $group side low high names
   set pins {}
   foreach name $names {
-    if { ![dict exists $bits $name] } {
+    if { [dict exists $bits $name] } {
+      lappend pins {*}[dict get $bits $name]
+    } elseif { [$block findBTerm $name] ne "NULL" } {
+      lappend pins $name
+    } else {
       error "pins: no port $name"
     }
-    lappend pins {*}[dict get $bits $name]
   }
   set_io_pin_constraint -pin_names $pins -region $side:$low-$high
 }

@@ -22,6 +22,8 @@ SCAN_MAX_FLOPS = 600
 LANE_CHANNEL_UM = 40.0
 CLOCK_CORNER_UM = 100.0
 ROW_HEIGHT = 3.78
+NEAR_LOGIC_UM = 300.0
+NEAR_CHAIN_UM = 300.0
 
 LEVELS = {
     "lane": {"top": "feb_lane", "chains": {"clk": 8}},
@@ -263,6 +265,55 @@ def pin_checks(check, design, level, layers, top_layer):
     check.judge(not high, "pin layers", f"{len(high)} signal pins above {top_layer}" + (f", e.g. {high[0]}" if high else ""))
 
 
+def stretch_checks(check, design, pins_file, ends):
+    """The top's pins in the stretches that the floorplan generator planned, and near their logic."""
+    groups = re.findall(r"\{(bottom|top|left|right) ([\d.]+) ([\d.]+) \{([^}]*)\}\}", Path(pins_file).read_text())
+    if not groups:
+        raise ValueError(f"{pins_file}: no pin group")
+    pins = design["pins"]
+    outside, counted, group_of = [], 0, {}
+    for side, low, high, names in groups:
+        names = names.split()
+        for name in names:
+            members = [pin for pin in pins if pin == name or re.fullmatch(re.escape(name) + r"\[\d+\]", pin)]
+            if not members:
+                outside.append(f"{name} (no such pin)")
+            for pin in members:
+                group_of[pin] = names
+                at = pins[pin]["at"]
+                value = None if at is None else at[0] if side in ("bottom", "top") else at[1]
+                counted += 1
+                if value is None or not float(low) - 1.0 <= value <= float(high) + 1.0:
+                    outside.append(f"{pin} at {value} ({low} to {high})")
+    check.judge(not outside, "pin stretches", f"{counted - len(outside)} of {counted} pins in their planned stretch"
+                + (f"; outside: {', '.join(outside[:4])}" if outside else ""))
+
+    # the bus and tap pins in front of their logic, the scan ports near the ends of their chains
+    def middle(prefix):
+        xs = sorted(at[0] for name, (_, at, _) in design["components"].items() if name.startswith(prefix) and at)
+        if not xs:
+            raise ValueError(f"no placed cell of {prefix}")
+        return xs[len(xs) // 2]
+    for label, pin, prefix in (("register port", "hsel", "u_ahb_port."), ("tap", "tck", "u_tap.")):
+        centre = middle(prefix)
+        far = max(abs(pins[member]["at"][0] - centre) for member, names in group_of.items()
+                  if names is group_of[pin] and pins[member]["at"])
+        check.judge(far <= NEAR_LOGIC_UM, f"pins near the {label}",
+                    f"farthest {far:.0f} um from the middle of {prefix[:-1]}'s cells at x {centre:.0f} um (at most {NEAR_LOGIC_UM:.0f})")
+    components = design["components"]
+    gaps = []
+    for chain, (head, tail) in ends.items():
+        for port, inst in ((f"scan_in[{chain}]", head), (f"scan_out[{chain}]", tail)):
+            if pins.get(port, {}).get("at") and components[inst][1]:
+                gaps.append((abs(pins[port]["at"][0] - components[inst][1][0]), port, inst))
+    if not gaps:
+        raise ValueError("no chain end to measure")
+    worst = max(gaps)
+    check.judge(worst[0] <= NEAR_CHAIN_UM, "scan pins near their chains",
+                f"{len(gaps)} ports, farthest {worst[0]:.0f} um in x from its chain's end ({worst[1]}, {worst[2]}; "
+                f"at most {NEAR_CHAIN_UM:.0f})")
+
+
 def scan_checks(check, design, masters, settings, level):
     components = design["components"]
     by_pin, drivers, sinks = {}, {}, {}
@@ -317,7 +368,7 @@ def scan_checks(check, design, masters, settings, level):
                     queue.append(by_pin.get((inst, "X"), by_pin.get((inst, "Y"))))
         return found
 
-    lengths, broken, seen, tails, clocks = [], [], set(), [], {}
+    lengths, broken, seen, tails, clocks, ends = [], [], set(), [], {}, {}
     for chain in range(first, first + sum(wanted.values())):
         end = ("PIN", f"scan_out[{chain}]")
         step = [("PIN", f"scan_in[{chain}]")]
@@ -334,6 +385,7 @@ def scan_checks(check, design, masters, settings, level):
                 break
             inst = step[0][0]
             seen.add(inst)
+            ends.setdefault(chain, [inst, inst])[1] = inst
             clocks.setdefault(chain, set()).add(clock_of(inst))
             count += 1
         lengths.append(count)
@@ -347,6 +399,7 @@ def scan_checks(check, design, masters, settings, level):
                 + (f", e.g. {tails[0]}" if tails else ""))
     missed = len(scan_flops - seen)
     check.judge(not missed, "chain cover", f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+    return ends
 
 
 def main():
@@ -354,6 +407,7 @@ def main():
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("def_file", help="the placed design after scan stitching, or the routed one")
     parser.add_argument("--lef", nargs="*", default=[], help="views beside the kit's, such as the lane's abstract")
+    parser.add_argument("--pins", help="the floorplan generator's pin stretches (the top's pins.tcl); by default beside the DEF's folder")
     parser.add_argument("--final", action="store_true", help="the routed design, which holds its tree and repair")
     args = parser.parse_args()
 
@@ -382,7 +436,13 @@ def main():
     else:
         top_macros(check, design, masters, core, macros)
     pin_checks(check, design, args.level, layers, top_layer)
-    scan_checks(check, design, masters, settings, args.level)
+    ends = scan_checks(check, design, masters, settings, args.level)
+    if args.level == "top":
+        pins_file = args.pins or Path(args.def_file).resolve().parent.parent / "floorplan" / "pins.tcl"
+        try:
+            stretch_checks(check, design, pins_file, ends)
+        except (OSError, ValueError, KeyError) as error:
+            check.judge(False, "pin stretches", f"cannot be judged: {error}")
     print(f"{name}: {'floorplan and scan targets met' if not check.failed else f'{check.failed} targets missed'}")
     return 1 if check.failed else 0
 

@@ -41,6 +41,7 @@ export SCAN_SYNC_FIRST = *.stage1*
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scan_pins.tcl
 export PLACE_DENSITY = 0.55
 
 # repair keeps a fifth below the capacitance limits, because the lane outputs cross the band on
