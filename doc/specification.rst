@@ -346,10 +346,12 @@ Clocks, resets and crossings
      - 50 ns
      - TAP controller and its registers
 
-The three clocks are asynchronous to each other. ``rst_n`` and ``hresetn`` are asserted
-asynchronously and released through two-flop synchronizers, which ``test_mode`` bypasses. The TAP
-flops take ``trst_n`` directly, so the controller moves on the first TCK edge after ``trst_n``
-rises.
+The three clocks are asynchronous to each other. ``rst_n`` is asserted asynchronously and released
+through a two-flop synchronizer, which ``test_mode`` bypasses. ``hresetn`` is asserted
+asynchronously and released on a rising ``hclk`` edge by the bus, as AHB-Lite gives it, and is
+timed as an ``hclk`` input, so the register port's flops take it directly and serve a transfer in
+the first ``hclk`` cycle after it rises. The TAP flops take ``trst_n`` directly, so the controller
+moves on the first TCK edge after ``trst_n`` rises.
 
 Register accesses from ``hclk`` to core registers use a four-phase request and acknowledge with the
 address, data and direction held in registers that are loaded, never reset. The core side acts on a
@@ -425,7 +427,14 @@ north edge, ``u_lane0`` in the west, with channels of 39.9 um between them and b
 Below them lies a channel band of 300 um that holds the crossbar, dispatcher, claim table and
 packer, and below the band the four ring memories stand in a row, mirrored so that their pins face
 north into it. The AHB-Lite port, the TAP and the memory BIST controller lie along the south edge
-next to their pins. The sample stream pins are on the west edge and the result pins on the east
+next to their pins. The south edge is planned by interface. ``clk`` and ``rst_n`` stand in the
+south-west corner. Each lane's scan ports stand under the lane's own scan pins, where its chains
+end. The AHB-Lite pins, with ``hclk``, ``hresetn`` and the ports of the ``hclk`` scan chain, take the
+gap between the middle lanes' scan pins, in front of the register port, and the TAP pins with
+``scan_en`` and ``test_mode`` stand west of them in the same gap. The top's 11 chains on ``clk``
+are stitched by place on the first, rough placement, so their ports may stand anywhere along the
+south edge, and after global placement ``flow/scan_pins.tcl`` moves each one to the nearest free
+track below its chain's end. The sample stream pins are on the west edge and the result pins on the east
 edge, both at the height of the band, and ``clk`` enters within 50 um of the south-west corner.
 ``flow/floorplan.py`` derives both outlines, the macro places and the pin sides from the netlist
 and the LEF files.
@@ -442,9 +451,20 @@ to the pin's width; after the ECO a stage of its own (``flow/trunk_width.tcl``) 
 piece that the router left at the default width back at the trunk's width, moving a jog sideways
 where a supply via pad would otherwise come closer than the double spacing. The budget is about 2.5 ns of trunk and 1.5 ns inside a lane against
 the limit of 5.9 ns from the corner pin, and skew must stay within 0.7 ns over all core registers,
-measured flat over the flip-flops of the top and the four lanes. The memories' clock pins are timed
-by sign-off's setup and hold checks, and their arrival is reported beside the skew.
+measured flat over every sink of ``clk``: the flip-flops of the top and the four lanes and the 20
+clock pins of the 16 memories. The tree builder would give the memories a short branch of their
+own, clocking them up to 0.7 ns ahead of the flip-flops, so their clock pins are taken off the
+clock net before the tree is built and joined afterwards to the nearest leaf of the register tree
+that has room under the fanout limit of 8 (``flow/memory_clock_detach.tcl``, ``flow/post_cts.tcl``).
 The far lane lies about 3 mm from the corner, so the trunk is buffered along its length.
+
+Port budgets are not counted from the ``clk`` pin. Each level's constraints name a reference
+register, the one of the level's own flip-flops whose arrival is nearest the mean arrival over
+those flip-flops (memories, and at the top the lanes' registers, are not counted), and every input
+and output delay on the core clock counts from that register's clock arrival. At the top this is
+the reference that the chip is given: the hand-off SDC names it as a plain ``-reference_pin``, and
+``doc/integration.rst`` gives its arrival at each corner. The flat timing check counts the port
+budgets from exactly that register.
 
 Power grid
 ----------
