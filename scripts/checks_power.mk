@@ -28,7 +28,7 @@ DENSITY_LIMIT_PCT = 60
 # numpy's own threads, two at most
 GRID_ENV = OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 MKL_NUM_THREADS=2
 
-.PHONY: check-flat-ir check-current-density flat-power-solution
+.PHONY: check-flat-ir check-current-density flat-power-solution ir-em-report
 
 # one solution serves both checks; it is solved again only when an input file changed
 flat-power-solution:
@@ -43,3 +43,17 @@ check-flat-ir: flat-power-solution
 check-current-density: flat-power-solution
 	$(PYTHON) $(ROOT)/scripts/flat_ir.py density $(GRID_SOLUTION) --scale $(DENSITY_SCALE) \
 	  --limit-pct $(DENSITY_LIMIT_PCT) --report $(GRID_CHECKS)/current_density.rpt
+
+# the hand-off's IR and EM reports and drop maps from the same solution; the limits are judged by the
+# two checks above, and this target fails only when a report cannot be written
+IR_EM_DIR ?= $(BUILD)/checks/ir_em
+IR_DROP_LIMIT_PCT = 2
+GRID_TOP_LIMITS ?= $(ROOT)/signoff/fornax_feb.limits.toml
+GRID_LANE_LIMITS ?= $(ROOT)/signoff/feb_lane.limits.toml
+GRID_TOP_REPORT ?= $(dir $(GRID_TOP_POWER:%/=%))report.json
+GRID_LANE_REPORT ?= $(dir $(GRID_LANE_POWER:%/=%))report.json
+
+ir-em-report: flat-power-solution
+	$(GRID_ENV) $(PYTHON) $(ROOT)/scripts/ir_em_report.py $(GRID_SOLUTION) --out $(IR_EM_DIR) --scale $(DENSITY_SCALE) \
+	  --drop-limit-pct $(IR_DROP_LIMIT_PCT) --density-limit-pct $(DENSITY_LIMIT_PCT) --top-limits $(GRID_TOP_LIMITS) \
+	  --lane-limits $(GRID_LANE_LIMITS) --top-signoff $(GRID_TOP_REPORT) --lane-signoff $(GRID_LANE_REPORT)

@@ -507,7 +507,8 @@ class Network:
         keep = self.first != self.second
         self.keep = keep
 
-        self.taps = np.unique([label[keys[key]] for key in tap_keys])
+        self.tap_nodes = np.array([label[keys[key]] for key in tap_keys], dtype=np.int64)
+        self.taps = np.unique(self.tap_nodes)
         self.pad_nodes = np.unique([label[keys[key]] for key in self.pads]) if self.pads else np.zeros(0, np.int64)
         degree = np.bincount(self.first[keep], minlength=self.count) + np.bincount(self.second[keep], minlength=self.count)
         self.degree = degree
@@ -608,11 +609,35 @@ class Network:
         target = np.r_[row, column][order]
         source = np.r_[column, row][order]
         value = np.r_[conductance[both], conductance[both]][order]
+        self.system = (free, size, diagonal, target, source, value)
+        drop, self.iterations, self.residual = self.gradients(self.injection, tolerance, limit)
+        self.drop = drop
+
+        # current of each element, corrected at both ends of loaded rail spans
+        current = self.conductance * (drop[self.second] - drop[self.first])
+        magnitude = np.abs(current)
+        if len(self.rail_edge):
+            toward_first = np.bincount(self.rail_edge, self.rail_amps * (1 - self.rail_fraction), minlength=len(current))
+            toward_second = np.bincount(self.rail_edge, self.rail_amps * self.rail_fraction, minlength=len(current))
+            loaded = np.unique(self.rail_edge)
+            end_first = current[loaded] + toward_first[loaded]
+            end_second = -current[loaded] + toward_second[loaded]
+            magnitude[loaded] = np.maximum(np.abs(end_first), np.abs(end_second))
+        magnitude[~keep] = 0.0
+        self.current = magnitude
+        return drop
+
+    def superpose(self, injection, tolerance=1e-10, limit=200000):
+        """Drop at every node for a part of the loads alone, on the network of the last solution."""
+        return self.gradients(injection, tolerance, limit)[0]
+
+    def gradients(self, injection, tolerance, limit):
+        free, size, diagonal, target, source, value = self.system
 
         def apply(vector):
             return diagonal * vector - np.bincount(target, value * vector[source], minlength=size)
 
-        rhs = self.injection[free]
+        rhs = injection[free]
         inverse = 1.0 / diagonal
         solution = np.zeros(size)
         residual = rhs.copy()
@@ -633,23 +658,7 @@ class Network:
             iterations += 1
         drop = np.zeros(self.count)
         drop[free] = solution
-        self.drop = drop
-        self.iterations = iterations
-        self.residual = float(np.linalg.norm(rhs - apply(solution)) / max(norm, 1e-30))
-
-        # current of each element, corrected at both ends of loaded rail spans
-        current = self.conductance * (drop[self.second] - drop[self.first])
-        magnitude = np.abs(current)
-        if len(self.rail_edge):
-            toward_first = np.bincount(self.rail_edge, self.rail_amps * (1 - self.rail_fraction), minlength=len(current))
-            toward_second = np.bincount(self.rail_edge, self.rail_amps * self.rail_fraction, minlength=len(current))
-            loaded = np.unique(self.rail_edge)
-            end_first = current[loaded] + toward_first[loaded]
-            end_second = -current[loaded] + toward_second[loaded]
-            magnitude[loaded] = np.maximum(np.abs(end_first), np.abs(end_second))
-        magnitude[~keep] = 0.0
-        self.current = magnitude
-        return drop
+        return drop, iterations, float(np.linalg.norm(rhs - apply(solution)) / max(norm, 1e-30))
 
     def span_drops(self):
         """Drop at each rail load, inside its span: the ends' drops plus the span's own."""
@@ -820,6 +829,10 @@ def solve_command(args):
                              f"e.g. {missing[0]}")
     top_sum = sum(value for name, value in top_power.items() if name not in lane_names)
     lane_sum = sum(lane_power.values())
+    memory_sums = []
+    for power, level, skip in ((top_power, top, lane_names), (lane_power, lane, set())):
+        kinds = {name: masters.get(master, {}).get("class") for name, master, *_ in level["components"]}
+        memory_sums.append(sum(value for name, value in power.items() if name not in skip and kinds[name] == "BLOCK"))
 
     nets = {}
     for use in ("POWER", "GROUND"):
@@ -835,7 +848,8 @@ def solve_command(args):
     summary = {"inputs": {key: str(getattr(args, key)) for key in
                           ("top_def", "lane_def", "top_ir", "lane_ir", "top_power", "lane_power", "tech_lef")},
                "lanes": sorted(lane_names), "resistance": "technology LEF (RESISTANCE RPERSQ, cut RESISTANCE)",
-               "top_mw": top_sum * 1e3, "lane_mw": lane_sum * 1e3, "dbu": top["dbu"], "signature": stamps,
+               "top_mw": top_sum * 1e3, "lane_mw": lane_sum * 1e3, "top_memory_mw": memory_sums[0] * 1e3,
+               "lane_memory_mw": memory_sums[1] * 1e3, "dbu": top["dbu"], "signature": stamps,
                "nets": {}}
     arrays = {}
     for use, (net, lane_net) in nets.items():
@@ -877,13 +891,22 @@ def solve_command(args):
             strays += lost
         flat.build(taps)
         stray_amps = attach_strays(flat, strays, rail_layer)
+        before = flat.injection.copy()
         attach_macros(flat, macros, net)
+        memory = flat.injection - before
         flat.solve()
         results["flat"] = report_network(flat, tech, volts, top["dbu"])
         results["flat"].update(strays=len(strays), stray_ma=stray_amps * 1e3, seconds=round(time.time() - started, 1))
         results["flat"]["lane_pins"] = lane_pin_drops(flat, {name: level_box(lane, mappings[name]) for name in lane_names},
                                                       volts)
         arrays[net] = element_table(flat)
+
+        # the memories' loads alone, for the part of each figure that rests on their model
+        memory_drop = flat.superpose(memory)
+        arrays[net].update(node_table(flat, memory_drop))
+        results["flat"]["tap_ma"] = (tap_currents(flat, flat.drop, flat.injection) * 1e3).tolist()
+        results["flat"]["tap_memory_ma"] = (tap_currents(flat, memory_drop, memory) * 1e3).tolist()
+        results["flat"]["memory_ma"] = float(memory.sum() * 1e3)
         print(f"{net} flat: {flat.count} nodes, {int(flat.keep.sum())} elements, {flat.iterations} iterations, "
               f"worst {results['flat']['worst_mv']:.3f} mV ({results['flat']['worst_pct']:.3f}%), "
               f"{results['flat']['seconds']} s", flush=True)
@@ -1027,6 +1050,39 @@ def lane_pin_drops(network, boxes, volts):
 def element_table(network):
     keep = network.keep
     return {"info": network.info[keep], "current": network.current[keep], "owners": np.array(network.owners)}
+
+
+def tap_currents(network, drop, injection):
+    """Current that each tap feeds into the network, in tap order."""
+    keep = network.keep
+    first, second = network.first[keep], network.second[keep]
+    flow = network.conductance[keep] * (drop[second] - drop[first])
+    out = np.bincount(first, flow, minlength=network.count) - np.bincount(second, flow, minlength=network.count)
+    return out[network.tap_nodes] + injection[network.tap_nodes]
+
+
+def node_table(network, memory_drop):
+    """Drops at the nodes and inside loaded rail spans, and the signed flow of each element, with the
+    part of each that the memories' loads alone give."""
+    keep = network.keep
+    first, second = network.first[keep], network.second[keep]
+    conductance = network.conductance[keep]
+    load_drop, order = network.span_drops()
+    loads = np.zeros((len(order), 6))
+    if len(order):
+        edge = network.rail_edge[order]
+        fraction = network.rail_fraction[order]
+        loads[:, 0] = network.info[edge, 1]
+        loads[:, 1] = network.info[edge, 2] + fraction * (network.info[edge, 4] - network.info[edge, 2])
+        loads[:, 2] = network.info[edge, 3] + fraction * (network.info[edge, 5] - network.info[edge, 3])
+        loads[:, 3] = load_drop
+        loads[:, 4] = memory_drop[network.first[edge]] * (1 - fraction) + memory_drop[network.second[edge]] * fraction
+        loads[:, 5] = network.info[edge, 7]
+    return {"first": first, "second": second,
+            "flow": conductance * (network.drop[second] - network.drop[first]),
+            "memory_flow": conductance * (memory_drop[second] - memory_drop[first]),
+            "drop": network.drop, "memory_drop": memory_drop, "location": network.location,
+            "node_owner": network.node_wire_owner, "loads": loads, "tap_nodes": network.tap_nodes}
 
 
 # reports
