@@ -50,6 +50,13 @@ define prove
 endef
 comma := ,
 
+# $(call elaborate,top,files,log) elaborates a netlist with its cell models in the simulator, and
+# fails on any message
+define elaborate
+	poppy elab --top $(1) $(2) > $(3) 2>&1 || { head -20 $(3); exit 1; }
+	@! grep . $(3) || { echo "elaborate: messages in $(3)"; exit 1; }
+endef
+
 # the tools that the flow and the landing checks call
 check-tools:
 	@for tool in signoff gatesyn laypnr eqcheck openroad; do \
