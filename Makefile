@@ -315,6 +315,7 @@ include $(ROOT)/scripts/checks_timing.mk
 include $(ROOT)/scripts/checks_power.mk
 include $(ROOT)/scripts/checks_layout.mk
 include $(ROOT)/scripts/checks_gate.mk
+include $(ROOT)/scripts/handoff.mk
 
 CHECKS = check-flat-timing check-flat-clock check-flat-ir check-current-density check-tm2-spacing check-trunk \
   check-floorplan-final check-scan-shift check-reset check-mbist-gates

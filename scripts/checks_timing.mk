@@ -13,7 +13,11 @@ FLAT_TOP_FINAL ?= $(BUILD)/fornax_feb/final
 FLAT_LANE_FINAL ?= $(BUILD)/feb_lane/final
 FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/fornax_feb/parasitics
 FLAT_LANE_PARASITICS ?= $(BUILD)/signoff/feb_lane/parasitics
-FLAT_CONSTRAINTS ?= $(ROOT)/constraints
+# the top's constraints as the chip is given them: written by the timer on the final database with
+# each port budget's reference register named (scripts/handoff.mk), so that the flat hierarchy
+# counts the budgets from that register and not from a mean over the lanes' registers too
+FLAT_SDC_DIR ?= $(CHECKS_DIR)/handoff_sdc
+FLAT_CONSTRAINTS ?= $(FLAT_SDC_DIR)/fornax_feb
 FLAT_MODES ?= func shift capture mbist
 FLAT_CORNERS ?= slow fast
 FLAT_NOMINAL ?= 0
@@ -27,14 +31,20 @@ FLAT_ARGS = --top fornax_feb --top-dir $(FLAT_TOP_FINAL) --block feb_lane --bloc
   --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --jobs $(FLAT_JOBS) --threads 1 \
   $(if $(filter 1,$(FLAT_NOMINAL)),--nominal)
 
+flat-sdc:
+	rm -rf $(FLAT_SDC_DIR) $(FLAT_SDC_DIR).logs
+	mkdir -p $(FLAT_SDC_DIR)/fornax_feb $(FLAT_SDC_DIR).logs && touch $(FLAT_SDC_DIR).logs/manifest.txt
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -j 4 HANDOFF_DIR=$(FLAT_SDC_DIR) HANDOFF_TOP_FINAL=$(FLAT_TOP_FINAL) \
+	  HANDOFF_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) $(FLAT_MODES:%=$(FLAT_SDC_DIR)/fornax_feb/fornax_feb_%.sdc)
+
 # setup and hold in every mode at each corner
-check-flat-timing:
+check-flat-timing: flat-sdc
 	$(PYTHON) $(ROOT)/scripts/flat_timing.py timing $(FLAT_ARGS) --script $(ROOT)/flow/flat_timing.tcl \
 	  --out $(CHECKS_DIR)/flat_timing --report $(CHECKS_DIR)/flat_timing.rpt
 
 # clk's insertion delay and skew at every register, and clock-pin slew against the constraints
-check-flat-clock:
+check-flat-clock: flat-sdc
 	$(PYTHON) $(ROOT)/scripts/flat_timing.py clock $(FLAT_ARGS) --script $(ROOT)/flow/flat_clock.tcl \
 	  --out $(CHECKS_DIR)/flat_clock --report $(CHECKS_DIR)/flat_clock.rpt
 
-.PHONY: check-flat-timing check-flat-clock
+.PHONY: check-flat-timing check-flat-clock flat-sdc
