@@ -13,11 +13,12 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} > $out/hold.rpt
 check_setup -verbose > $out/check_setup.rpt
 
-# the registers that port budgets count from, with each clock's mean arrival over the flat hierarchy
+# the registers that port budgets count from, with their clock arrival
 set references [open $out/references.txt w]
 dict for { clock pins } $::flat_references {
   foreach pin [dict keys $pins] {
-    puts $references "$clock $pin [format %.4f [mean_clock_arrival $clock]]"
+    set arrival [expr { $pin eq "none" ? 0.0 : [get_property [get_pins $pin] arrival_max_rise] }]
+    puts $references "$clock $pin [format %.4f $arrival]"
   }
 }
 close $references

@@ -1,8 +1,10 @@
-# the memories' clock pins on the nearest leaf of their register tree that has room under the
-# fanout limit of 8, so that they are clocked with the flip-flops
+# each memory gets a leaf buffer of its own beside the nearest leaf buffer of its register tree,
+# of the same cell and driven from that buffer's input, so that it is clocked with the flip-flops without loading their
+# leaf; the input net keeps within the fanout limit of 8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memories [lsort -unique [lmap pin $::memory_clock_pins { lindex $pin 0 }]]
+set count 0
 foreach name $memories {
   set inst [$block findInst $name]
   set pins {}
@@ -18,25 +20,45 @@ foreach name $memories {
     if { ![string match clknet_leaf_*_$root [$net getName]] } {
       continue
     }
-    set loads [expr { [$net getITermCount] - 1 }]
-    if { $loads + [llength $pins] > 8 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" } {
       continue
     }
-    set driver [[[$net getFirstOutput] getInst] getLocation]
-    set distance [expr { abs([lindex $driver 0] - $pin_x) + abs([lindex $driver 1] - $pin_y) }]
+    set leaf [$driver getInst]
+    set parent [[$leaf findITerm A] getNet]
+    if { $parent eq "NULL" || [$parent getITermCount] - 1 >= 8 } {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best eq "" || $distance < $best_distance } {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
   if { $best eq "" } {
     error "memory clocks: no leaf of $root with room for $name"
   }
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 1]] connect $best
+
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$count]
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_memory_$count]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
   }
-  puts "memory clocks: $name on [$best getName], [expr { $best_distance / double($dbu) }] um from its driver"
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 1]] connect $net
+  }
+  puts "memory clocks: $name on clkbuf_memory_$count beside [$best getName], [expr { $best_distance / double($dbu) }] um away"
+  incr count
 }
+global_connect
 
 # the constraints again on the built tree, with the test pins free so that the shift paths get
 # hold repair beside the function; the sign-off modes hold them by case analysis

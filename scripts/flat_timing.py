@@ -257,7 +257,7 @@ def judge_timing(folder, mode, corner):
         words = line.split()
         if len(words) != 3:
             raise InputError(f"{folder / 'references.txt'}: unparsed line {line!r}")
-        references.append(f"{words[0]} at {words[1]} (mean {float(words[2]):.3f} ns)")
+        references.append(f"{words[0]} at {words[1]} (arrival {float(words[2]):.3f} ns)")
     note = f"{mode}/{corner}: port budgets count from " + ("; ".join(references) or "no register")
     return items, [note]
 
