@@ -428,7 +428,7 @@ Below them lies a channel band of 300 um that holds the crossbar, dispatcher, cl
 packer, and below the band the four ring memories stand in a row, mirrored so that their pins face
 north into it. The AHB-Lite port, the TAP and the memory BIST controller lie along the south edge
 next to their pins. The south edge is planned by interface. ``clk`` and ``rst_n`` stand in the
-south-west corner. Each lane's scan ports stand under the lane's own scan pins, where its chains
+south-west corner, 10 um apart, so that the trunk's wide wire at ``clk`` keeps clear of ``rst_n``. Each lane's scan ports stand under the lane's own scan pins, where its chains
 end. The AHB-Lite pins, with ``hclk``, ``hresetn`` and the ports of the ``hclk`` scan chain, take the
 gap between the middle lanes' scan pins, in front of the register port, and the TAP pins with
 ``scan_en`` and ``test_mode`` stand west of them in the same gap. The top's 11 chains on ``clk``

@@ -230,7 +230,10 @@ def top_plan(instances, masters, ports, margin, halo, channel, band):
     west = [name for name in names if name.startswith("s_")]
     east = [name for name in names if name.startswith("m_")]
     band_low, band_high = y_ring + ring_h + halo, y_lane - halo
-    sides.append(("bottom", ["clk", "rst_n"], core[0], core[0] + 40))
+    # clk and rst_n apart in the corner, since the trunk leaves the clk pin at three times the
+    # minimum width and took the next track from rst_n's wire
+    sides.append(("bottom", ["clk"], core[0], core[0] + 20))
+    sides.append(("bottom", ["rst_n"], core[0] + 30, core[0] + 50))
     sides.append(("left", west, band_low, band_high))
     sides.append(("right", east, band_low, band_high))
 

@@ -294,10 +294,12 @@ def stretch_checks(check, design, pins_file, ends):
         if not xs:
             raise ValueError(f"no placed cell of {prefix}")
         return xs[len(xs) // 2]
+    # the tap's own signals only: scan_en and test_mode share its stretch but drive the whole die
+    tap_signals = {"tck", "tms", "tdi", "tdo", "tdo_en", "trst_n"}
     for label, pin, prefix in (("register port", "hsel", "u_ahb_port."), ("tap", "tck", "u_tap.")):
         centre = middle(prefix)
         far = max(abs(pins[member]["at"][0] - centre) for member, names in group_of.items()
-                  if names is group_of[pin] and pins[member]["at"])
+                  if names is group_of[pin] and pins[member]["at"] and (label != "tap" or member in tap_signals))
         check.judge(far <= NEAR_LOGIC_UM, f"pins near the {label}",
                     f"farthest {far:.0f} um from the middle of {prefix[:-1]}'s cells at x {centre:.0f} um (at most {NEAR_LOGIC_UM:.0f})")
     components = design["components"]
