@@ -232,6 +232,21 @@ the lowest-numbered first. If its packet already has a window in a lane, it may 
 into that lane, once the lane's window memory is free. Among the windows that can go, the oldest
 goes first. One window is sent at a time.
 
+Throughput
+----------
+
+A lane must finish a symbol window in at most 6,000 cycles and the eight up-chirp symbols of a
+preamble in about 48,000. The testbench's ``workload`` run (four interleaved packets, ``s_valid``
+and ``m_ready`` always high) reports ``preamble_cycles``, the longest time over the packets from
+the cycle in which a packet's start header is taken to the cycle in which its estimate's first
+beat is offered, which spans all ten windows. Beside it, ``preamble_up_cycles`` counts the eight
+up-chirp windows as the limit does. It is ``preamble_cycles`` less 10,240 cycles, because a
+packet's windows are processed one at a time and in order, and no window takes less than 5,120
+cycles (the dechirp's writes and stage 0's reads share the single port of bank 0 for 1,024
+cycles, and stages 1 to 8 take 512 each), so the eighth up-chirp window ends at least two such
+windows before the estimate. ``preamble_up_cycles`` is therefore an upper bound on the time from
+a packet's start header to the end of its eighth up-chirp window.
+
 Lane interface
 --------------
 

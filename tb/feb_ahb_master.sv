@@ -37,6 +37,7 @@ module feb_ahb_master (
   bit armed = 0;
   int address_count = 0;
   int transfer_count = 0;
+  realtime address_time = 0;
 
   initial begin
     drive_idle();
@@ -136,6 +137,7 @@ module feb_ahb_master (
         drive_address(next_address);
         if (next_address == 0) begin
           address_count++;
+          address_time = $realtime;
         end
       end else begin
         drive_idle();

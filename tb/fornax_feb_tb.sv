@@ -305,10 +305,24 @@ module fornax_feb_tb;
     rst_n = 1'b1;
   endtask
 
+  // hresetn is released on a rising hclk edge, HRESETN_DELAY after it, as a bus reset controller
+  // drives it; it may be asserted at any time
+  localparam real HRESETN_DELAY = 2.0;
+
+  task automatic release_hresetn(input realtime earliest);
+    forever begin
+      @(posedge hclk);
+      if ($realtime + HRESETN_DELAY > earliest - 0.01) begin
+        break;
+      end
+    end
+    #(HRESETN_DELAY);
+    hresetn = 1'b1;
+  endtask
+
   task automatic pulse_hresetn();
     hresetn = 1'b0;
-    #(4.0 * HCLK_PERIOD);
-    hresetn = 1'b1;
+    release_hresetn($realtime + 4.0 * HCLK_PERIOD);
   endtask
 
   task automatic pulse_trst_n();
@@ -318,8 +332,8 @@ module fornax_feb_tb;
     u_tap.abort = 0;
   endtask
 
-  // release 2 ns after a rising hclk edge, so that the next access has its address phase in
-  // the first hclk cycle after the reset
+  // rst_n released 2 ns after a rising hclk edge, so that the next access has its address phase
+  // in the first hclk cycle after the reset
   function automatic real hclk_lead(input real length);
     int periods;
     periods = int'($ceil(length / HCLK_PERIOD));
@@ -334,7 +348,7 @@ module fornax_feb_tb;
 
   task automatic pulse_hresetn_aligned();
     @(posedge hclk);
-    #2.0;
+    #(HRESETN_DELAY);
     pulse_hresetn();
   endtask
 
@@ -361,7 +375,7 @@ module fornax_feb_tb;
     #100.0;
     trst_n = 1'b1;
     @(posedge hclk);
-    #2.0;
+    #(HRESETN_DELAY);
     hresetn = 1'b1;
     u_tap.go_idle();
     if (release_core) begin
@@ -639,6 +653,9 @@ module fornax_feb_tb;
     return fallback;
   endfunction
 
+  // the dechirp writes and stage 0 reads share bank 0's single port, then eight stages of 512
+  localparam int WINDOW_MIN_CYCLES = 2 * 512 + 8 * 512;
+
   // runs
   task automatic test_workload();
     bit          ok;
@@ -646,6 +663,7 @@ module fornax_feb_tb;
     logic [31:0] windows;
     longint      last_offer;
     longint      preamble;
+    longint      preamble_up;
     longint      start;
     longint      window_cycles;
 
@@ -676,9 +694,14 @@ module fornax_feb_tb;
       return;
     end
     window_cycles = (last_offer - u_stream.first_header_cycle) * 4 / longint'(windows);
+
+    // a packet's windows are processed one at a time and in order, and none takes less than
+    // WINDOW_MIN_CYCLES, so the eighth up-chirp window ends at least two of them before the estimate
+    preamble_up = preamble - 2 * WINDOW_MIN_CYCLES;
     $display("FIGURE symbol_cycles %0d", symbol_cycles[15:0]);
     $display("FIGURE window_cycles %0d", window_cycles);
     $display("FIGURE preamble_cycles %0d", preamble);
+    $display("FIGURE preamble_up_cycles %0d", preamble_up);
     if (symbol_cycles[15:0] > 6000) begin
       fail($sformatf("symbol_cycles %0d exceeds 6000", symbol_cycles[15:0]));
     end
@@ -733,37 +756,97 @@ module fornax_feb_tb;
     expect_register(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
-  // a read in the first hclk cycle after the port leaves reset, two hclk edges after hresetn rises
-  task automatic first_read_after_hresetn(input logic [31:0] addr, input logic [31:0] value);
-    logic [31:0] data;
-    int          status;
-    repeat (2) @(posedge hclk);
-    u_ahb.read(addr, data, status);
-    if (status != AHB_OKAY || data !== value) begin
-      fail($sformatf("read of %s in the first hclk cycle after the port leaves reset: expected OKAY 0x%08h, seen %s 0x%08h",
-                     register_name(addr), value, status_name(status), data));
+  // hresetn released on a rising hclk edge, then a write and read-back of ID and of CAND_MAX whose
+  // first address phase lies in the given hclk cycle after the release (1 or 2). ID is not behind
+  // the core reset and ignores the write. CAND_MAX ends each access with the status given, and a read
+  // that is served returns read_value. CAND_MAX above 4 acts as 4, so traffic runs on unchanged.
+  task automatic release_then_transfers(input realtime earliest, input int cycle, input bit core_first,
+                                        input logic [31:0] value, input int write_status,
+                                        input int read_status, input logic [31:0] read_value,
+                                        input string when);
+    int          core_index;
+    int          local_index;
+    realtime     released;
+    realtime     sampled;
+    string       where;
+    string       first_name;
+
+    u_ahb.acquire();
+    core_index  = core_first ? 0 : 2;
+    local_index = 2 - core_index;
+    for (int i = 0; i < 4; i += 2) begin
+      if (i == core_index) begin
+        u_ahb.add(1'b1, 1'b1, REG_CAND_MAX, 3'd2, value);
+        u_ahb.add(1'b1, 1'b0, REG_CAND_MAX, 3'd2, 32'h0);
+      end else begin
+        u_ahb.add(1'b1, 1'b1, REG_ID, 3'd2, ~ID_VALUE);
+        u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
+      end
     end
+    release_hresetn(earliest);
+    released = $realtime;
+    repeat (cycle - 1) @(posedge hclk);
+    u_ahb.execute();
+
+    where   = $sformatf("from hclk cycle %0d after hresetn rises %s", cycle, when);
+    sampled = u_ahb.address_time + HCLK_PERIOD / 2.0;
+    if (sampled <= released + (cycle - 1) * HCLK_PERIOD || sampled > released + cycle * HCLK_PERIOD) begin
+      fail($sformatf("transfers %s: the first address phase was taken %0.1f ns after the release",
+                     where, sampled - released));
+    end
+    if (u_ahb.result_status[local_index] != AHB_OKAY || u_ahb.result_status[local_index + 1] != AHB_OKAY ||
+        u_ahb.result_rdata[local_index + 1] !== ID_VALUE) begin
+      fail($sformatf("write and read of ID %s: expected OKAY, OKAY 0x%08h, seen %s, %s 0x%08h", where,
+                     ID_VALUE, status_name(u_ahb.result_status[local_index]),
+                     status_name(u_ahb.result_status[local_index + 1]), u_ahb.result_rdata[local_index + 1]));
+    end
+    if (u_ahb.result_status[core_index] != write_status || u_ahb.result_status[core_index + 1] != read_status ||
+        (read_status == AHB_OKAY && u_ahb.result_rdata[core_index + 1] !== read_value)) begin
+      fail($sformatf("write and read of CAND_MAX %s: expected %s, %s 0x%08h, seen %s, %s 0x%08h", where,
+                     status_name(write_status), status_name(read_status), read_value,
+                     status_name(u_ahb.result_status[core_index]),
+                     status_name(u_ahb.result_status[core_index + 1]), u_ahb.result_rdata[core_index + 1]));
+    end
+    first_name = core_first ? "CAND_MAX" : "ID";
+    $display("write and read-back %s (%s first): ID %s %s, CAND_MAX %s %s", where, first_name,
+             status_name(u_ahb.result_status[local_index]),
+             status_name(u_ahb.result_status[local_index + 1]), status_name(u_ahb.result_status[core_index]),
+             status_name(u_ahb.result_status[core_index + 1]));
   endtask
 
-  // transfers on the two hclk edges after hresetn rises are ignored, the third is served
-  task automatic transfers_leaving_hresetn();
-    u_ahb.acquire();
-    u_ahb.add(1'b1, 1'b1, REG_CAND_MAX, 3'd2, 32'h0000_0002);
-    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
-    u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
-    pulse_hresetn_aligned();
-    u_ahb.execute();
-    if (u_ahb.result_status[0] != AHB_OKAY || u_ahb.result_status[1] != AHB_OKAY ||
-        u_ahb.result_rdata[1] !== 32'h0) begin
-      fail($sformatf("transfers on the first two hclk edges after hresetn: expected OKAY and OKAY with zero, seen %s and %s with 0x%08h",
-                     status_name(u_ahb.result_status[0]), status_name(u_ahb.result_status[1]),
-                     u_ahb.result_rdata[1]));
-    end
-    if (u_ahb.result_status[2] != AHB_OKAY || u_ahb.result_rdata[2] !== ID_VALUE) begin
-      fail($sformatf("read of ID on the third hclk edge after hresetn: expected OKAY 0x%08h, seen %s 0x%08h",
-                     ID_VALUE, status_name(u_ahb.result_status[2]), u_ahb.result_rdata[2]));
-    end
-    expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+  // hresetn alone at its minimum length, asserted just after a rising hclk edge
+  task automatic hresetn_then_transfers(input int cycle, input bit core_first, input logic [31:0] value,
+                                        input bit core_ready, input string when);
+    int status;
+    status = core_ready ? AHB_OKAY : AHB_ERROR;
+    @(posedge hclk);
+    #(HRESETN_DELAY);
+    hresetn = 1'b0;
+    release_then_transfers($realtime + 4.0 * HCLK_PERIOD, cycle, core_first, value, status, status, value,
+                           when);
+  endtask
+
+  // rst_n and hresetn released together: a core register access taken on the first or second hclk
+  // edge after the release ends with ERROR; the read behind a refused write is taken on the third
+  // and returns the reset value
+  task automatic both_then_transfers(input int cycle, input logic [31:0] value);
+    realtime release_at;
+    bit      refused;
+    @(posedge hclk);
+    #(HRESETN_DELAY);
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    release_at = $realtime + 4.0 * HCLK_PERIOD;
+    refused    = cycle <= 2;
+    fork
+      begin
+        #(release_at - $realtime);
+        rst_n = 1'b1;
+      end
+      release_then_transfers(release_at, cycle, 1'b1, value, refused ? AHB_ERROR : AHB_OKAY, AHB_OKAY,
+                             refused ? CAND_MAX_RESET : value, "with rst_n released together");
+    join
+    wait_core_ready();
   endtask
 
   // a core register access in the first hclk cycle after rst_n rises
@@ -1068,6 +1151,7 @@ module fornax_feb_tb;
     realtime     run_time;
     realtime     asserted;
     int          request_points;
+    logic [31:0] mid_values [4];
 
     watchdog_ns = 2.0e7;
     power_on(1);
@@ -1097,19 +1181,34 @@ module fornax_feb_tb;
     end
     wait_core_ready();
 
-    // hresetn alone in mid-traffic, a core register read in flight, then a read in the first cycle
+    // hresetn alone in mid-traffic, each time with a core register read in flight and a scan on
+    // the TAP across it, then transfers from the first or the second hclk cycle after it
     wait_accepted(u_stream.beat_count * 4 / 10);
-    count = u_ahb.address_count;
-    fork
-      u_ahb.read(REG_WINDOWS, data, status_in_flight);
-      begin
-        wait (u_ahb.address_count != count);
-        pulse_hresetn_aligned();
-        first_read_after_hresetn(REG_CAND_MAX, CAND_MAX_RESET);
+    mid_values = '{32'h0000_0005, 32'h0000_0006, 32'h0000_0007, 32'h0000_0000};
+    for (int index = 0; index < 4; index++) begin
+      count = u_ahb.address_count;
+      fork
+        bist_status(status);
+        begin
+          repeat (8) @(posedge tck);
+          u_ahb.read(REG_WINDOWS, data, status_in_flight);
+        end
+        begin
+          repeat (8) @(posedge tck);
+          wait (u_ahb.address_count != count);
+          @(posedge hclk);
+          #(HRESETN_DELAY);
+          hresetn = 1'b0;
+          release_then_transfers($realtime + 4.0 * HCLK_PERIOD, 1 + index / 2, index[0], mid_values[index],
+                                 AHB_OKAY, AHB_OKAY, mid_values[index], "in mid-traffic");
+        end
+      join
+      if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
+        fail($sformatf("core register read cut by hresetn: %s", status_name(status_in_flight)));
       end
-    join
-    if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
-      fail($sformatf("core register read cut by hresetn: %s", status_name(status_in_flight)));
+      if (status !== 20'h0) begin
+        fail($sformatf("MBIST_STATUS scanned across hresetn: expected 0x00000, seen 0x%05h", status));
+      end
     end
     expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
 
@@ -1129,9 +1228,22 @@ module fornax_feb_tb;
     first_access_after_core_reset(1'b0);
     expect_core_cleared();
     first_access_after_core_reset(1'b1);
-    transfers_leaving_hresetn();
-    pulse_rst_n();
+
+    // hresetn alone on an idle bus, then with the core held in reset
+    hresetn_then_transfers(1, 1'b0, 32'h0000_0001, 1'b1, "alone");
+    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, 1'b1, "alone");
+    hresetn_then_transfers(2, 1'b0, 32'h0000_0003, 1'b1, "alone");
+    hresetn_then_transfers(2, 1'b1, 32'h0000_0005, 1'b1, "alone");
+    rst_n = 1'b0;
+    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, 1'b0, "with rst_n low");
+    hresetn_then_transfers(2, 1'b0, 32'h0000_0002, 1'b0, "with rst_n low");
+    rst_n = 1'b1;
     wait_core_ready();
+    expect_register(REG_CAND_MAX, CAND_MAX_RESET);
+    both_then_transfers(1, 32'h0000_0002);
+    both_then_transfers(2, 32'h0000_0002);
+    both_then_transfers(3, 32'h0000_0003);
+    write_okay(REG_CAND_MAX, CAND_MAX_RESET);
 
     // all three together in mid-traffic, with a transfer and a scan in flight
     start_traffic(5, READY_RANDOM, 20);
@@ -1145,7 +1257,7 @@ module fornax_feb_tb;
       begin
         repeat (3) @(posedge tck);
         @(posedge hclk);
-        #2.0;
+        #(HRESETN_DELAY);
         rst_n    = 1'b0;
         hresetn  = 1'b0;
         trst_n   = 1'b0;
@@ -1166,11 +1278,9 @@ module fornax_feb_tb;
               fail($sformatf("IDCODE after all resets: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
             end
           end
-          begin
-            #(4.0 * HCLK_PERIOD);
-            hresetn = 1'b1;
-            first_read_after_hresetn(REG_ID, ID_VALUE);
-          end
+          // rst_n rose over two hclk edges before the transfers, so the core register is served
+          release_then_transfers(asserted + 4.0 * HCLK_PERIOD, 1, 1'b1, 32'h0000_0007, AHB_OKAY, AHB_OKAY,
+                                 32'h0000_0007, "after all three resets");
           restart_stream(asserted + 4.0 * clk_period);
         join
       end
@@ -1212,6 +1322,8 @@ module fornax_feb_tb;
       fail($sformatf("MBIST_CTRL after trst_n: expected 0000, seen %b", previous));
     end
     bist_run(1'b1, run_cycles);
+    @(posedge hclk);
+    #(HRESETN_DELAY);
     rst_n   = 1'b0;
     hresetn = 1'b0;
     trst_n  = 1'b0;
@@ -1357,8 +1469,8 @@ module fornax_feb_tb;
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
-  // with test_mode high hresetn acts without its synchronizer, so the transfers from the first
-  // hclk edge after it rises are served
+  // with test_mode high, as in function, transfers from the first hclk edge after hresetn rises
+  // are served
   task automatic transfers_in_test_mode();
     u_ahb.acquire();
     u_ahb.add(1'b1, 1'b0, REG_ID, 3'd2, 32'h0);
@@ -1664,7 +1776,7 @@ module fornax_feb_tb;
     join
     trst_then_idcode();
 
-    // test_mode high: hresetn bypasses its synchronizer, and the run request stays out of the core
+    // test_mode high: the register port as in function, and the run request stays out of the core
     test_mode = 1'b1;
     transfers_in_test_mode();
     bist_control(4'b0001, previous);
