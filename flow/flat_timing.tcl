@@ -13,6 +13,12 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} > $out/hold.rpt
 check_setup -verbose > $out/check_setup.rpt
 
+# the worst hold at an output port
+with_output_to_variable text { report_checks -to [all_outputs] -path_delay min -group_path_count 1 -format end }
+set outputs [open $out/hold_outputs.txt w]
+puts $outputs $text
+close $outputs
+
 # the registers that port budgets count from, with their clock arrival
 set references [open $out/references.txt w]
 dict for { clock pins } $::flat_references {

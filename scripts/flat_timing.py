@@ -259,7 +259,19 @@ def judge_timing(folder, mode, corner):
             raise InputError(f"{folder / 'references.txt'}: unparsed line {line!r}")
         references.append(f"{words[0]} at {words[1]} (arrival {float(words[2]):.3f} ns)")
     note = f"{mode}/{corner}: port budgets count from " + ("; ".join(references) or "no register")
-    return items, [note]
+
+    # the worst hold at an output port, from the timer's endpoint table
+    ports = []
+    for line in (folder / "hold_outputs.txt").read_text().splitlines():
+        words = line.split()
+        if len(words) >= 5 and words[-1] in ("(MET)", "(VIOLATED)") and \
+                all(re.fullmatch(r"-?\d+\.\d+", word) for word in words[-4:-1]):
+            ports.append((float(words[-2]), words[0]))
+    if not ports:
+        raise InputError(f"{folder / 'hold_outputs.txt'}: no output port's hold slack")
+    slack, port = min(ports)
+    outputs = f"{mode}/{corner}: worst hold at an output port {slack:+.3f} ns at {port}"
+    return items, [note, outputs]
 
 
 def read_clock_files(folder):
