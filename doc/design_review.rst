@@ -174,3 +174,99 @@ cover that has not run yet says so.
      - serious
      - The TAP flops take ``trst_n`` directly, and TMS is held high while ``trst_n`` rises.
      - ``test=regs`` (TMS 0, 1, 1, 0, 0 straight after ``trst_n`` rises).
+
+Review of the implementation
+----------------------------
+
+The signed-off implementation of ``runs/top_route_3.rst`` was reviewed as a block hand-off is read:
+layout pictures, run records, constraints, flow scripts and reports. The rows give the faults found,
+and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ring memories hang on the tap at the H-tree's root and the tree builder gives them a
+       short branch, so they are clocked about 0.7 ns ahead of the earliest flop: skew over every
+       sink of ``clk`` is 1.238 ns at the slow corner against 0.7 ns, while the flat check judged
+       the flip-flops alone (0.540 ns).
+     - serious
+     - At both levels the memories' clock pins leave the clock net before the tree is built, and
+       each memory then gets a leaf buffer of its own beside the nearest register leaf, driven from
+       that leaf's input. The flat skew check judges every sink of ``clk``.
+     - ``make check-flat-clock``, every mode, slow and fast. On ``top_route_4`` the skew over all
+       12,996 sinks, the 20 memory clock pins included, is 0.369 ns slow and 0.179 ns fast.
+   * - R2
+     - The flat timing check counts port budgets from the mean arrival over all registers of top
+       and lanes, 0.11 ns later than the reference that sign-off and the integration notes use, and
+       misses hold at ``scan_out[36]`` by 6 ps.
+     - moderate
+     - The specification names one reference register per clock, the top's own flip-flop nearest
+       their mean arrival, which the hand-off SDC names as a plain ``-reference_pin``. The flat
+       check reads the top's SDC as the timer writes it on the final database, so it counts from
+       exactly that register.
+     - ``make check-flat-timing``, every mode, slow and fast. On ``top_route_3`` with the written
+       SDC it passes; on ``top_route_4`` the worst hold is +0.109 ns (fast), and +0.140 ns at the
+       worst output port (``hresp``).
+   * - R3
+     - ``hresetn`` was released through a two-flop synchronizer, so a transfer in the first two
+       ``hclk`` cycles after it rises was ignored with an OKAY response. AMBA AHB-Lite lets a master
+       start in the first cycle after reset, so a write is lost and a read returns a false zero.
+     - serious
+     - The register port's flops take ``hresetn`` directly, since the bus releases it on a rising
+       ``hclk`` edge. Its release is constrained as an AHB-Lite input (9 ns to ``hclk``), so
+       recovery and removal are timed. Core registers still end with ERROR while the core is in
+       reset.
+     - ``test=resets``: a write and read-back in the first and in the second ``hclk`` cycle after
+       ``hresetn`` rises, alone and in mid-traffic, and every reset sweep.
+   * - R4
+     - Every south-edge port had one stretch of 4.3 mm, and the pin placer spread them over it,
+       leaving wires of up to 2 mm from scattered pins to the register port and the TAP.
+     - moderate
+     - ``flow/floorplan.py`` plans the south edge by interface: the AHB-Lite pins in front of the
+       register port, the TAP and test pins beside them, each lane's scan ports under its scan
+       pins, and the top's chain ports moved to their chains' ends after global placement.
+     - ``scripts/check_floorplan.py`` in CI holds each pin to its stretch and each group near its
+       logic. On ``top_route_3`` it fails (2,147 um from the register port); on ``top_route_4``
+       the farthest AHB-Lite pin is 251 um from the register port's cells, the farthest TAP signal
+       295 um from the TAP's, and every scan port within 99 um of its chain's end.
+   * - R5
+     - The top's whole run left three mutants alive: ``loading_q`` after a header in
+       ``feb_win_load.sv``, ``down_first_q`` with ``down_mask_q`` zero and the ``head_q`` load
+       condition in ``feb_fit.sv``.
+     - moderate
+     - None yet. No test reaches them from the ports, and sign-off's design check refuses a
+       bench checker bound inside a lane, so ``tb/README.rst`` gives each reason. The design is
+       unchanged, and the item stays open in ``signoff/pending``.
+     - The mutants check of the top's whole run of ``top_route_4`` (27 of 30 and 18 of 20, the
+       same three survivors).
+   * - R6
+     - The top's DRC with the kit's extra rules had never ended, so nothing showed whether it
+       passes.
+     - moderate
+     - ``make drc-extra-top`` runs at the start of a session, one core a deck, and each deck's end,
+       time and markers are recorded.
+     - ``runs/top_route_4.rst``: on the ``top_route_3`` layout the main rules with the extra
+       options gave 6,144 off-grid markers inside the kit's single-port memories, two decks ended
+       clean, and three did not end (two for lack of memory). It stays open in
+       ``signoff/pending``.
+   * - R7
+     - The CI dry run took 26 minutes against the 20 that CI aims at.
+     - minor
+     - The sign-off steps of both levels run side by side with the flow's chain, with jobs sized
+       from the cores.
+     - The CI dry run: 9.6 minutes, the same 16 steps.
+   * - R8
+     - The bench reports 53,355 cycles from the first header to the estimate over ten windows,
+       while the requirement counts an eight-symbol preamble of about 48,000 cycles.
+     - minor
+     - The specification defines a second figure for the eight up-chirp symbols as the requirement
+       counts them, and the bench reports both.
+     - ``test=workload``: 43,115 cycles for the eight up-chirp windows (an upper bound) and 53,355
+       over all ten windows.
