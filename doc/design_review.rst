@@ -252,16 +252,17 @@ and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
      - moderate
      - ``make drc-extra-top`` runs at the start of a session, one core a deck, and each deck's end,
        time and markers are recorded.
-     - ``runs/top_route_4.rst``: on the ``top_route_3`` layout the main rules with the extra
-       options gave 6,144 off-grid markers inside the kit's single-port memories, two decks ended
-       clean, and three did not end (two for lack of memory). It stays open in
-       ``signoff/pending``.
+     - ``runs/top_route_4.rst``: on the ``top_route_3`` layout sign-off's DRC ended in ERROR
+       after 232 minutes (one deck over its 180 minutes), the main rules with the extra options
+       marked 6,144 off-grid pin shapes inside the kit's single-port memories, four decks ended
+       clean and two were ended for lack of memory. It stays open in ``signoff/pending``.
    * - R7
      - The CI dry run took 26 minutes against the 20 that CI aims at.
      - minor
      - The sign-off steps of both levels run side by side with the flow's chain, with jobs sized
        from the cores.
-     - The CI dry run: 9.6 minutes, the same 16 steps.
+     - The CI dry run from a clean clone: 10.1 minutes on 10 cores, the same 16 steps, all
+       passing.
    * - R8
      - The bench reports 53,355 cycles from the first header to the estimate over ten windows,
        while the requirement counts an eight-symbol preamble of about 48,000 cycles.
