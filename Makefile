@@ -343,9 +343,10 @@ signoff: all
 	exit $$status
 
 # the top's DRC with the kit's extra rules, which the whole run leaves out (signoff/fornax_feb.toml,
-# [decks]): the same configuration without that setting, written under build/, DRC alone
+# [decks]): the same configuration without that setting, written under build/, DRC alone; its
+# decks take hours, so each time-out is six times the tool's own
 drc-extra-top:
-	mkdir -p $(BUILD)/signoff && { echo 'name = "fornax_feb"'; \
+	mkdir -p $(BUILD)/signoff && { echo 'name = "fornax_feb"'; echo 'patience = 6'; \
 	  sed -e '/^\[decks\]/,/^extra_rules/d' $(ROOT)/signoff/fornax_feb.toml; } > $(BUILD)/signoff/fornax_feb_extra.toml
 	cd $(ROOT) && signoff run $(BUILD)/signoff/fornax_feb_extra.toml -j $(SIGNOFF_CORES) --only drc \
 	  --out $(BUILD)/signoff/fornax_feb.drc_extra 2>&1 | tee $(BUILD)/signoff/fornax_feb.drc_extra.log
