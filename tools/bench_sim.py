@@ -2,8 +2,11 @@
 """Run every testbench run of a design file in the four-state simulator, side by side.
 
     python3 tools/bench_sim.py designs/fornax_feb.json [--seed N] [--random-start N] [--jobs N]
+        [--rtl DIR] [--extra FILE ...] [--checkers N]
 
-Each run passes when its last line is BENCH PASS and nothing failed. Exits 1 on any other outcome.
+Each run passes when its last line is BENCH PASS and nothing failed. With --checkers, a run also
+needs exactly N lines CHECKER from the extra files' bound checkers and no ERROR line. Exits 1 on any
+other outcome.
 """
 
 import argparse
@@ -29,6 +32,11 @@ def main():
                         help="start every register of the design from random values with this seed")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", default="build/bench_sim")
+    parser.add_argument("--rtl", default=None, help="folder that stands in for the design's rtl/")
+    parser.add_argument("--extra", action="append", default=[], help="a source after the bench's")
+    parser.add_argument("--checkers", type=int, default=None,
+                        help="checker instances that every run must report")
+    parser.add_argument("--threads", type=int, default=None, help="threads of a run and its build")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -41,7 +49,11 @@ def main():
         handle.write("-DFUNCTIONAL\n")
         for name in SRAM_MODELS:
             handle.write(name + "\n")
-        for name in design["files"] + bench["files"]:
+        for name in design["files"]:
+            if args.rtl is not None and name.startswith("rtl/"):
+                name = os.path.join(args.rtl, name[len("rtl/"):])
+            handle.write(name + "\n")
+        for name in bench["files"] + args.extra:
             handle.write(name + "\n")
 
     def run(plusargs):
@@ -50,6 +62,11 @@ def main():
         command = ["poppy", "sim", "-f", file_list, "--top", bench["top"], "--seed", str(args.seed)]
         if args.random_start is not None:
             command += [f"--two-state=random:{args.random_start}", "--two-state-module", design["top"]]
+        if args.threads is not None:
+            command += ["--threads", str(args.threads), "--build-threads", str(args.threads)]
+        if args.checkers is not None:
+            # a broken checker can fire in every cycle, so the run ends at the 20th error
+            command += ["--stop-after-errors", "20"]
         command += plusargs.split() + [f"+period_ns={period}"]
         with open(log, "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=900)
@@ -57,14 +74,28 @@ def main():
         bench_lines = [line for line in lines if line.startswith("BENCH")]
         passed = (result.returncode == 0 and bench_lines and bench_lines[-1] == "BENCH PASS"
                   and not any(line.startswith("BENCH FAIL") for line in bench_lines))
-        return name, passed, log
+        checkers = sum(line.startswith("CHECKER ") for line in lines)
+        errors = []
+        for index, line in enumerate(lines):
+            if line.startswith("ERROR"):
+                after = lines[index + 1] if index + 1 < len(lines) else ""
+                errors.append(line + ("  " + after if after.startswith("Time:") else ""))
+        if args.checkers is not None:
+            passed = passed and checkers == args.checkers and not errors
+        return name, passed, log, checkers, errors
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(run, bench["plusargs"]))
 
     failed = 0
-    for name, passed, log in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name}  ({log})")
+    for name, passed, log, checkers, errors in results:
+        if args.checkers is None:
+            print(f"{'PASS' if passed else 'FAIL'}  {name}  ({log})")
+        else:
+            verdict = "PASS" if passed else "FAIL"
+            print(f"{verdict}  {name}  {checkers} checkers, {len(errors)} errors  ({log})")
+            for line in errors[:3]:
+                print(f"      {line}")
         failed += not passed
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0

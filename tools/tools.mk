@@ -68,8 +68,27 @@ check-tools:
 bench-sim:
 	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --out $(BUILD)/bench_sim; first=$$?; \
 	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --random-start 7 --out $(BUILD)/bench_sim_random; \
-	  [ $$first -eq 0 ] && [ $$? -eq 0 ]
+	  second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
 .PHONY: bench-sim
+
+# every bench run with the checkers of tb/checkers bound into each lane's window load and fit, from
+# reset values and from a random start; ASSERT_RTL points the runs at another copy of the RTL
+ASSERT_RTL ?= rtl
+ASSERT_OUT ?= $(BUILD)/check_assertions
+ASSERT_THREADS ?= 3
+ASSERT_FILES = tb/checkers/feb_win_load_check.sv tb/checkers/feb_fit_check.sv \
+  tb/checkers/feb_checker_binds.sv
+# two checkers in each of the four lanes
+ASSERT_CHECKERS = 8
+check_assertions = python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 1 \
+  --threads $(ASSERT_THREADS) --rtl $(ASSERT_RTL) $(foreach file,$(ASSERT_FILES),--extra $(file)) \
+  --checkers $(ASSERT_CHECKERS)
+
+check-assertions:
+	$(check_assertions) --out $(ASSERT_OUT)/reset; first=$$?; \
+	$(check_assertions) --random-start 7 --out $(ASSERT_OUT)/random_start; second=$$?; \
+	  [ $$first -eq 0 ] && [ $$second -eq 0 ]
+.PHONY: check-assertions
 
 # gate-level simulation of the final netlists in Poppy, with the kit's cell and SRAM models
 # $(call gate_sim,name,bench top,bench files,lane netlist,top netlist,folder,report,plusargs)
