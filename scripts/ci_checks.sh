@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# landing checks: the model, sign-off of the sources, both levels through global placement,
-# equivalence of the lane's netlist, the floorplan and scan targets, and early sign-off
+# landing checks: the model, sign-off of the sources, the bench's checkers, both levels through
+# global placement, equivalence of the lane's netlist, the floorplan and scan targets, and early
+# sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,6 +53,9 @@ step lane-coverage signoff run signoff/feb_lane.toml -j $source_cores --only cov
   --out build/ci/feb_lane.coverage &
 step top-coverage signoff run signoff/fornax_feb.toml -j $source_cores --only coverage \
   --out build/ci/fornax_feb.coverage &
+# the bench's checkers bound inside the lanes, for the mutants that no port shows
+step assertions make --no-print-directory check-assertions ASSERT_THREADS=$source_cores \
+  ASSERT_OUT=build/ci/assertions &
 # mutants of the whole RTL, lanes included, through the top's bench
 step top-mutants signoff run signoff/fornax_feb.toml -j $mutant_cores --only mutants \
   --out build/ci/fornax_feb.mutants &
@@ -86,8 +90,8 @@ step top-mutants signoff run signoff/fornax_feb.toml -j $mutant_cores --only mut
 wait
 
 # summary, in this order with any step not listed last; a step that left no verdict fails
-steps=(model designs lane-bench top-bench lane-coverage top-coverage top-mutants lane-place lane-checks
-  lane-equivalence lane-floorplan top-place top-floorplan power-sources lane-early top-early)
+steps=(model designs lane-bench top-bench lane-coverage top-coverage assertions top-mutants lane-place
+  lane-checks lane-equivalence lane-floorplan top-place top-floorplan power-sources lane-early top-early)
 for result in build/ci/results/*; do
   [ -f "$result" ] || continue
   name=$(basename "$result")
