@@ -241,11 +241,15 @@ and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
        ``feb_win_load.sv``, ``down_first_q`` with ``down_mask_q`` zero and the ``head_q`` load
        condition in ``feb_fit.sv``.
      - moderate
-     - None yet. No test reaches them from the ports, and sign-off's design check refuses a
-       bench checker bound inside a lane, so ``tb/README.rst`` gives each reason. The design is
-       unchanged, and the item stays open in ``signoff/pending``.
-     - The mutants check of the top's whole run of ``top_route_4`` (27 of 30 and 18 of 20, the
-       same three survivors).
+     - No test reaches them from the ports, and sign-off's bench may not bind a checker inside a
+       lane. The project's own run binds checkers into every window load and fit
+       (``tb/checkers``, ``make check-assertions``, in CI): each mutant's register is held to its
+       rule, and for two of them the condition that hides the mutant is asserted never to occur.
+       The design is unchanged. In sign-off's count the three stay survivors, so the item stays
+       open in ``signoff/pending``.
+     - ``make check-assertions``: 24 runs pass with 8 checkers each, and each of the three
+       mutants, made by hand in a copy of the RTL, fires its assertion (``tb/README.rst``). The
+       mutants check of the top's whole run of ``top_route_5`` (the same three survivors).
    * - R6
      - The top's DRC with the kit's extra rules had never ended, so nothing showed whether it
        passes.

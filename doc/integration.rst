@@ -4,6 +4,12 @@ Integration notes
 Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
 sees the ports of ``doc/interface.rst`` and the views listed below.
 
+The figures in these notes come from the final databases of ``runs/top_route_4.rst``. Release 1.0
+is the layout of ``runs/top_route_5.rst``, whose top differs from it in four nets that the trunk
+stage routed again and in no cell. Its sign-off runs, project checks and ``make handoff`` gave the
+same slacks, skew, IR drop and current density, and named the same reference registers. The
+clock arrivals at the reference registers per corner were not measured again.
+
 Views
 -----
 

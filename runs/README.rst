@@ -125,6 +125,16 @@ than sign-off. Sign-off's own figures are in the run records.
      - 2
      - 0
      - 5,528,306 (57%)
+   * - `top_route_5`_
+     - ``fornax_feb``
+     - ``5b7a5faac673``
+     - routed, ECO, trunk stage
+     - +0.585
+     - 0.000
+     - +0.109
+     - 2
+     - 0
+     - 5,528,306 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -134,11 +144,13 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_2: top_route_2.rst
 .. _top_route_3: top_route_3.rst
 .. _top_route_4: top_route_4.rst
+.. _top_route_5: top_route_5.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
 detailed routing resolved. ``top_route_4`` is the clean-checkout run of ``make signoff``, on the
-register port's change after RTL freeze.
+register port's change after RTL freeze. ``top_route_5`` is the next, with the trunk stage's
+neighbours routed again; its lane is that of ``top_route_4``, DEF for DEF.
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.

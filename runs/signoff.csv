@@ -31,4 +31,4 @@ fornax_feb,power_mw,133.959
 fornax_feb,setup_slack_ns,0.556385
 fornax_feb,synth_cells,21359
 fornax_feb,timed_endpoints,40704
-fornax_feb,wire_length_um,4.42446e+06
+fornax_feb,wire_length_um,4.42436e+06

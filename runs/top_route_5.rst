@@ -1,0 +1,127 @@
+top_route_5: the trunk's neighbours at its spacing, and release 1.0 from a clean clone
+====================================================================================
+
+Both levels were built from a clean clone of commit ``575c2ad`` with ``build/`` empty, by
+``make signoff NUM_CORES=8 SIGNOFF_CORES=10``. It started at 23:17:58 and ended at 00:19:53 with
+exit status 0 (62 minutes): both levels to GDS, the whole sign-off run of the lane and then of the
+top, each with ``--record``, and the project's checks. Its DEFs are the same, byte for byte, as
+those of the working build on which the fix below was judged. The lane's DEF is also the same as
+that of ``top_route_4``, so only the top's layout changed. ``signoff run --release`` then passed
+at both levels on the same build.
+
+.. image:: fornax_feb_final.png
+   :width: 700
+
+Fault and fix
+-------------
+
+``make check-trunk`` failed on ``top_route_4`` at one place. Net ``_00605_`` ran 0.360 um from
+``clk_root_net`` on Metal5 at (2090.20, 1010.62) um, against the trunk rule's 0.42 um. The router
+had left a jog of the trunk at the default width, beside a via stack of a TopMetal1 strap, and
+the trunk stage widened it and moved it 0.32 um west to keep 0.42 um from the via's Metal5 pad.
+That brought it to 0.36 um from ``_00605_``, which steps up a track just west of the jog. Neither
+wire can move alone. The space between ``_00605_`` and the pad is 1.38 um, where the widened jog
+needs 1.44 um, and ``_00605_`` has 0.025 um to spare before another net's Via4 pad.
+
+The trunk stage (``flow/trunk_stage.tcl``, ``flow/trunk_width.tcl``) now looks for every signal
+wire closer to a trunk wire than the rule's spacing, away from the trunk's pins (3 um, as the
+check counts them). Each such net loses its wire and is routed again, with thin blockages
+(0.02 um) on the facing side of the trunk wire, placed at the technology's spacing from it, so
+that the router must keep the net more than the rule's 0.42 um away (0.47 um beside a wide trunk
+wire on Metal5). The blockages go once the net is routed.
+The router rewrites the trunk's jog as a taper while it routes, so the tapers are widened again
+after it. On the top the stage found 6 places on one net, routed ``_00605_`` again in one round
+with 0 violations, and then found none:
+
+.. code-block:: text
+
+   widen_trunk: clk_root_net: a Metal5 piece moved by -320 dbu to keep 0.42 um from a supply shape
+   trunk: 6 places where a signal wire comes closer than the rule's spacing
+   trunk: 1 nets routed again beside 6 blockages
+   [INFO DRT-0199]   Number of violations = 0.
+   widen_trunk: clk_root_net: a Metal5 piece moved by -200 dbu to keep 0.42 um from a supply shape
+   trunk: 0 places left after round 1
+
+Against ``top_route_4``, four nets of the top's DEF changed (``_00605_``, ``clk_root_net``,
+``net6827`` and ``net6850``) and no cell. The stage takes about 10 seconds. Its search for close
+wires was seen to find the six places on the ECO stage's database before the fix was in the flow.
+
+Other changes in this run: the bench's checkers for the top's unreachable mutants
+(``make check-assertions``, ``tb/README.rst``), a CI step for them, and a longer time-out for
+``make drc-extra-top``. None of them changes a layout.
+
+Sign-off and checks
+-------------------
+
+The lane's whole run ended in SIGNOFF PASS (28 checks) and the top's in SIGNOFF PASS (29 checks)
+(excerpts ``signoff_feb_lane_6.txt`` and ``signoff_fornax_feb_6.txt``). Every project check passed,
+and ``make signoff`` ended with exit status 0. ``signoff run --release`` then passed at both levels
+on the same build (``signoff_feb_lane_release.txt``, ``signoff_fornax_feb_release.txt``), side by
+side from 00:13, in 36 minutes on 4 jobs for the lane and 38 minutes on 6 for the top. They
+compared 18 and 19 figures with ``runs/signoff.csv``, and every one held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_route_4``
+     - ``top_route_5``
+   * - Lane setup, hold (sign-off, ns)
+     - +0.825, +0.113
+     - +0.825, +0.113
+   * - Top setup, hold (sign-off, ns)
+     - +0.556, +0.109
+     - +0.556, +0.109
+   * - Trunk spacing (``make check-trunk``)
+     - 1 place at 0.360 um (needs 0.42)
+     - 0 places
+   * - Trunk width
+     - 0 of 120 segments narrow
+     - 0 of 120 segments narrow
+   * - Skew over every sink of ``clk``, slow and fast (ns)
+     - 0.369, 0.179
+     - 0.368, 0.178
+   * - Insertion delay, slow (ns)
+     - 2.455
+     - 2.453
+   * - Flat setup, hold (ns)
+     - +0.556, +0.109
+     - +0.556, +0.109
+   * - Flat IR drop, VDD and VSS
+     - 0.697%, 0.682%
+     - 0.697%, 0.682%
+   * - Current density at 1.25 times the power
+     - 48.5%
+     - 48.5%
+   * - Power (mW)
+     - 134.0
+     - 134.0
+   * - Mutants, top
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+The other project checks passed as before: TopMetal2 spacing, the floorplan of both final layouts
+(lane 50.8% routed, channels 39.9 um, the AHB-Lite pins within 251 um of the register port, the
+TAP's within 295 um of the TAP, each scan port within 99 um of its chain's end), scan shift
+through all 44 chains (13,033 flops), the four-state reset check and March C- on all 16 memories
+through the TAP on the final netlists.
+
+``make handoff`` on this build wrote all 36 views in 48 seconds (``handoff_top_route_5.txt``). Its
+IR and EM reports give the figures of ``ir_em_top_route_4.rst`` to the digits shown there: a drop
+of 0.871% (VDD) and 0.852% (VSS) at 1.25 times the power, and 48.5% of the DC limit at worst. The
+power that feeds them is the same to 0.01 mW. The written SDC files name the same reference
+registers, and the top's ``func`` SDC read back gives the same slacks within 0.1 ps.
+
+DRC with the kit's extra rules (R6)
+-----------------------------------
+
+``make drc-extra-top`` was started at 22:24 on a copy of this layout, three decks at a time, with
+six times the tool's time-out. Its state at the end of the session is recorded in
+``drc_extra_top_route_5.txt``.
+
+What was not checked
+--------------------
+
+The top's DRC with the extra rules as far as that file says. Five mutants of the top and seven of
+the lane survive sign-off's draw; ``tb/README.rst`` gives the reason for each of the top's and
+for the lane's as far as they were analysed.
