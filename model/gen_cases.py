@@ -301,6 +301,13 @@ def slot_order():
     return case
 
 
+def refit_down(ctx, kind, k, fine):
+    if kind == KIND_DOWN and k == 8 and ctx.down_mask & 1:
+        value = feb_model.unwrap(fine, ctx.down_first)
+        return replace(ctx, down_sum=signed(ctx.down_sum + value, 18))
+    return FIT(ctx, kind, k, fine)
+
+
 def malformed():
     case = Case("malformed", "Every malformed header", Scene([], noise=100, seed=16))
     p = packet(case, "P", tag=2, ts0=50000, freq=-30.3, delay=25, rate=0.2)
@@ -321,6 +328,7 @@ def malformed():
     case.window(p, 8, kind=KIND_DOWN, ts=53600, tag=6)
     case.release(31, 53700)
     case.window(p, 8)
+    case.window(p, 8)
     case.window(p, 9)
     case.release(p.tag, 55000)
     case.stray(30, 55000)
@@ -331,10 +339,13 @@ def malformed():
     case.release(q.tag, 62000)
     case.checks = [recovered("P"), recovered("Q")]
     case.checks.append(counted(DROP_TAG=3, DROP_START=1, DROP_INACTIVE=5, DROP_SHORT=2, DROP_LONG=1,
-                               WINDOWS=20, ESTIMATES=2))
+                               WINDOWS=21, ESTIMATES=2))
+    case.mutants = [("a down-chirp fitted again with its mask bit set",
+                     [(feb_model, "fit", refit_down)], {})]
     case.notes = [
         "P (tag 2) carries: a start on its active tag, a long window (20 surplus samples), a short "
-        "window of 100 samples and one of none, each sent again in full.",
+        "window of 100 samples and one of none, each sent again in full, and its first down-chirp "
+        "twice, whose second copy is processed but not fitted.",
         "Dropped on the tag: a window on tag 20, a release on tag 31 and a start on tag 16.",
         "Dropped as inactive: an up-chirp on free tag 5, a release on free tag 6, a down-chirp on "
         "free tag 6, and an up-chirp and a second release on tag 2 after P's release.",
