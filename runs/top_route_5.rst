@@ -112,6 +112,44 @@ of 0.871% (VDD) and 0.852% (VSS) at 1.25 times the power, and 48.5% of the DC li
 power that feeds them is the same to 0.01 mW. The written SDC files name the same reference
 registers, and the top's ``func`` SDC read back gives the same slacks within 0.1 ps.
 
+A test case after the run
+-------------------------
+
+The lane's survivors were read one by one after this run (``tb/README.rst``). Mutant 110
+(``down_mask_q[0]`` stuck at 0 where ``feb_fit`` decides to fit a down-chirp) needed a packet that
+sends its first down-chirp window twice, which no case did. ``model/gen_cases.py`` now sends it
+twice in ``malformed``, and the case's expected estimates are unchanged. On that commit
+(``cf8682e``) sign-off's bench, coverage, gate-level and mutant checks ran again at both levels on
+this run's build, each into its own folder, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``make signoff`` (``575c2ad``)
+     - Again (``cf8682e``)
+   * - Lane mutants, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 16 of 20
+   * - Top mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+   * - Coverage, lines and branches, lane and top
+     - 99.85%, 99.09%; 99.81%, 99.35%
+     - the same
+   * - Bench and gate-level runs
+     - 17 and 24 pass at the top, 15 and 24 at the lane
+     - the same
+
+The layouts, the other sign-off checks and the release runs do not read the test cases and were
+not run again.
+
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of commit ``9ec7c2d``, with an empty ``HOME`` and pinned
+to 10 cores, passed all 17 steps in 9.1 minutes, the new ``assertions`` step among them.
+
 DRC with the kit's extra rules (R6)
 -----------------------------------
 
@@ -122,6 +160,6 @@ six times the tool's time-out. Its state at the end of the session is recorded i
 What was not checked
 --------------------
 
-The top's DRC with the extra rules as far as that file says. Five mutants of the top and seven of
-the lane survive sign-off's draw; ``tb/README.rst`` gives the reason for each of the top's and
-for the lane's as far as they were analysed.
+The top's DRC with the extra rules as far as that file says. Five mutants of the top and six of
+the lane survive sign-off's draw, and ``tb/README.rst`` gives the reason for each. The lane's
+mutant 22 needs a memory fault that the models cannot inject, and no test catches it yet.
