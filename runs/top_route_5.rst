@@ -120,7 +120,8 @@ The lane's survivors were read one by one after this run (``tb/README.rst``). Mu
 sends its first down-chirp window twice, which no case did. ``model/gen_cases.py`` now sends it
 twice in ``malformed``, and the case's expected estimates are unchanged. On that commit
 (``cf8682e``) sign-off's bench, coverage, gate-level and mutant checks ran again at both levels on
-this run's build, each into its own folder, and all passed:
+this run's build, each into its own folder, and all passed (``signoff_feb_lane_7.txt``,
+``signoff_fornax_feb_7.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ this run's build, each into its own folder, and all passed:
    * - Coverage, lines and branches, lane and top
      - 99.85%, 99.09%; 99.81%, 99.35%
      - the same
-   * - Bench and gate-level runs
-     - 17 and 24 pass at the top, 15 and 24 at the lane
+   * - Bench and gate-level checks
+     - 17 of 17 and 24 of 24 items at the top, 15 of 15 and 24 of 24 at the lane
      - the same
 
 The layouts, the other sign-off checks and the release runs do not read the test cases and were
