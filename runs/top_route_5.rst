@@ -120,7 +120,7 @@ The lane's survivors were read one by one after this run (``tb/README.rst``). Mu
 sends its first down-chirp window twice, which no case did. ``model/gen_cases.py`` now sends it
 twice in ``malformed``, and the case's expected estimates are unchanged. On that commit
 (``cf8682e``) sign-off's bench, coverage, gate-level and mutant checks ran again at both levels on
-this run's build, each into its own folder, and all passed (``signoff_feb_lane_7.txt``,
+the working build, whose DEFs are this run's, each into its own folder, and all passed (``signoff_feb_lane_7.txt``,
 ``signoff_fornax_feb_7.txt``):
 
 .. list-table::
