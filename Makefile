@@ -30,7 +30,7 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci checks signoff drc-extra-top views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks signoff drc-extra-top drc-extra-markers views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
 all: gds-lane abstract-lane gds-top views-top images images-final
@@ -350,6 +350,12 @@ drc-extra-top:
 	  sed -e '/^\[decks\]/,/^extra_rules/d' $(ROOT)/signoff/fornax_feb.toml; } > $(BUILD)/signoff/fornax_feb_extra.toml
 	cd $(ROOT) && signoff run $(BUILD)/signoff/fornax_feb_extra.toml -j $(SIGNOFF_CORES) --only drc \
 	  --out $(BUILD)/signoff/fornax_feb.drc_extra 2>&1 | tee $(BUILD)/signoff/fornax_feb.drc_extra.log
+
+# where the main deck's markers of that run lie, against the kit's single-port memories in the lanes
+drc-extra-markers:
+	python3 $(ROOT)/scripts/drc_markers_in_memories.py $(BUILD)/signoff/fornax_feb.drc_extra/drc/back.lyrdb \
+	  --top-def $(TOP)/final/fornax_feb.def --lane-def $(LANE)/final/feb_lane.def \
+	  --memory-lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef
 
 # the landing checks that CI runs
 ci:
