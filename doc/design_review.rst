@@ -256,10 +256,11 @@ and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
      - moderate
      - ``make drc-extra-top`` runs at the start of a session, one core a deck, and each deck's end,
        time and markers are recorded.
-     - ``runs/top_route_4.rst``: on the ``top_route_3`` layout sign-off's DRC ended in ERROR
-       after 232 minutes (one deck over its 180 minutes), the main rules with the extra options
-       marked 6,144 off-grid pin shapes inside the kit's single-port memories, four decks ended
-       clean and two were ended for lack of memory. It stays open in ``signoff/pending``.
+     - ``runs/top_route_5.rst``: on the ``top_route_5`` layout, three decks at a time and with six
+       times the tool's time-out, every deck ended (17,341 s in all). Every extra rule passed, and
+       the main rules marked 6,144 off-grid Metal1 pin shapes, all inside the kit's single-port
+       memories in the lanes (``make drc-extra-markers``). It stays open in ``signoff/pending``.
+       On the ``top_route_3`` layout the run had ended in ERROR (``runs/top_route_4.rst``).
    * - R7
      - The CI dry run took 26 minutes against the 20 that CI aims at.
      - minor

@@ -120,8 +120,8 @@ The lane's survivors were read one by one after this run (``tb/README.rst``). Mu
 sends its first down-chirp window twice, which no case did. ``model/gen_cases.py`` now sends it
 twice in ``malformed``, and the case's expected estimates are unchanged. On that commit
 (``cf8682e``) sign-off's bench, coverage, gate-level and mutant checks ran again at both levels on
-the working build, whose DEFs are this run's, each into its own folder, and all passed (``signoff_feb_lane_7.txt``,
-``signoff_fornax_feb_7.txt``):
+the working build, whose DEFs are this run's, each into its own folder, and all passed
+(``signoff_feb_lane_7.txt``, ``signoff_fornax_feb_7.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +156,56 @@ DRC with the kit's extra rules (R6)
 -----------------------------------
 
 ``make drc-extra-top`` was started at 22:24 on a copy of this layout, three decks at a time, with
-six times the tool's time-out. Its state at the end of the session is recorded in
-``drc_extra_top_route_5.txt``.
+six times the tool's time-out, and ran to its end at 03:13 (17,341 s). The copy held no report of
+the lane's own sign-off run, so sign-off read inside the lanes as well (excerpt
+``drc_extra_top_route_5.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Time (s)
+     - Markers
+   * - ``NW.a`` and 178 more rules
+     - 10,337
+     - 0
+   * - ``LU.a``
+     - 4,691
+     - 0
+   * - ``LU.c``, ``LU.c1``
+     - 10,927
+     - 0
+   * - ``LU.d``
+     - 4,733
+     - 0
+   * - ``LU.d1``
+     - 4,970
+     - 0
+   * - ``M1.c`` and 87 more rules
+     - 2,883
+     - 0
+   * - Front end
+     - 2,461
+     - 0
+   * - Wells
+     - 1,521
+     - 0
+   * - Main rules with the extra options
+     - 2,285
+     - 6,144 ``metal1_pin_Offgrid``
+
+Every extra rule passed. Sign-off's verdict was FAIL on the 6,144 off-grid Metal1 pin shapes.
+``make drc-extra-markers`` (``scripts/drc_markers_in_memories.py``) places every one of them inside
+the 12 single-port memories of the lanes, 512 in each, so they lie in the kit's own memory layout.
+Sign-off takes that memory as a black box where a level places it (the lane's own run), but not
+when it reads it through the lane's stream. The same markers came up in a whole run of the top at
+22:25 in the working tree, whose lane stream no lane run had judged. The script was seen to fail
+on a copy of the report with one marker moved outside the memories.
 
 What was not checked
 --------------------
 
-The top's DRC with the extra rules as far as that file says. Five mutants of the top and six of
-the lane survive sign-off's draw, and ``tb/README.rst`` gives the reason for each. The lane's
-mutant 22 needs a memory fault that the models cannot inject, and no test catches it yet.
+The top's DRC with the extra rules passes but for the kit's memory layout, as above. Five mutants
+of the top and six of the lane survive sign-off's draw, and ``tb/README.rst`` gives the reason
+for each. The lane's mutant 22 needs a memory fault that the models cannot inject, and no test
+catches it yet.
