@@ -1876,6 +1876,19 @@ module fornax_feb_tb;
     bist_run_faults(1'b1, 16'b1010_1111_0101_1010);
     feb_sram_fault_pkg::clear_faults();
     $display("memory BIST with faults in ten memories: flags as expected under both backgrounds");
+
+    // decoder faults in ring slot 0 and in a memory of each lane that the faults above leave
+    // intact. They corrupt a stored word before March C- reads it, which a read that also writes
+    // the expected word would hide.
+    feb_sram_fault_pkg::add_decoder("u_ring.u_slot0", 200, 201);
+    feb_sram_fault_pkg::add_decoder("u_lane0.u_bank0", 100, 101);
+    feb_sram_fault_pkg::add_decoder("u_lane1.u_win_mem", 301, 300);
+    feb_sram_fault_pkg::add_decoder("u_lane2.u_bank1", 0, 1);
+    feb_sram_fault_pkg::add_decoder("u_lane3.u_bank0", 511, 510);
+    bist_run_faults(1'b0, 16'b0101_0000_1010_0001);
+    bist_run_faults(1'b1, 16'b0101_0000_1010_0001);
+    feb_sram_fault_pkg::clear_faults();
+    $display("memory BIST with decoder faults in five memories: flags as expected under both backgrounds");
     pulse_hresetn();
     pulse_rst_n();
     wait_core_ready();

@@ -23,6 +23,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   logic [31:0] cells [512];
   logic [31:0] read_q;
   string       path;
+  int          other;
 
   initial begin
     path = feb_sram_fault_pkg::plain_path($sformatf("%m"));
@@ -51,6 +52,12 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   always @(posedge clock) begin
     if (enable && write) begin
       cells[address] <= merged;
+      if (feb_sram_fault_pkg::fault_count != 0) begin
+        other = feb_sram_fault_pkg::also_written(path, int'(address));
+        if (other >= 0) begin
+          cells[other] <= (cells[other] & ~mask) | (data & mask);
+        end
+      end
       if (read) begin
         read_q <= sensed(merged);
       end

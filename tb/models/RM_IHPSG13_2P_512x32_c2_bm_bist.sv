@@ -41,6 +41,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [31:0] a_read_q;
   logic [31:0] b_read_q;
   string       path;
+  int          a_other;
+  int          b_other;
 
   initial begin
     path = feb_sram_fault_pkg::plain_path($sformatf("%m"));
@@ -87,6 +89,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge a_clock) begin
     if (a_enable && a_write) begin
       cells[a_address] <= a_merged;
+      if (feb_sram_fault_pkg::fault_count != 0) begin
+        a_other = feb_sram_fault_pkg::also_written(path, int'(a_address));
+        if (a_other >= 0) begin
+          cells[a_other] <= (cells[a_other] & ~a_mask) | (a_data & a_mask);
+        end
+      end
       if (a_read) begin
         a_read_q <= sensed(a_address, a_merged);
       end
@@ -98,6 +106,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(posedge b_clock) begin
     if (b_enable && b_write) begin
       cells[b_address] <= b_merged;
+      if (feb_sram_fault_pkg::fault_count != 0) begin
+        b_other = feb_sram_fault_pkg::also_written(path, int'(b_address));
+        if (b_other >= 0) begin
+          cells[b_other] <= (cells[b_other] & ~b_mask) | (b_data & b_mask);
+        end
+      end
       if (b_read) begin
         b_read_q <= sensed(b_address, b_merged);
       end

@@ -6,7 +6,8 @@ package feb_sram_fault_pkg;
 
   typedef enum int {
     STUCK_AT,
-    BRIDGE
+    BRIDGE,
+    DECODER
   } fault_kind_t;
 
   localparam int MAX_FAULTS = 16;
@@ -18,6 +19,7 @@ package feb_sram_fault_pkg;
   int          fault_bit [MAX_FAULTS];
   bit          fault_value [MAX_FAULTS];
   fault_kind_t fault_kind [MAX_FAULTS];
+  int          fault_other [MAX_FAULTS];
 
   function automatic void clear_faults();
     fault_count = 0;
@@ -33,6 +35,15 @@ package feb_sram_fault_pkg;
     add_fault(BRIDGE, site, address, bit_index, 1'b0);
   endfunction
 
+  // a write to address also writes other, whose stored word then changes before it is read
+  function automatic void add_decoder(string site, int address, int other);
+    if (other < 0 || other > 511 || other == address) begin
+      $fatal(1, "SRAM decoder fault from address %0d reaches address %0d", address, other);
+    end
+    add_fault(DECODER, site, address, 0, 1'b0);
+    fault_other[fault_count - 1] = other;
+  endfunction
+
   function automatic void add_fault(fault_kind_t kind, string site, int address, int bit_index,
                                     bit value);
     if (fault_count == MAX_FAULTS) begin
@@ -46,6 +57,7 @@ package feb_sram_fault_pkg;
     fault_address[fault_count] = address;
     fault_bit[fault_count] = bit_index;
     fault_value[fault_count] = value;
+    fault_other[fault_count] = -1;
     fault_count++;
   endfunction
 
@@ -101,13 +113,24 @@ package feb_sram_fault_pkg;
         low = fault_bit[index];
         if (fault_kind[index] == STUCK_AT) begin
           result[low] = fault_value[index];
-        end else begin
+        end else if (fault_kind[index] == BRIDGE) begin
           result[low] = word[low] & word[low + 1];
           result[low + 1] = word[low] & word[low + 1];
         end
       end
     end
     return result;
+  endfunction
+
+  // the second address that a write to address reaches in this instance, or -1
+  function automatic int also_written(string path, int address);
+    for (int index = 0; index < fault_count; index++) begin
+      if (fault_kind[index] == DECODER && fault_address[index] == address
+          && contains(path, fault_site[index])) begin
+        return fault_other[index];
+      end
+    end
+    return -1;
   endfunction
 
 endpackage
