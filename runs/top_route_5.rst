@@ -112,8 +112,8 @@ of 0.871% (VDD) and 0.852% (VSS) at 1.25 times the power, and 48.5% of the DC li
 power that feeds them is the same to 0.01 mW. The written SDC files name the same reference
 registers, and the top's ``func`` SDC read back gives the same slacks within 0.1 ps.
 
-A test case after the run
--------------------------
+Tests after the run
+-------------------
 
 The lane's survivors were read one by one after this run (``tb/README.rst``). Mutant 110
 (``down_mask_q[0]`` stuck at 0 where ``feb_fit`` decides to fit a down-chirp) needed a packet that
@@ -142,7 +142,16 @@ the working build, whose DEFs are this run's, each into its own folder, and all 
      - 17 of 17 and 24 of 24 items at the top, 15 of 15 and 24 of 24 at the lane
      - the same
 
-The layouts, the other sign-off checks and the release runs do not read the test cases and were
+Mutant 22 (``wen_q`` stuck at 1 in the lane's BIST, so that every BIST read also writes) needed
+a memory fault that changes a stored word, which the memory models could not inject. They now take
+decoder faults, in which a write to one address also writes its neighbour, and the ``mbist`` run
+sets one in ring slot 0 and in a third memory of each lane and expects ``MBIST_STATUS`` to flag
+exactly those five. The same checks ran again on that tree, and all passed
+(``signoff_feb_lane_8.txt``, ``signoff_fornax_feb_8.txt``): the lane's mutants 29 of 30 and 16 of
+20, the top's 27 of 30 and 18 of 20, coverage unchanged, bench and gate-level checks all passing.
+``make check-assertions`` passed its 24 runs with 8 checkers each.
+
+The layouts, the other sign-off checks and the release runs do not read the testbench and were
 not run again.
 
 CI
@@ -206,6 +215,5 @@ What was not checked
 --------------------
 
 The top's DRC with the extra rules passes but for the kit's memory layout, as above. Five mutants
-of the top and six of the lane survive sign-off's draw, and ``tb/README.rst`` gives the reason
-for each. The lane's mutant 22 needs a memory fault that the models cannot inject, and no test
-catches it yet.
+of the top and five of the lane survive sign-off's draw, and ``tb/README.rst`` gives the reason
+for each.
