@@ -159,7 +159,8 @@ CI
 
 A dry run of ``.ci/run`` on a clean clone of commit ``9ec7c2d``, with an empty ``HOME`` and pinned
 to 10 cores, passed all 17 steps in 9.1 minutes, the new ``assertions`` step among them. A second,
-on ``fc4e800`` with the changed test case, passed all 17 in 8.3 minutes.
+on ``fc4e800`` with the changed test case, passed all 17 in 8.3 minutes, and a third, on
+``111b730`` with the decoder faults, all 17 in 8.0 minutes on 15 cores.
 
 DRC with the kit's extra rules (R6)
 -----------------------------------
