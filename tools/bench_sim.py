@@ -23,6 +23,12 @@ SRAM_MODELS = [
     "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
 ]
 
+# the kit's cell models, for the cells that the RTL instantiates by name (the clock gate)
+CELL_MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -47,6 +53,11 @@ def main():
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
+        for name in CELL_MODELS:
+            path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref", name)
+            if not os.path.isfile(path):
+                sys.exit(f"bench_sim: no cell model {path}")
+            handle.write(path + "\n")
         for name in SRAM_MODELS:
             handle.write(name + "\n")
         for name in design["files"]:
