@@ -67,7 +67,7 @@ HANDOFF_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 
 HANDOFF_FILES = $(foreach level,feb_lane fornax_feb,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),\
     .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v $(HANDOFF_EXTRACTIONS:%=_%.spef) _nominal.spef $(HANDOFF_MODES:%=_%.sdc))) \
-  $(HANDOFF_TOP)/fornax_feb_flat.v $(HANDOFF_DIR)/fornax_feb_tap_instructions.csv
+  $(HANDOFF_TOP)/fornax_feb_flat.v $(HANDOFF_DIR)/fornax_feb_tap_instructions.csv $(HANDOFF_DIR)/fornax_feb_clock_arrivals.csv
 
 # the stage that made each view, as the list gives it
 HANDOFF_STAGE_FINAL_feb_lane = final stage of the lane on its ECO database (make gds-lane)
@@ -82,6 +82,7 @@ HANDOFF_STAGE_SDC = hand-off timer session on the final database (flow/write_sdc
 HANDOFF_STAGE_FLAT = hand-off: the lane's and the top's final netlists joined
 HANDOFF_STAGE_TAP = hand-off: scripts/tap_instructions.py from the RTL
 HANDOFF_STAGE_IR_EM = IR and EM reports (make ir-em-report)
+HANDOFF_STAGE_ARRIVALS = hand-off timer session for each corner on the final database with the written func SDC (flow/clock_arrivals.tcl)
 
 .PHONY: handoff handoff-views
 .DELETE_ON_ERROR:
@@ -228,3 +229,30 @@ $(HANDOFF_DIR)/ir_em:
 $(HANDOFF_DIR)/fornax_feb_tap_instructions.csv:
 	$(PYTHON) $(ROOT)/scripts/tap_instructions.py --rtl $(HANDOFF_TAP_RTL) --document $(HANDOFF_TAP_DOCUMENT) --out $@
 	@$(call handoff_row,$@,fornax_feb,tap,$(HANDOFF_STAGE_TAP))
+
+# clock arrivals at the reference registers of the top's func SDC
+# One session for each corner reads the written file, which brings the derates, with that corner's
+# libraries and the hand-off's extraction at that corner. Each session waits for all three
+# extractions, since a pattern rule cannot name its own corner's file.
+HANDOFF_ARRIVAL_SDC = $(HANDOFF_TOP)/fornax_feb_func.sdc
+HANDOFF_ARRIVAL_REFERENCES = $(HANDOFF_LOGS)/fornax_feb_clock_references.txt
+HANDOFF_ARRIVAL_REPORTS = $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/fornax_feb_clock_arrivals_%.txt)
+
+$(HANDOFF_ARRIVAL_REFERENCES): $(HANDOFF_ARRIVAL_SDC)
+	$(PYTHON) $(ROOT)/scripts/clock_arrivals.py references --sdc $< --out $@
+
+$(HANDOFF_LOGS)/fornax_feb_clock_arrivals_%.txt: $(HANDOFF_ARRIVAL_REFERENCES) $(HANDOFF_EXTRACTIONS:%=$(HANDOFF_TOP)/fornax_feb_%.spef)
+	@for input in $(HANDOFF_TOP_FINAL)/6_final.odb $(call handoff_libs_fornax_feb,$*); do \
+	  test -s $$input || { echo "handoff: $$input is missing or empty"; exit 1; }; done
+	ARRIVAL_CORNER=$* ARRIVAL_LIBS="$(call handoff_libs_fornax_feb,$*)" ARRIVAL_ODB=$(HANDOFF_TOP_FINAL)/6_final.odb \
+	  ARRIVAL_SPEF=$(HANDOFF_TOP)/fornax_feb_$(HANDOFF_CELLS_$*).spef ARRIVAL_SDC=$(HANDOFF_ARRIVAL_SDC) \
+	  ARRIVAL_REFERENCES=$(HANDOFF_ARRIVAL_REFERENCES) ARRIVAL_OUT=$@.new \
+	  $(OPENROAD_EXE) -no_splash -threads 1 -exit $(ROOT)/flow/clock_arrivals.tcl > $(HANDOFF_LOGS)/fornax_feb_clock_arrivals_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/fornax_feb_clock_arrivals_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_DIR)/fornax_feb_clock_arrivals.csv: $(HANDOFF_ARRIVAL_REPORTS)
+	$(PYTHON) $(ROOT)/scripts/clock_arrivals.py table --sdc $(HANDOFF_ARRIVAL_SDC) --corners $(HANDOFF_CORNERS) \
+	  --reports $(HANDOFF_ARRIVAL_REPORTS) --out $@.new
+	mv $@.new $@
+	@$(call handoff_row,$@,fornax_feb,clock_arrivals,$(HANDOFF_STAGE_ARRIVALS))
