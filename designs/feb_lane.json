@@ -35,6 +35,7 @@
     "files": [
       "rtl/feb_ahb_port.sv",
       "rtl/feb_claim_table.sv",
+      "rtl/feb_clock_gate.sv",
       "rtl/feb_core_regs.sv",
       "rtl/feb_dispatcher.sv",
       "rtl/feb_mbist.sv",

@@ -5,6 +5,7 @@
     "rtl/feb_butterfly.sv",
     "rtl/feb_chirp_gen.sv",
     "rtl/feb_claim_table.sv",
+    "rtl/feb_clock_gate.sv",
     "rtl/feb_cmul.sv",
     "rtl/feb_core_regs.sv",
     "rtl/feb_dispatcher.sv",

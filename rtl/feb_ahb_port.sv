@@ -2,6 +2,7 @@ module feb_ahb_port (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [31:0] haddr,
   input  logic [1:0]  htrans,
@@ -151,23 +152,45 @@ module feb_ahb_port (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (state == CORE_DATA && reg_write) begin
-      reg_wdata <= hwdata;
-    end
+  logic clk_wdata;
+
+  feb_clock_gate u_cg_wdata (
+    .clk     (hclk),
+    .en      (state == CORE_DATA && reg_write),
+    .scan_en (scan_en),
+    .gclk    (clk_wdata)
+  );
+
+  always_ff @(posedge clk_wdata) begin
+    reg_wdata <= hwdata;
   end
 
   // read data
-  always_ff @(posedge hclk or negedge hresetn) begin
+  logic local_read;
+  logic core_read;
+  logic clk_rdata;
+
+  assign local_read = accept && is_local && !hwrite;
+  assign core_read = state == CORE_HANDSHAKE && reg_req && ack_seen && !reg_write;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_rdata (
+    .clk     (hclk),
+    .en      (local_read | core_read | ~hresetn),
+    .scan_en (scan_en),
+    .gclk    (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= '0;
-    end else if (accept && is_local && !hwrite) begin
+    end else if (local_read) begin
       if (word == ADDR_ID) begin
         hrdata <= ID_VALUE;
       end else begin
         hrdata <= {31'd0, core_in_reset};
       end
-    end else if (state == CORE_HANDSHAKE && reg_req && ack_seen && !reg_write) begin
+    end else begin
       hrdata <= reg_rdata;
     end
   end

@@ -3,6 +3,7 @@ module feb_claim_table #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     func_stop,
   input  logic                     func_clear,
   input  logic [3:0]               cfg_claim_tol,
@@ -123,7 +124,7 @@ module feb_claim_table #(
   // a context read waits while its own lane's return is not yet written
   assign eligible = pend_q & (pend_op_q | ~est_pend_q);
   assign pick = func_stop ? 4'd0 : round_robin(eligible, claim_last_q);
-  assign pick_any = |pick;
+  assign pick_any = |eligible & ~func_stop;
   assign pick_lane = encode(pick);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,16 +142,24 @@ module feb_claim_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (clm_req[lane]) begin
-        pend_op_q[lane] <= clm_op[lane];
-        pend_tag_q[lane] <= clm_tag[lane];
-        pend_down_q[lane] <= clm_kind[lane] == KIND_DOWN;
-        pend_ts_q[lane] <= clm_ts[lane];
-        pend_bin_q[lane] <= clm_bin[lane];
-        pend_coarse_q[lane] <= clm_coarse[lane];
-      end
+  // request fields, clocked only when their lane asks
+  for (genvar lane = 0; lane < 4; lane++) begin : g_request
+    logic clk_request;
+
+    feb_clock_gate u_cg_request (
+      .clk     (clk),
+      .en      (clm_req[lane]),
+      .scan_en (scan_en),
+      .gclk    (clk_request)
+    );
+
+    always_ff @(posedge clk_request) begin
+      pend_op_q[lane] <= clm_op[lane];
+      pend_tag_q[lane] <= clm_tag[lane];
+      pend_down_q[lane] <= clm_kind[lane] == KIND_DOWN;
+      pend_ts_q[lane] <= clm_ts[lane];
+      pend_bin_q[lane] <= clm_bin[lane];
+      pend_coarse_q[lane] <= clm_coarse[lane];
     end
   end
 
@@ -203,18 +212,25 @@ module feb_claim_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_any) begin
-      sel_lane_q <= pick_lane;
-      sel_op_q <= pend_op_q[pick_lane];
-      sel_tag_q <= pend_tag_q[pick_lane];
-      sel_down_q <= pick_down;
-      sel_overlap_q <= overlap;
-      sel_key_q <= pick_key;
-      sel_coarse_ok_q <= near(pick_bin - pend_coarse_q[pick_lane], cfg_track_tol);
-      sel_claim_tol_q <= cfg_claim_tol;
-      sel_track_tol_q <= cfg_track_tol;
-    end
+  logic clk_select;
+
+  feb_clock_gate u_cg_select (
+    .clk     (clk),
+    .en      (pick_any),
+    .scan_en (scan_en),
+    .gclk    (clk_select)
+  );
+
+  always_ff @(posedge clk_select) begin
+    sel_lane_q <= pick_lane;
+    sel_op_q <= pend_op_q[pick_lane];
+    sel_tag_q <= pend_tag_q[pick_lane];
+    sel_down_q <= pick_down;
+    sel_overlap_q <= overlap;
+    sel_key_q <= pick_key;
+    sel_coarse_ok_q <= near(pick_bin - pend_coarse_q[pick_lane], cfg_track_tol);
+    sel_claim_tol_q <= cfg_claim_tol;
+    sel_track_tol_q <= cfg_track_tol;
   end
 
   // compare against every entry in one cycle
@@ -287,9 +303,20 @@ module feb_claim_table #(
       ans_op_q <= sel_op_q;
       ans_grant_q <= grant;
     end
-    if (sel_valid_q && !sel_op_q) begin
-      ans_ctx_q <= {own_ts0, 3'd0, own_context};
-    end
+  end
+
+  // the context answer is clocked only for a context read
+  logic clk_answer;
+
+  feb_clock_gate u_cg_answer (
+    .clk     (clk),
+    .en      (sel_valid_q & ~sel_op_q),
+    .scan_en (scan_en),
+    .gclk    (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    ans_ctx_q <= {own_ts0, 3'd0, own_context};
   end
 
   // the grant and context registers drive all four lanes; only the acknowledged lane takes them
@@ -310,10 +337,17 @@ module feb_claim_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ans_valid_q && !ans_op_q) begin
-      ctx_out_q <= ans_ctx_q;
-    end
+  logic clk_context_out;
+
+  feb_clock_gate u_cg_context_out (
+    .clk     (clk),
+    .en      (ans_valid_q & ~ans_op_q),
+    .scan_en (scan_en),
+    .gclk    (clk_context_out)
+  );
+
+  always_ff @(posedge clk_context_out) begin
+    ctx_out_q <= ans_ctx_q;
   end
 
   assign clm_grant = {4{grant_out_q}};
@@ -333,8 +367,11 @@ module feb_claim_table #(
   logic [102:0] ret_result_q;
   logic [15:0]  ret_cycles_q;
 
-  assign serve = func_stop ? 4'd0 : round_robin(est_pend_q & (~est_final | {4{push_room}}), est_last_q);
-  assign serve_any = |serve;
+  logic [3:0] servable;
+
+  assign servable = est_pend_q & (~est_final | {4{push_room}});
+  assign serve = func_stop ? 4'd0 : round_robin(servable, est_last_q);
+  assign serve_any = |servable & ~func_stop;
   assign serve_lane = encode(serve);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -367,17 +404,33 @@ module feb_claim_table #(
   end
 
   // context bits 127:102 and the zero result fields are not kept
-  always_ff @(posedge clk) begin
-    if (serve_any) begin
-      ret_lane_q <= serve_lane;
-      ret_tag_q <= est_tag[serve_lane];
-      ret_ctx_q <= est_ctx[serve_lane][101:0];
-      ret_result_q <= {est_result[serve_lane][127:80], est_result[serve_lane][63:25], est_result[serve_lane][15:0]};
-      ret_cycles_q <= est_cycles[serve_lane];
-    end
-    if (ret_valid_q) begin
-      evt_window_cycles <= ret_cycles_q;
-    end
+  logic clk_return;
+  logic clk_window_cycles;
+
+  feb_clock_gate u_cg_return (
+    .clk     (clk),
+    .en      (serve_any),
+    .scan_en (scan_en),
+    .gclk    (clk_return)
+  );
+
+  always_ff @(posedge clk_return) begin
+    ret_lane_q <= serve_lane;
+    ret_tag_q <= est_tag[serve_lane];
+    ret_ctx_q <= est_ctx[serve_lane][101:0];
+    ret_result_q <= {est_result[serve_lane][127:80], est_result[serve_lane][63:25], est_result[serve_lane][15:0]};
+    ret_cycles_q <= est_cycles[serve_lane];
+  end
+
+  feb_clock_gate u_cg_window_cycles (
+    .clk     (clk),
+    .en      (ret_valid_q),
+    .scan_en (scan_en),
+    .gclk    (clk_window_cycles)
+  );
+
+  always_ff @(posedge clk_window_cycles) begin
+    evt_window_cycles <= ret_cycles_q;
   end
 
   assign push_valid = ret_final_q;
@@ -410,16 +463,28 @@ module feb_claim_table #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= '0;
+    end else if (sweep_q == 5'(CLAIM_ENTRIES - 1)) begin
+      sweep_q <= '0;
+    end else begin
+      sweep_q <= sweep_q + 5'd1;
+    end
+  end
+
+  logic clk_newest;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_newest (
+    .clk     (clk),
+    .en      (hdr_start | hdr_window | hdr_release | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_newest)
+  );
+
+  always_ff @(posedge clk_newest or negedge rst_n) begin
+    if (!rst_n) begin
       newest_q <= '0;
     end else begin
-      if (sweep_q == 5'(CLAIM_ENTRIES - 1)) begin
-        sweep_q <= '0;
-      end else begin
-        sweep_q <= sweep_q + 5'd1;
-      end
-      if (hdr_start || hdr_window || hdr_release) begin
-        newest_q <= hdr_ts;
-      end
+      newest_q <= hdr_ts;
     end
   end
 
@@ -490,14 +555,51 @@ module feb_claim_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < CLAIM_ENTRIES; entry++) begin
+  // entry fields, each with its own gate
+  // the key gate opens for every claim on the entry, because the grant's compare chain is too deep
+  // to drive a gate enable in the same cycle
+  for (genvar entry = 0; entry < CLAIM_ENTRIES; entry++) begin : g_fields
+    logic clk_ts0;
+    logic clk_context;
+    logic clk_keys;
+    logic key_load;
+
+    feb_clock_gate u_cg_ts0 (
+      .clk     (clk),
+      .en      (started[entry]),
+      .scan_en (scan_en),
+      .gclk    (clk_ts0)
+    );
+
+    always_ff @(posedge clk_ts0) begin
+      ts0_q[entry] <= hdr_ts;
+    end
+
+    feb_clock_gate u_cg_context (
+      .clk     (clk),
+      .en      (started[entry] | returned[entry]),
+      .scan_en (scan_en),
+      .gclk    (clk_context)
+    );
+
+    always_ff @(posedge clk_context) begin
       if (started[entry]) begin
-        ts0_q[entry] <= hdr_ts;
         context_q[entry] <= '0;
-      end else if (returned[entry]) begin
+      end else begin
         context_q[entry] <= ret_ctx_q;
       end
+    end
+
+    assign key_load = sel_valid_q && sel_op_q && sel_tag_q == 5'(entry);
+
+    feb_clock_gate u_cg_keys (
+      .clk     (clk),
+      .en      (key_load),
+      .scan_en (scan_en),
+      .gclk    (clk_keys)
+    );
+
+    always_ff @(posedge clk_keys) begin
       if (claimed[entry]) begin
         if (sel_down_q) begin
           down_key_q[entry] <= sel_key_q;

@@ -3,6 +3,7 @@ module feb_core_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [5:0]  reg_addr,
@@ -100,22 +101,38 @@ module feb_core_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else if (serve) begin
       reg_ack <= 1'b1;
-      reg_rdata <= read_value;
     end else if (!req_seen) begin
       reg_ack <= 1'b0;
     end
   end
 
-  // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data and settings, clocked only when a request is served
+  logic clk_serve;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_serve (
+    .clk     (clk),
+    .en      (serve | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_serve)
+  );
+
+  always_ff @(posedge clk_serve or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk_serve or negedge rst_n) begin
     if (!rst_n) begin
       cfg_claim_tol <= 4'd1;
       cfg_track_tol <= 4'd3;
       cand_max <= 3'd4;
-    end else if (serve && reg_write) begin
+    end else if (reg_write) begin
       if (reg_addr == ADDR_CLAIM_TOL) begin
         cfg_claim_tol <= reg_wdata[3:0];
         cfg_track_tol <= reg_wdata[11:8];
@@ -131,8 +148,20 @@ module feb_core_regs #(
   // the field reads back as written, while 0 and values above 4 act as 4
   assign cfg_cand_max = (cand_max == 3'd0 || cand_max > 3'd4) ? 3'd4 : cand_max;
 
+  // counters, clocked only in a cycle with an event
+  logic clk_count;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_count (
+    .clk     (clk),
+    .en      (evt_drop_tag | evt_drop_start | evt_drop_inactive | evt_drop_short | evt_drop_long | evt_window
+              | evt_estimate | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
   // drop counters, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       drop_tag <= '0;
       drop_start <= '0;
@@ -159,7 +188,7 @@ module feb_core_regs #(
   end
 
   // window and estimate counters, wrapping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       windows <= '0;
       estimates <= '0;

@@ -1,6 +1,7 @@
 module feb_mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         bist_req,
   input  logic         bist_background,
   output logic         bist_ack,
@@ -141,8 +142,21 @@ module feb_mbist (
   assign wait_over = wait_count == 4'd0;
   assign start = state == IDLE && req_armed && req_seen;
 
+  // The sequence, the compare stages and the result flags are clocked only during a run. In IDLE
+  // every register of the group already holds the value that its next state would give it.
+  logic clk_sequence;
+  logic clk_compare;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_sequence (
+    .clk     (clk),
+    .en      (state != IDLE || start || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_sequence)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -261,7 +275,7 @@ module feb_mbist (
   assign ring_bist_wr_data = {16{value, value ^ background}};
 
   // ring compare; the read data is registered before the compare
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       check_stage1 <= 1'b0;
       check_stage2 <= 1'b0;
@@ -279,15 +293,20 @@ module feb_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (check_stage2) begin
-      ring_data <= ring_rd_data;
-    end
+  feb_clock_gate u_cg_compare (
+    .clk     (clk),
+    .en      (check_stage2),
+    .scan_en (scan_en),
+    .gclk    (clk_compare)
+  );
+
+  always_ff @(posedge clk_compare) begin
+    ring_data <= ring_rd_data;
   end
 
   assign expected = {16{value_stage3, value_stage3 ^ background}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       ring_fail <= '0;
     end else if (start) begin
@@ -302,7 +321,7 @@ module feb_mbist (
   end
 
   // lane flags are sampled after the drain, before the lanes leave BIST mode
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       lane_fail <= '0;
     end else if (state == DRAIN && wait_over) begin

@@ -1,6 +1,7 @@
 module feb_result_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         func_stop,
   input  logic         func_clear,
   // estimates from the claim table: beat 1 bits 63:16, beat 0 bits 63:25, beat 0 bits 15:0
@@ -46,7 +47,6 @@ module feb_result_packer (
       count_q <= '0;
       second_q <= 1'b0;
       out_valid_q <= 1'b0;
-      m_data <= '0;
       m_last <= 1'b0;
       evt_estimate <= 1'b0;
     end else if (func_clear) begin
@@ -70,16 +70,44 @@ module feb_result_packer (
         out_valid_q <= load;
       end
       if (load) begin
-        m_data <= beat;
         m_last <= second_q;
         second_q <= ~second_q;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      store_q[write_q] <= push_estimate;
+  // output beat, which a function clear leaves as it is
+  logic clk_beat;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_beat (
+    .clk     (clk),
+    .en      ((load & ~func_clear) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_beat)
+  );
+
+  always_ff @(posedge clk_beat or negedge rst_n) begin
+    if (!rst_n) begin
+      m_data <= '0;
+    end else begin
+      m_data <= beat;
+    end
+  end
+
+  // store words, each clocked only when it is written
+  for (genvar word = 0; word < DEPTH; word++) begin : g_store
+    logic clk_store;
+
+    feb_clock_gate u_cg_store (
+      .clk     (clk),
+      .en      (push_valid && write_q == 3'(word)),
+      .scan_en (scan_en),
+      .gclk    (clk_store)
+    );
+
+    always_ff @(posedge clk_store) begin
+      store_q[word] <= push_estimate;
     end
   end
 

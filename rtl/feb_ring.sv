@@ -53,6 +53,7 @@ module feb_ring (
   logic [3:0]       rd_men_q;
   logic [8:0]       rd_addr_q;
   logic [3:0][31:0] macro_data;
+  logic [3:0]       read_done_q;
 
   // slot states
   always_comb begin
@@ -87,10 +88,20 @@ module feb_ring (
   end
 
   // arrival order: a new window is younger than every occupied slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_order;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_order (
+    .clk     (clk),
+    .en      (alloc_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_order)
+  );
+
+  always_ff @(posedge clk_order or negedge rst_n) begin
     if (!rst_n) begin
       slot_older <= '0;
-    end else if (alloc_valid) begin
+    end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (alloc_slot == 2'(slot)) begin
           slot_older[slot] <= '0;
@@ -101,10 +112,19 @@ module feb_ring (
     end
   end
 
-  // header fields
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      slot_header[alloc_slot] <= alloc_header;
+  // header fields, each slot clocked only when it is allocated
+  for (genvar slot = 0; slot < 4; slot++) begin : g_header
+    logic clk_header;
+
+    feb_clock_gate u_cg_header (
+      .clk     (clk),
+      .en      (alloc_valid && alloc_slot == 2'(slot)),
+      .scan_en (scan_en),
+      .gclk    (clk_header)
+    );
+
+    always_ff @(posedge clk_header) begin
+      slot_header[slot] <= alloc_header;
     end
   end
 
@@ -121,14 +141,30 @@ module feb_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      wr_addr_q <= wr_addr;
-      wr_data_q <= wr_data;
-    end
-    if (rd_valid) begin
-      rd_addr_q <= rd_addr;
-    end
+  logic clk_write;
+  logic clk_read;
+
+  feb_clock_gate u_cg_write (
+    .clk     (clk),
+    .en      (wr_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+  end
+
+  feb_clock_gate u_cg_read (
+    .clk     (clk),
+    .en      (rd_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    rd_addr_q <= rd_addr;
   end
 
   // slot memories
@@ -201,8 +237,31 @@ module feb_ring (
   );
 
   // read data is registered at the macro pins with no logic in front
-  always_ff @(posedge clk) begin
-    slot_data <= macro_data;
+  // a macro holds its output between reads, so each slot's register is clocked only in the cycle
+  // after a read on either port enable of that slot, functional or bist
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done_q <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        read_done_q[slot] <= rd_men_q[slot] | ring_bist_rd_men;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_data
+    logic clk_data;
+
+    feb_clock_gate u_cg_data (
+      .clk     (clk),
+      .en      (read_done_q[slot]),
+      .scan_en (scan_en),
+      .gclk    (clk_data)
+    );
+
+    always_ff @(posedge clk_data) begin
+      slot_data[slot] <= macro_data[slot];
+    end
   end
 
   // checks

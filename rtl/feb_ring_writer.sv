@@ -3,6 +3,7 @@ module feb_ring_writer #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     func_stop,
   input  logic                     func_clear,
   // sample stream
@@ -74,16 +75,39 @@ module feb_ring_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take || !head_valid) begin
-      if (spare_valid) begin
-        head_data <= spare_data;
-      end else if (accept) begin
-        head_data <= s_data;
-      end
-    end else if (accept) begin
-      spare_data <= s_data;
+  // each data register is clocked only when it loads
+  logic head_load;
+  logic spare_load;
+  logic clk_head;
+  logic clk_spare;
+
+  assign head_load = (take || !head_valid) && (spare_valid || accept);
+  assign spare_load = head_valid && !take && accept;
+
+  feb_clock_gate u_cg_head (
+    .clk     (clk),
+    .en      (head_load),
+    .scan_en (scan_en),
+    .gclk    (clk_head)
+  );
+
+  always_ff @(posedge clk_head) begin
+    if (spare_valid) begin
+      head_data <= spare_data;
+    end else begin
+      head_data <= s_data;
     end
+  end
+
+  feb_clock_gate u_cg_spare (
+    .clk     (clk),
+    .en      (spare_load),
+    .scan_en (scan_en),
+    .gclk    (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
+    spare_data <= s_data;
   end
 
   // header fields

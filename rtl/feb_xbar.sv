@@ -1,6 +1,7 @@
 module feb_xbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             func_stop,
   input  logic             func_clear,
   // dispatcher beats, in the cycle the read is issued
@@ -35,7 +36,18 @@ module feb_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the beat fields shift only while a beat is in the pipeline; a stage that holds no beat is
+  // never read
+  logic clk_pipe;
+
+  feb_clock_gate u_cg_pipe (
+    .clk     (clk),
+    .en      (beat_valid | valid_q[0] | valid_q[1]),
+    .scan_en (scan_en),
+    .gclk    (clk_pipe)
+  );
+
+  always_ff @(posedge clk_pipe) begin
     first_q <= {first_q[DELAY-2:0], beat_first};
     slot_q <= {slot_q[DELAY-2:0], beat_slot};
     lane_q <= {lane_q[DELAY-2:0], beat_lane};
@@ -62,15 +74,22 @@ module feb_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q[DELAY-1]) begin
-      stage_first_q <= aligned_first;
-      stage_lane_q <= lane_q[DELAY-1];
-      if (aligned_first) begin
-        stage_data_q <= {1'b1, slot_header[aligned_slot]};
-      end else begin
-        stage_data_q <= {8'd0, slot_data[aligned_slot]};
-      end
+  logic clk_stage;
+
+  feb_clock_gate u_cg_stage (
+    .clk     (clk),
+    .en      (valid_q[DELAY-1]),
+    .scan_en (scan_en),
+    .gclk    (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    stage_first_q <= aligned_first;
+    stage_lane_q <= lane_q[DELAY-1];
+    if (aligned_first) begin
+      stage_data_q <= {1'b1, slot_header[aligned_slot]};
+    end else begin
+      stage_data_q <= {8'd0, slot_data[aligned_slot]};
     end
   end
 
@@ -81,21 +100,33 @@ module feb_xbar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= '0;
-      first_out_q <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         win_valid[lane] <= stage_valid_q && stage_lane_q == 2'(lane) && !func_stop && !func_clear;
       end
-      if (stage_valid_q) begin
-        first_out_q <= stage_first_q;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      data_out_q <= stage_data_q;
+  logic clk_out;
+
+  // open in reset too, since simulation applies an asynchronous reset only at an edge
+  feb_clock_gate u_cg_out (
+    .clk     (clk),
+    .en      (stage_valid_q | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (clk_out)
+  );
+
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      first_out_q <= 1'b0;
+    end else begin
+      first_out_q <= stage_first_q;
     end
+  end
+
+  always_ff @(posedge clk_out) begin
+    data_out_q <= stage_data_q;
   end
 
   assign win_first = {4{first_out_q}};

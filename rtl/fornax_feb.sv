@@ -171,6 +171,7 @@ module fornax_feb #(
   ) u_ring_writer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .func_stop         (func_stop),
     .func_clear        (func_clear),
     .s_valid           (s_valid),
@@ -275,6 +276,7 @@ module fornax_feb #(
   feb_xbar u_xbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .func_stop   (func_stop),
     .func_clear  (func_clear),
     .beat_valid  (beat_valid),
@@ -293,6 +295,7 @@ module fornax_feb #(
   ) u_claim_table (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .func_stop         (func_stop),
     .func_clear        (func_clear),
     .cfg_claim_tol     (cfg_claim_tol),
@@ -334,6 +337,7 @@ module fornax_feb #(
   feb_result_packer u_result_packer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .func_stop     (func_stop),
     .func_clear    (func_clear),
     .push_valid    (push_valid),
@@ -358,8 +362,22 @@ module fornax_feb #(
   logic [3:0]      lane_clear_q;
   logic [3:0][2:0] lane_fail;
   logic [11:0]     lane_fail_q;
+  logic            lane_settings_load;
+  logic            clk_lane_settings;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // The bist commands change only while the function is stopped, and the fail flags are read only
+  // then, so the set is clocked while the function is stopped, after a new candidate limit, and in
+  // reset.
+  assign lane_settings_load = func_stop | (cfg_cand_max != lane_cand_max_q[0]) | ~core_rst_n;
+
+  feb_clock_gate u_cg_lane_settings (
+    .clk     (clk),
+    .en      (lane_settings_load),
+    .scan_en (scan_en),
+    .gclk    (clk_lane_settings)
+  );
+
+  always_ff @(posedge clk_lane_settings or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_cand_max_q <= {4{3'd4}};
       lane_mode_q <= '0;
@@ -558,6 +576,7 @@ module fornax_feb #(
     .hclk      (hclk),
     .hresetn   (hresetn),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -584,6 +603,7 @@ module fornax_feb #(
   ) u_core_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -623,6 +643,7 @@ module fornax_feb #(
   feb_mbist u_mbist (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .bist_req          (bist_req),
     .bist_background   (bist_background),
     .bist_ack          (bist_ack),
