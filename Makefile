@@ -99,7 +99,8 @@ grt-lane: $(LANE)/grt/5_1_grt.odb
 route-lane: $(LANE)/route/5_route.odb
 gds-lane: $(LANE)/final/feb_lane.gds
 
-CTS_INPUTS = $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/report_stage.tcl $(ROOT)/flow/memory_clock_detach.tcl
+CTS_INPUTS = $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/report_stage.tcl $(ROOT)/flow/memory_clock_detach.tcl \
+  $(ROOT)/flow/clock_gate_place.tcl
 GRT_INPUTS = $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/report_stage.tcl
 ROUTE_INPUTS = $(ROOT)/flow/fill.tcl
 
@@ -317,7 +318,7 @@ include $(ROOT)/scripts/checks_layout.mk
 include $(ROOT)/scripts/checks_gate.mk
 include $(ROOT)/scripts/handoff.mk
 
-CHECKS = check-flat-timing check-flat-clock check-flat-ir check-current-density check-tm2-spacing check-trunk \
+CHECKS = check-flat-timing check-flat-clock check-clock-slew check-flat-ir check-current-density check-tm2-spacing check-trunk \
   check-floorplan-final check-scan-shift check-reset check-mbist-gates
 
 checks:

@@ -20,11 +20,14 @@ def main():
     cells = sum(masters.values())
     buffers = sum(count for master, count in masters.items() if BUFFERS.match(master))
     flops = sum(count for master, count in masters.items() if re.match(r"^sg13g2_s?df", master))
+    # the kit's clock gates count as cells, and apart
+    clock_gates = sum(count for master, count in masters.items() if re.match(r"^sg13g2_s?lgcp", master))
     macros = {master: count for master, count in masters.items() if not master.startswith("sg13g2_")}
     print(f"cells {cells}")
     print(f"buffers {buffers}")
     print(f"cells_without_buffers {cells - buffers}")
     print(f"flops {flops}")
+    print(f"clock_gates {clock_gates}")
     for master, count in sorted(macros.items()):
         print(f"macro {master} {count}")
 

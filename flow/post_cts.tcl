@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memories [lsort -unique [lmap pin $::memory_clock_pins { lindex $pin 0 }]]
 set count 0
+set upsize [dict create]
 foreach name $memories {
   set inst [$block findInst $name]
   set pins {}
@@ -27,6 +28,11 @@ foreach name $memories {
     set leaf [$driver getInst]
     set parent [[$leaf findITerm A] getNet]
     if { $parent eq "NULL" || [$parent getITermCount] - 1 >= 8 } {
+      continue
+    }
+
+    # a leaf under a clock gate is skipped: the memories' clock stays ungated
+    if { [clock_gate_above $parent] ne "" } {
       continue
     }
     lassign [$leaf getLocation] x y
@@ -55,10 +61,112 @@ foreach name $memories {
   foreach pin $pins {
     [$inst findITerm [lindex $pin 1]] connect $net
   }
+  set gate [clock_gate_above $net]
+  if { $gate ne "" } {
+    error "memory clocks: $name landed behind $gate"
+  }
   puts "memory clocks: $name on clkbuf_memory_$count beside [$best getName], [expr { $best_distance / double($dbu) }] um away"
+  dict set upsize [[[[$best findITerm A] getNet] getFirstOutput] getInst] [$best getMaster]
   incr count
 }
+
+# the tree sized a leaf's driver for that leaf alone; where memory buffers joined it, the driver
+# takes at least the leaf's own cell, or the clock slew on that net grows past the limit
+dict for {driver master} $upsize {
+  set old [[$driver getMaster] getName]
+  if { [regexp {^sg13g2_buf_(\d+)$} $old found old_drive]
+       && [regexp {^sg13g2_buf_(\d+)$} [$master getName] found new_drive] && $new_drive > $old_drive } {
+    replace_cell [$driver getName] [$master getName]
+    puts "memory clocks: [$driver getName] from $old to [$master getName]"
+  }
+}
 global_connect
+
+# each clock gate hangs on a buffer of the tree, and its gated clock gets a tree of its own within
+# Liberty's fanout limit of 8; the tree builder may leave a gate of eight registers or fewer
+# without one, so such a gate gets a single buffer in the middle of its registers
+proc clock_gate_tree { net depth } {
+  set cells 0
+  set sinks 0
+  set levels $depth
+  set fanout [expr { [$net getITermCount] - 1 }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+      incr sinks
+      continue
+    }
+    incr cells
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lassign [clock_gate_tree [$output getNet] [expr { $depth + 1 }]] more_cells more_sinks more_levels more_fanout
+        incr cells $more_cells
+        incr sinks $more_sinks
+        set levels [expr { max($levels, $more_levels) }]
+        set fanout [expr { max($fanout, $more_fanout) }]
+      }
+    }
+  }
+  return [list $cells $sinks $levels $fanout]
+}
+
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]] } {
+    error "clock gates: $name is not driven by a buffer of the clock tree"
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set direct {}
+  set tree 0
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+      incr tree
+    } else {
+      lappend direct $iterm
+    }
+  }
+  if { [llength $direct] && ($tree || [llength $direct] > 8) } {
+    error "clock gates: $name drives [[[lindex $direct 0] getInst] getName] without a tree"
+  }
+  if { [llength $direct] } {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $direct {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set registers [llength $direct]
+    set centre [list [expr { $sum_x / double($registers * $dbu) }] [expr { $sum_y / double($registers * $dbu) }]]
+    insert_buffer -net [$gated getName] -buffer_cell sg13g2_buf_8 -location $centre -buffer_name clkbuf_gate \
+      -net_name clknet_gate
+    set gated [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    $gated setSigType CLOCK
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts "clock gates: $name had no tree, [$buffer getName] now drives its $registers registers"
+  }
+  lassign [clock_gate_tree $gated 0] cells sinks levels fanout
+  if { $fanout > 8 } {
+    error "clock gates: a net of the tree under $name drives $fanout pins"
+  }
+  puts "clock gates: $name on [[$driver getInst] getName], its own tree of $cells cells in $levels levels\
+ to $sinks sinks, largest fanout $fanout"
+}
 
 # the constraints again on the built tree, with the test pins free so that the shift paths get
 # hold repair beside the function; the sign-off modes hold them by case analysis

@@ -1,8 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# clock tree: Liberty's fanout limit of 8 binds the leaf clusters too; the memories join the
-# register tree's leaves after it is built
+# clock tree: Liberty's fanout limit of 8 binds the leaf clusters too, and each gated clock's own
+# tree below its gate; the clock gates move among their registers first, then the memories leave
+# the clock and join the register tree's leaves after it is built
 export CTS_CLUSTER_SIZE = 8
+export CLOCK_GATE_PLACE = 1
 export PRE_CTS_TCL = $(ROOT)/flow/memory_clock_detach.tcl
 
 # timing repair waits until the constraints are read again on the built tree, because the port
