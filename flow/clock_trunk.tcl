@@ -1,6 +1,7 @@
 # the top's clk: a trunk from the port in the south-west corner to the middle of the channel
 # band, then an H-tree to the four lanes' clock pins. The top's own registers and the ring
-# memories hang on a tap at the H-tree's root, and the tree builder builds below that tap only
+# memories hang on a tap at the H-tree's root, the clock gates on a second tap beside it, and the
+# tree builder builds below those taps and below each gate only
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::buffer [[ord::get_db] findMaster sg13g2_buf_16]
@@ -23,12 +24,17 @@ proc trunk_buffer { name x y input } {
   return $output
 }
 
-# sinks: the lanes' clock pins, and everything else
+# sinks: the lanes' clock pins, the clock gates' clock pins, and everything else
+set clock_gates [get_cells -quiet -filter "is_clock_gate == 1" *]
+set gate_insts [lmap gate $clock_gates { sta::sta_to_db_inst $gate }]
 set lane_pins {}
+set gate_pins {}
 set other_sinks {}
 foreach iterm [$port_net getITerms] {
   if { [[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] getName] eq "feb_lane" } {
     lappend lane_pins $iterm
+  } elseif { [lsearch -exact $gate_insts [$iterm getInst]] >= 0 } {
+    lappend gate_pins $iterm
   } else {
     lappend other_sinks $iterm
   }
@@ -103,13 +109,58 @@ foreach iterm $other_sinks {
   $iterm connect $tap
 }
 
+# the clock gates take clk from a tap of their own at the root, not from the register tree's
+# leaves, because each gated branch adds the gate and a tree of its own below it
+if { [llength $gate_pins] } {
+  set gate_tap [trunk_buffer clk_gate_tap $root_x [expr {$band_y - 20.0}] $root]
+  foreach iterm $gate_pins {
+    $iterm connect $gate_tap
+  }
+}
+
 # trunk and H-tree wires at three times the minimum width, with double spacing
 create_ndr -name clock_trunk -width {Metal2:Metal5 0.6 TopMetal1 4.92} -spacing {Metal2:Metal5 0.42 TopMetal1 3.28}
 foreach name [concat [[[[ord::get_db_block] findBTerm clk] getNet] getName] $::trunk_nets] {
-  if { $name ne "clk_tap_net" } {
+  if { $name ni {clk_tap_net clk_gate_tap_net} } {
     assign_ndr -ndr clock_trunk -net $name
   }
 }
-puts "clock trunk: [llength $::trunk_nets] buffers, band at $band_y um, root at $root_x um"
+puts "clock trunk: [llength $::trunk_nets] buffers, band at $band_y um, root at $root_x um, [llength $gate_pins] clock gates on their own tap"
 
 source [file join [file dirname [info script]] memory_clock_detach.tcl]
+
+# the tree builder builds only the nets that it is given, so the gates' tap and each gate's
+# output net on clk or hclk join the list; CTS_ARGS is read after this script
+set clock_args $::env(CTS_ARGS)
+set at [lsearch -exact $clock_args -clk_nets]
+if { $at < 0 } {
+  error "clock gates: CTS_ARGS has no -clk_nets"
+}
+set clock_nets [lindex $clock_args [expr { $at + 1 }]]
+set gated_nets {}
+if { [llength $gate_pins] } {
+  lappend clock_nets clk_gate_tap_net
+}
+foreach gate $clock_gates {
+  set name [get_full_name $gate]
+  set domains {}
+  foreach clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+    lappend domains [get_full_name $clock]
+  }
+  if { [lsearch -exact $domains clk] < 0 && [lsearch -exact $domains hclk] < 0 } {
+    error "clock gates: $name is on [expr { [llength $domains] ? $domains : {no clock} }], not clk or hclk"
+  }
+  set net [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    error "clock gates: $name drives nothing"
+  }
+  set net [$net getName]
+  if { [lsearch -exact $clock_nets $net] < 0 } {
+    lappend clock_nets $net
+    lappend gated_nets $net
+  }
+  puts "clock gates: $name on [join $domains ,], its tree on $net"
+}
+lset clock_args [expr { $at + 1 }] $clock_nets
+set ::env(CTS_ARGS) $clock_args
+puts "clock gates: [llength $gated_nets] gated nets added to the tree builder's list"

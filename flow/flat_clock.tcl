@@ -20,8 +20,30 @@ proc edge_arrival { pin clock edge transition } {
   return {}
 }
 
-# registers: flops and memory clock pins, less clock gates and dividers, whose outputs are clocks
+# the sinks behind each clock gate, through buffers, inverters and further gates; the gates' own
+# clock pins are written with their arrival
 set arrivals [open $out/arrivals.txt w]
+set gated [dict create]
+set gates [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *]
+foreach gate $gates {
+  set queue [get_pins -of_objects $gate -filter "direction == output"]
+  while { [llength $queue] } {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+      set cell [get_property $load instance]
+      if { [get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate] } {
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        dict set gated [get_full_name $load] [get_full_name $gate]
+      }
+    }
+  }
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  puts $arrivals "gate [get_full_name $gate] [get_full_name $pin] [get_property $pin arrival_max_rise]"
+}
+
+# sinks: flops, the flops behind clock gates, and memory clock pins, in the top and the blocks;
+# clock gates and dividers, whose outputs are clocks, are left out
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
   set source [lindex [get_property $clock sources] 0]
@@ -36,7 +58,7 @@ foreach clock [all_clocks] {
   foreach edge { rise fall } {
     foreach pin [all_registers -edge_triggered -clock_pins -${edge}_clock $clock] {
       set cell [get_property $pin instance]
-      set drives_clock 0
+      set drives_clock [get_property $cell is_clock_gate]
       foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         if { [get_property $output is_clock] } {
           set drives_clock 1
@@ -59,10 +81,25 @@ foreach clock [all_clocks] {
         puts $arrivals "unreached $name $edge [get_full_name $pin] [get_property $cell ref_name]"
         continue
       }
+      if { [get_property $cell is_memory] } {
+        set kind memory
+      } elseif { [dict exists $gated [get_full_name $pin]] } {
+        set kind gated
+        dict set gated [get_full_name $pin] judged
+      } else {
+        set kind flop
+      }
       puts $arrivals "register $name $edge [get_full_name $pin] [get_property $cell ref_name] $transition\
         [expr { [lindex $at 0] - [lindex $from($edge) 0] }] [expr { [lindex $at 1] - [lindex $from($edge) 1] }]\
-        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]"
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $kind"
     }
+  }
+}
+
+# a sink behind a gate that no clock reaches as a register is written, so that it is not lost
+dict for { pin gate } $gated {
+  if { $gate ne "judged" } {
+    puts $arrivals "behind_gate $gate $pin"
   }
 }
 close $arrivals

@@ -56,3 +56,33 @@ foreach { name from to } [list blocks $block_registers $block_registers \
   report_checks -from $from -to $to -path_delay max -group_path_count 1 -format json > $out/setup_$name.json
   report_checks -from $from -to $to -path_delay min -group_path_count 1 -format json > $out/hold_$name.json
 }
+
+# the clock gates' enable checks: setup and hold at each gate's GATE pin, from the cell's own
+# arcs; a pin that no check reaches is listed, since its enable would go untimed
+set gating [open $out/gating.txt w]
+set gate_pins {}
+foreach gate [get_cells -hierarchical -quiet -filter "is_clock_gate == 1" *] {
+  lappend gate_pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+}
+puts $gating "gates [llength $gate_pins]"
+foreach { side property } { setup slack_max hold slack_min } {
+  set worst ""
+  set unchecked {}
+  foreach pin $gate_pins {
+    set slack [get_property $pin $property]
+    if { ![string is double -strict $slack] || abs($slack) >= 1e10 } {
+      lappend unchecked [get_full_name $pin]
+    } elseif { $worst eq "" || $slack < [lindex $worst 0] } {
+      set worst [list $slack [get_full_name $pin]]
+    }
+  }
+  if { $worst ne "" } {
+    puts $gating "${side}_worst [format %.4f [lindex $worst 0]] [lindex $worst 1]"
+  }
+  puts $gating "${side}_unchecked [llength $unchecked] [lindex $unchecked 0]"
+}
+close $gating
+if { [llength $gate_pins] } {
+  report_checks -to $gate_pins -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $out/gating_setup.rpt
+  report_checks -to $gate_pins -path_delay min -group_path_count 3 -fields {slew capacitance fanout} > $out/gating_hold.rpt
+}

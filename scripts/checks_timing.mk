@@ -42,9 +42,17 @@ check-flat-timing: flat-sdc
 	$(PYTHON) $(ROOT)/scripts/flat_timing.py timing $(FLAT_ARGS) --script $(ROOT)/flow/flat_timing.tcl \
 	  --out $(CHECKS_DIR)/flat_timing --report $(CHECKS_DIR)/flat_timing.rpt
 
-# clk's insertion delay and skew at every register, and clock-pin slew against the constraints
+# clk's insertion delay and skew over every sink (flops, flops behind clock gates, memory clock
+# pins, the lanes' sinks), and clock-pin slew at registers against the constraints
 check-flat-clock: flat-sdc
 	$(PYTHON) $(ROOT)/scripts/flat_timing.py clock $(FLAT_ARGS) --script $(ROOT)/flow/flat_clock.tcl \
 	  --out $(CHECKS_DIR)/flat_clock --report $(CHECKS_DIR)/flat_clock.rpt
 
-.PHONY: check-flat-timing check-flat-clock flat-sdc
+# slew at every pin of the clock networks, the lanes' included, against the tighter of the SDC's
+# set_max_transition, where one applies, and Liberty's max_transition of the pin (its library's
+# default_max_transition where the pin has none)
+check-clock-slew: flat-sdc
+	$(PYTHON) $(ROOT)/scripts/flat_timing.py slew $(FLAT_ARGS) --script $(ROOT)/flow/clock_slew.tcl \
+	  --out $(CHECKS_DIR)/clock_slew --report $(CHECKS_DIR)/clock_slew.rpt
+
+.PHONY: check-flat-timing check-flat-clock check-clock-slew flat-sdc

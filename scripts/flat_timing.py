@@ -235,6 +235,47 @@ CLASSES = [("blocks", "inside the blocks"), ("block_to_top", "block to top"),
            ("top_to_block", "top to block"), ("top", "in the top")]
 
 
+# the clock gates' enable checks, apart from the rest: every GATE pin must be timed, and the
+# worst setup and hold there must not be negative
+def judge_gating(folder, mode, corner):
+    path = folder / "gating.txt"
+    values = {}
+    try:
+        lines = path.read_text().splitlines()
+    except OSError:
+        raise InputError(f"{path} cannot be read") from None
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "gates" and len(words) == 2:
+            values["gates"] = int(words[1])
+        elif words and words[0] in ("setup_worst", "hold_worst") and len(words) == 3:
+            values[words[0]] = (float(words[1]), words[2])
+        elif words and words[0] in ("setup_unchecked", "hold_unchecked") and len(words) in (2, 3):
+            values[words[0]] = (int(words[1]), words[2] if len(words) == 3 else "")
+        else:
+            raise InputError(f"{path}: unparsed line {line!r}")
+    if "gates" not in values:
+        raise InputError(f"{path}: no count of clock gates")
+    if not values["gates"]:
+        return [("FAIL", f"gating/{mode}/{corner}", "no clock gate's GATE pin found in the flat netlist")]
+    items = []
+    for side in ("setup", "hold"):
+        name = f"gating_{side}/{mode}/{corner}"
+        unchecked, first = values.get(f"{side}_unchecked", (None, ""))
+        if unchecked is None:
+            raise InputError(f"{path}: no count of unchecked {side} pins")
+        if f"{side}_worst" not in values:
+            items.append(("FAIL", name, f"no {side} check at any of {values['gates']} GATE pins"))
+            continue
+        slack, pin = values[f"{side}_worst"]
+        detail = f"worst {slack:+.3f} ns at {pin}, over {values['gates']} GATE pins"
+        verdict = "PASS" if slack >= 0 and not unchecked else "FAIL"
+        if unchecked:
+            detail += f", {unchecked} with no {side} check, such as {first}"
+        items.append((verdict, name, detail))
+    return items
+
+
 def judge_timing(folder, mode, corner):
     items = []
     values = key_values(folder / "results.txt", ["setup_worst_ns", "setup_tns_ns", "hold_worst_ns", "hold_tns_ns"])
@@ -251,6 +292,8 @@ def judge_timing(folder, mode, corner):
         verdict = "PASS" if worst >= 0 and tns >= 0 else "FAIL"
         items.append((verdict, f"{side}/{mode}/{corner}",
                       f"worst {worst:+.3f} ns, TNS {tns:.3f} ns ({', '.join(parts)})"))
+
+    items += judge_gating(folder, mode, corner)
 
     references = []
     for line in (folder / "references.txt").read_text().splitlines():
@@ -278,15 +321,20 @@ def read_clock_files(folder):
     registers = []
     sources = {}
     odd = []
+    gates = []
     for line in (folder / "arrivals.txt").read_text().splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "register" and len(words) == 10:
+        if words[0] == "register" and len(words) == 11 and words[10] in ("flop", "gated", "memory"):
             clock, edge, pin, cell, transition = words[1:6]
             early, late, rise, fall = map(float, words[6:10])
             registers.append({"clock": clock, "pin": pin, "cell": cell, "early": early, "late": late,
-                              "slew": {"rise": rise, "fall": fall}, "transition": transition})
+                              "slew": {"rise": rise, "fall": fall}, "transition": transition, "kind": words[10]})
+        elif words[0] == "gate" and len(words) == 4:
+            gates.append({"gate": words[1], "pin": words[2], "late": float(words[3])})
+        elif words[0] == "behind_gate" and len(words) == 3:
+            odd.append(words)
         elif words[0] == "source" and len(words) == 6:
             sources[(words[1], words[2])] = (words[3], float(words[4]), float(words[5]))
         elif words[0] in ("skipped", "unreached") and len(words) == 5:
@@ -304,12 +352,20 @@ def read_clock_files(folder):
             port_slews[words[1]] = {"rise": float(words[2]), "fall": float(words[3])}
         elif words:
             raise InputError(f"{folder / 'limits.txt'}: unparsed line {line!r}")
-    return registers, sources, odd, limits, port_slews
+    return registers, sources, odd, limits, port_slews, gates
+
+
+def spread(registers):
+    if not registers:
+        return "none"
+    latest = max(register["late"] for register in registers)
+    earliest = min(register["late"] for register in registers)
+    return f"{earliest:.3f} to {latest:.3f} ns"
 
 
 def judge_clock(folder, mode, corner, blocks):
     items = []
-    registers, sources, odd, limits, port_slews = read_clock_files(folder)
+    registers, sources, odd, limits, port_slews, gates = read_clock_files(folder)
     clocks = sorted({register["clock"] for register in registers} | {key[0] for key in sources})
     if JUDGED_CLOCK not in clocks:
         raise InputError(f"{folder}: no register of {JUDGED_CLOCK}")
@@ -327,13 +383,20 @@ def judge_clock(folder, mode, corner, blocks):
         earliest = min(own, key=lambda register: register["late"])
         skew = latest["late"] - earliest["late"]
         early_skew = max(r["early"] for r in own) - min(r["early"] for r in own)
-        memories = sum(1 for register in own if register["cell"].startswith("RM_IHPSG13_"))
+        memories = sum(1 for register in own if register["kind"] == "memory")
+        behind = [register for register in own if register["kind"] == "gated"]
         inside = {block: sum(1 for register in own if register["pin"].startswith(block + "/")) for block in blocks}
         port = sources.get((clock, "rise"), ("?", 0.0, 0.0))
-        flops = [register["late"] for register in own if not register["cell"].startswith("RM_IHPSG13_")]
-        detail = (f"{len(own)} clock pins ({memories} memory, "
+        flops = [register["late"] for register in own if register["kind"] != "memory"]
+        top = [register for register in own if not any(register["pin"].startswith(block + "/") for block in blocks)]
+        detail = (f"{len(own)} clock pins ({memories} memory, {len(behind)} flops behind clock gates, "
                   + ", ".join(f"{block} {count}" for block, count in inside.items())
                   + f"), from port {port[0]} (arrival there {port[2]:.3f} ns)")
+        detail += (f"; arrivals: top flops not gated {spread([r for r in top if r['kind'] == 'flop'])}, "
+                   f"top flops behind gates {spread([r for r in top if r['kind'] == 'gated'])}, "
+                   f"block flops not gated {spread([r for r in own if r not in top and r['kind'] == 'flop'])}, "
+                   f"block flops behind gates {spread([r for r in own if r not in top and r['kind'] == 'gated'])}, "
+                   f"memory clock pins {spread([r for r in own if r['kind'] == 'memory'])}")
         if flops and memories:
             detail += f", skew of the flops alone {max(flops) - min(flops):.3f} ns"
         if unreached:
@@ -341,10 +404,14 @@ def judge_clock(folder, mode, corner, blocks):
         if skipped:
             detail += f", {len(skipped)} clock gates or dividers left out"
         if judged:
-            # skew is judged over every sink of the clock: flip-flops, memory clock pins and the
-            # lanes' sinks; the flip-flops' own spread is given for information
-            insertion_ok = latest["late"] <= INSERTION_LIMIT_NS and not unreached
-            skew_ok = skew <= SKEW_LIMIT_NS and not unreached
+            # skew is judged over every sink of the clock: flip-flops, those behind clock gates,
+            # memory clock pins and the lanes' sinks; the flip-flops' own spread is given for
+            # information, and a sink behind a gate that is not among them fails
+            lost = [words[2] for words in odd if words[0] == "behind_gate"]
+            insertion_ok = latest["late"] <= INSERTION_LIMIT_NS and not unreached and not lost
+            skew_ok = skew <= SKEW_LIMIT_NS and not unreached and not lost
+            if lost:
+                detail += f", {len(lost)} pins behind clock gates not judged, such as {lost[0]}"
             if any(count == 0 for count in inside.values()):
                 insertion_ok = skew_ok = False
                 detail += ", a block has no register on this clock"
@@ -362,6 +429,16 @@ def judge_clock(folder, mode, corner, blocks):
             items.append(("INFO", f"insertion/{clock}/{mode}/{corner}",
                           f"latest {latest['late']:.3f} ns at {latest['pin']}, skew {skew:.3f} ns "
                           f"from {earliest['pin']}; {detail}"))
+
+    # the clock gates' own clock pins, for information
+    if gates:
+        latest = max(gates, key=lambda gate: gate["late"])
+        earliest = min(gates, key=lambda gate: gate["late"])
+        items.append(("INFO", f"gates/{mode}/{corner}",
+                      f"{len(gates)} clock gates, clock pin arrival {earliest['late']:.3f} at {earliest['pin']} "
+                      f"to {latest['late']:.3f} at {latest['pin']}"))
+    else:
+        items.append(("INFO", f"gates/{mode}/{corner}", "no clock gate in the flat netlist"))
 
     # clock-pin slew where the constraints limit it
     worst = max(registers, key=lambda register: max(register["slew"].values()))
@@ -390,9 +467,135 @@ def judge_clock(folder, mode, corner, blocks):
     return items
 
 
+# Liberty's slew limits: each cell pin's max_transition, else its library's default_max_transition
+LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*"?([^;"\n]*)"?\s*;')
+
+
+def liberty_limits(paths):
+    limits = {}
+    for path in paths:
+        text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(errors="replace"), flags=re.S)
+        stack = []
+        default = None
+        cells = {}
+        for match in LIBERTY_TOKEN.finditer(text):
+            group, name, close, attribute, value = match.groups()
+            if group:
+                stack.append((group, name.strip().strip('"')))
+            elif close:
+                if not stack:
+                    raise InputError(f"Liberty {path}: unbalanced braces")
+                stack.pop()
+            elif attribute in ("default_max_transition", "max_transition"):
+                kinds = [kind for kind, _ in stack]
+                if attribute == "default_max_transition" and kinds == ["library"]:
+                    default = float(value)
+                elif attribute == "max_transition" and len(kinds) == 3 and kinds[1] == "cell" and kinds[2] in ("pin", "bus"):
+                    cells.setdefault(stack[1][1], {})[stack[2][1]] = float(value)
+                elif attribute == "max_transition" and len(kinds) == 4 and kinds[1] == "cell" and kinds[2] == "bus" \
+                        and kinds[3] == "pin":
+                    cells.setdefault(stack[1][1], {})[stack[3][1]] = float(value)
+        if stack:
+            raise InputError(f"Liberty {path}: unbalanced braces")
+        for cell, pins in cells.items():
+            limits.setdefault(cell, {"default": default, "pins": {}})["pins"].update(pins)
+    return limits
+
+
+def read_slew_files(folder):
+    pins = []
+    for line in (folder / "clock_pins.txt").read_text().splitlines():
+        words = line.split()
+        if len(words) == 9 and words[0] == "pin" and words[8] in ("port", "register", "memory", "tree"):
+            pin, master, port, direction, clocks = words[1:6]
+            pins.append({"pin": pin, "master": master, "port": port, "direction": direction,
+                         "clocks": set(clocks.split(",")), "kind": words[8],
+                         "slew": {"rise": float(words[6]), "fall": float(words[7])}})
+        elif words:
+            raise InputError(f"{folder / 'clock_pins.txt'}: unparsed line {line!r}")
+    limits = []
+    for line in (folder / "limits.txt").read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "limit" and len(words) == 5:
+            limits.append({"value": float(words[1]), "kind": words[2], "name": words[3],
+                           "flags": set() if words[4] == "all" else set(words[4].split(","))})
+        elif words:
+            raise InputError(f"{folder / 'limits.txt'}: unparsed line {line!r}")
+    return pins, limits
+
+
+# the limit at one pin and edge: the tighter of the SDC's set_max_transition on the design, on the
+# pin's clock (not -data_path) or on the port, where one applies, and Liberty's for the pin
+def pin_limit(pin, edge, sdc, liberty):
+    found = []
+    for limit in sdc:
+        if limit["flags"] & {"data_path"} and not limit["flags"] & {"clock_path"}:
+            continue
+        edges = [name for name in ("rise", "fall") if name in limit["flags"]] or ["rise", "fall"]
+        if edge not in edges:
+            continue
+        if limit["kind"] == "design" or (limit["kind"] == "clock" and limit["name"] in pin["clocks"]) or \
+                (limit["kind"] == "port" and limit["name"] == pin["pin"]):
+            found.append((limit["value"], f"SDC set_max_transition on the {limit['kind']} {limit['name']}"))
+    if pin["kind"] == "port":
+        return min(found) if found else None
+    cell = liberty.get(pin["master"])
+    if cell is None:
+        raise InputError(f"no Liberty cell {pin['master']} for {pin['pin']}")
+    if pin["port"] in cell["pins"]:
+        found.append((cell["pins"][pin["port"]], f"Liberty max_transition of {pin['master']}/{pin['port']}"))
+    elif cell["default"] is not None:
+        found.append((cell["default"], f"Liberty default_max_transition of {pin['master']}'s library"))
+    else:
+        raise InputError(f"no Liberty slew limit for {pin['pin']} ({pin['master']}/{pin['port']})")
+    return min(found)
+
+
+def judge_slew(folder, mode, corner, liberty):
+    pins, sdc = read_slew_files(folder)
+    name = f"clock_slew/{mode}/{corner}"
+    if not pins:
+        return [("FAIL", name, "no pin on a clock network")]
+    over = []
+    least = None
+    sources = {}
+    kinds = {"port": 0, "register": 0, "memory": 0, "tree": 0}
+    for pin in pins:
+        for edge in ("rise", "fall"):
+            limit = pin_limit(pin, edge, sdc, liberty)
+            if limit is None:
+                continue
+            value, source = limit
+            sources[source.split(" of ")[0] if source.startswith("Liberty") else source] = True
+            margin = value - pin["slew"][edge]
+            if least is None or margin < least[0]:
+                least = (margin, pin, edge, value, source)
+            if margin < 0:
+                over.append((margin, pin, edge, value, source))
+        kinds[pin["kind"]] += 1
+    counts = (f"{len(pins)} pins ({kinds['tree']} of buffers, inverters, gates and muxes, {kinds['register']} "
+              f"register clock pins of flops and clock gates, {kinds['memory']} memory pins, "
+              f"{kinds['port']} clock ports)")
+    slowest = max(pins, key=lambda pin: max(pin["slew"].values()))
+    counts += f", slowest edge {max(slowest['slew'].values()):.3f} ns at {slowest['pin']} ({slowest['master']})"
+    limits = "limits: " + "; ".join(sorted(sources))
+    if least is None:
+        return [("FAIL", name, f"no limit applies to any pin; {counts}")]
+    margin, pin, edge, value, source = least
+    worst = (f"least margin {margin:+.3f} ns: {pin['slew'][edge]:.3f} ns {edge} at {pin['pin']} "
+             f"({pin['master']}) against {value:.3f} ns ({source})")
+    if over:
+        over.sort(key=lambda item: item[0])
+        first = over[0]
+        return [("FAIL", name, f"{len(over)} pin edges over their limit, worst {first[1]['slew'][first[2]]:.3f} ns "
+                               f"{first[2]} at {first[1]['pin']} against {first[3]:.3f} ns ({first[4]}); "
+                               f"{counts}; {limits}")]
+    return [("PASS", name, f"{worst}; {counts}; {limits}")]
+
+
 def main():
     parser = argparse.ArgumentParser(description="timing of the top with its blocks linked flat")
-    parser.add_argument("check", choices=["timing", "clock"])
+    parser.add_argument("check", choices=["timing", "clock", "slew"])
     parser.add_argument("--top", required=True)
     parser.add_argument("--top-dir", required=True)
     parser.add_argument("--block", required=True)
@@ -446,6 +649,13 @@ def main():
     notes.append(f"{len(inputs['blocks'])} instances of {args.block} linked from {inputs['netlists'][0]}; "
                  f"{count} layout cells that the netlists leave out put back from the DEFs")
 
+    liberty = {}
+    if args.check == "slew":
+        try:
+            liberty = {corner: liberty_limits(inputs["corners"][corner]["libs"]) for corner in args.corners}
+        except (InputError, OSError, ValueError) as error:
+            return finish([("FAIL", "inputs", f"Liberty limits unreadable: {error}")], [])
+
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
     items = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -462,8 +672,10 @@ def main():
                 found, more = judge_timing(folder, mode, corner)
                 items += found
                 notes += more
-            else:
+            elif args.check == "clock":
                 items += judge_clock(folder, mode, corner, inputs["blocks"])
+            else:
+                items += judge_slew(folder, mode, corner, liberty[corner])
         except (InputError, OSError, ValueError) as error:
             items.append(("FAIL", f"session/{mode}/{corner}", f"results unreadable: {error}"))
     return finish(items, notes)

@@ -1,8 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree: clk's trunk and H-tree to the lanes are built by script, and the tree builder
-# builds only below its tap, and the bus and test clocks; Liberty's fanout limit of 8 binds the
-# leaf clusters too
+# builds only below its taps, the bus and test clocks, and the clock gates' output nets, which the
+# trunk script adds to the list below; Liberty's fanout limit of 8 binds the leaf clusters too.
+# The clock gates move among their registers before the tree is built
+export CLOCK_GATE_PLACE = 1
 export PRE_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -clk_nets {clk_tap_net hclk tck}
