@@ -20,9 +20,11 @@ SCAN_STRETCH = 20.0
 TOP_CHAINS = 11
 MIN_PIN_PITCH = 1.0
 
-# area shares of the plan
+# the lane's core holds the specification's 52% of the routed cells and memories; the routed
+# standard cell area (fill and decap aside) was 1.105 times that of the synthesized netlist with
+# scan flops in the release 1.0 lane (302,237 against 273,385 um2), for repair, the tree and scan
 UTILIZATION = 0.52
-TREE_AND_REPAIR = 1.15
+TREE_AND_REPAIR = 1.105
 
 # scan flops that replace the plain ones after the floorplan
 SCAN_TWINS = {
@@ -180,6 +182,8 @@ def lane_plan(instances, masters, ports, margin, halo, channel):
         "core width x height, um": f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}",
         "die width x height, um": f"{die[2]:.2f} x {die[3]:.2f}",
         "utilization at floorplan (cells and macros), %": 100 * (std_area + macro_area)
+        / ((core[2] - core[0]) * (core[3] - core[1])),
+        "utilization planned for the routed lane, %": 100 * (std_area * TREE_AND_REPAIR + macro_area)
         / ((core[2] - core[0]) * (core[3] - core[1])),
         "signal pin bits in stretches": bits,
         "pin pitch, um": pitch,

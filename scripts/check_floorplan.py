@@ -15,9 +15,14 @@ import sys
 import tomllib
 from pathlib import Path
 
+# the lane's routed cells and memories over its core, fill and decap left out; a placed lane is
+# projected with the growth from placement to the routed layout of the release 1.0 lane
+# (302,237 against 287,867 um2 of standard cells)
 UTILIZATION_PCT = 52.0
-TREE_AND_REPAIR = 1.15
-UTILIZATION_SLACK_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+PLACE_TO_ROUTE = 1.05
+TOP_ASPECT = 2.0
+TOP_ASPECT_TOLERANCE = 0.01
 SCAN_MAX_FLOPS = 600
 LANE_CHANNEL_UM = 40.0
 CLOCK_CORNER_UM = 100.0
@@ -170,18 +175,19 @@ def placement_checks(check, design, masters, settings, level, final):
     cell_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1] for name in cells)
     macro_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1] for name in macros)
     placed = 100 * (cell_area + macro_area) / core_area
-    planned = 100 * (cell_area * TREE_AND_REPAIR + macro_area) / core_area
+    projected = 100 * (cell_area * PLACE_TO_ROUTE + macro_area) / core_area
+    target = f"target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.1f}%"
     if level == "lane" and final:
         # the routed lane holds its tree and repair, so its own figure is held to the target
-        check.judge(abs(placed - UTILIZATION_PCT) <= UTILIZATION_SLACK_PCT, "utilization",
+        check.judge(abs(placed - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
                     f"{placed:.1f}% routed, {cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
-                    f"in a core of {core_area:.0f} um2, fill and decap left out "
-                    f"(target {UTILIZATION_PCT:.0f} +- {UTILIZATION_SLACK_PCT:.0f}%)")
+                    f"in a core of {core_area:.0f} um2, fill and decap left out ({target})")
     elif level == "lane":
-        check.judge(placed <= UTILIZATION_PCT and abs(planned - UTILIZATION_PCT) <= UTILIZATION_SLACK_PCT,
+        check.judge(placed <= UTILIZATION_PCT and abs(projected - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                     "utilization",
-                    f"{placed:.1f}% placed, {planned:.1f}% with {100 * (TREE_AND_REPAIR - 1):.0f}% of cell area "
-                    f"for the tree and repair (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_SLACK_PCT:.0f}%)")
+                    f"{placed:.1f}% placed ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, core "
+                    f"{core_area:.0f} um2), {projected:.1f}% projected to the routed lane with "
+                    f"{100 * (PLACE_TO_ROUTE - 1):.0f}% more cell area ({target})")
     else:
         check.judge(placed <= 100, "utilization", f"{placed:.1f}% {'routed' if final else 'placed'}")
 
@@ -225,7 +231,16 @@ def top_macros(check, design, masters, core, macros):
     lanes = sorted(name for name in macros if re.fullmatch(r"u_lane[0-3]", name))
     rings = sorted(name for name in macros if design["components"][name][0].startswith("RM_IHPSG13_2P"))
     check.judge(len(lanes) == 4 and len(rings) == 4, "macros", f"lanes {lanes}, ring memories {rings}")
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    check.judge(abs(aspect - TOP_ASPECT) <= TOP_ASPECT * TOP_ASPECT_TOLERANCE, "outline",
+                f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f} to 1 (target {TOP_ASPECT:g} to 1 "
+                f"+- {100 * TOP_ASPECT_TOLERANCE:g}%)")
     boxes = [box(design, masters, name) for name in lanes]
+    south = [name for name, lane in zip(lanes, boxes) if lane[1] < (y0 + y1) / 2]
+    check.judge(bool(lanes) and not south, "lanes in the north half",
+                f"{len(lanes) - len(south)} of {len(lanes)} lanes above the die's middle"
+                + (f"; below: {' '.join(south)}" if south else ""))
     order = [name for _, name in sorted(zip([b[0] for b in boxes], lanes))]
     check.judge(order == lanes, "lane order", f"west to east: {' '.join(order)}")
     channels = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)] if order == lanes else []
@@ -330,16 +345,19 @@ def scan_checks(check, design, masters, settings, level):
             else:
                 sinks.setdefault(index, []).append((inst, pin))
     def clock_of(inst):
-        """The port that clocks a register, back through buffers and inverters."""
+        """The port that clocks a register, back through buffers, inverters and clock gates."""
         net = by_pin.get((inst, "CLK"))
         for _ in range(100):
             ports = [pin for owner, pin in design["nets"][net] if owner == "PIN"] if net is not None else []
             if ports or net not in drivers:
                 return ports[0] if ports else None
             owner, _ = drivers[net]
-            if not re.match(r"sg13g2_(buf|inv)", components[owner][0]):
+            if re.match(r"sg13g2_s?lgcp", components[owner][0]):
+                net = by_pin.get((owner, "CLK"))
+            elif re.match(r"sg13g2_(buf|inv)", components[owner][0]):
+                net = by_pin.get((owner, "A"))
+            else:
                 return None
-            net = by_pin.get((owner, "A"))
         return None
 
     scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("sg13g2_sdf")}
@@ -433,6 +451,10 @@ def main():
         print(f"FAIL  views: no LEF for {', '.join(missing[:5])}")
         return 1
     core, macros = placement_checks(check, design, masters, settings, args.level, args.final)
+    x0, y0, x1, y1 = design["die"]
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    check.judge(len(goals) == 1 and (x1 - x0) * (y1 - y0) <= goals[0], "die area",
+                f"{(x1 - x0) * (y1 - y0):.0f} um2 (goal at most {goals[0] if len(goals) == 1 else 'not set'})")
     if args.level == "lane":
         lane_macros(check, design, masters, core, macros)
     else:

@@ -261,6 +261,10 @@ def is_inverter(cell):
     return re.match(r"sg13g2_inv_", cell) is not None
 
 
+def is_clock_gate(cell):
+    return re.match(r"sg13g2_s?lgcp_", cell) is not None
+
+
 def trace(netlists, module_name, index, cache, limit=100000):
     """flops of one chain of a module from its scan_in end, its inversion, and the inner chains it takes"""
     key = (module_name, index)
@@ -310,7 +314,8 @@ def trace(netlists, module_name, index, cache, limit=100000):
 
 
 def clock_root(netlist, net, cache):
-    """the port or the first cell that is neither buffer nor inverter behind a clock net"""
+    """the port or the first cell that is neither buffer, inverter nor clock gate behind a clock
+    net; a clock gate passes its CLK pin's clock (in shift, scan_en opens every gate)"""
     start = net
     if start in cache:
         return cache[start]
@@ -320,6 +325,9 @@ def clock_root(netlist, net, cache):
             net = pin
             continue
         cell, connected = netlist.connections[instance]
+        if is_clock_gate(cell):
+            net = connected.get("CLK")
+            continue
         if not (is_buffer(cell) or is_inverter(cell)):
             net = f"{cell} {instance}"
             break
