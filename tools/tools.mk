@@ -90,6 +90,17 @@ check-assertions:
 	  [ $$first -eq 0 ] && [ $$second -eq 0 ]
 .PHONY: check-assertions
 
+# each clock gate's enable duty in the workload run: the bench with scripts/gate_duty.sv bound into
+# every clock gate wrapper, in the four-state simulator; scripts/gate_duty.py counts the flip-flops
+# behind each gate in the netlists after synthesis and writes doc/gate_duty.rst
+GATE_DUTY_OUT ?= $(BUILD)/gate_duty
+gate-duty: $(BUILD)/feb_lane/synth/feb_lane.v $(BUILD)/fornax_feb/synth/fornax_feb.v
+	python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 6 --extra scripts/gate_duty.sv \
+	  --out $(GATE_DUTY_OUT)
+	python3 scripts/gate_duty.py $(GATE_DUTY_OUT)/test=workload.log --netlist $(BUILD)/feb_lane/synth/feb_lane.v \
+	  --netlist $(BUILD)/fornax_feb/synth/fornax_feb.v --out doc/gate_duty.rst
+.PHONY: gate-duty
+
 # gate-level simulation of the final netlists in Poppy, with the kit's cell and SRAM models
 # $(call gate_sim,name,bench top,bench files,lane netlist,top netlist,folder,report,plusargs)
 GATE_SIM_THREADS ?= 3
