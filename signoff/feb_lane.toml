@@ -1,6 +1,12 @@
 include = ["signoff/feb_lane.limits.toml", "signoff/feb_lane_power.toml"]
 design = "designs/feb_lane.json"
 
+# the lane's workload power with its clock gates (release 1.1): release 1.0 measured 25.11 mW,
+# of which 15.34 mW in flip-flops and clock tree; the goal takes about 40% of that off
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
 [files]
 synth = "build/feb_lane/synth/feb_lane.v"
 def = "build/feb_lane/final/feb_lane.def"

@@ -1,6 +1,12 @@
 include = ["signoff/fornax_feb.limits.toml", "signoff/fornax_feb_power.toml"]
 design = "designs/fornax_feb.json"
 
+# the workload power of the top with its four lanes and clock gates (release 1.1): release 1.0
+# measured 133.96 mW, of which 89 mW in flip-flops and clock trees; the goal takes about 40% of that off
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
 [files]
 synth = "build/fornax_feb/synth/fornax_feb.v"
 def = "build/fornax_feb/final/fornax_feb.def"
