@@ -3,6 +3,7 @@
   "files": [
     "rtl/feb_butterfly.sv",
     "rtl/feb_chirp_gen.sv",
+    "rtl/feb_clock_gate.sv",
     "rtl/feb_cmul.sv",
     "rtl/feb_fft_seq.sv",
     "rtl/feb_fit.sv",
@@ -35,7 +36,6 @@
     "files": [
       "rtl/feb_ahb_port.sv",
       "rtl/feb_claim_table.sv",
-      "rtl/feb_clock_gate.sv",
       "rtl/feb_core_regs.sv",
       "rtl/feb_dispatcher.sv",
       "rtl/feb_mbist.sv",

@@ -1,5 +1,6 @@
 module feb_butterfly (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        a_capture,
   input  logic        a_advance,
   input  logic        read_bank1,
@@ -16,13 +17,29 @@ module feb_butterfly (
   logic [31:0] a_hold_q;
   logic [31:0] a_q;
 
-  always_ff @(posedge clk) begin
-    if (a_capture) begin
-      a_hold_q <= read_bank1 ? bank1_data : bank0_data;
-    end
-    if (a_advance) begin
-      a_q <= a_hold_q;
-    end
+  logic clk_hold;
+  logic clk_advance;
+
+  feb_clock_gate u_cg_hold (
+    .clk     (clk),
+    .en      (a_capture),
+    .scan_en (scan_en),
+    .gclk    (clk_hold)
+  );
+
+  feb_clock_gate u_cg_advance (
+    .clk     (clk),
+    .en      (a_advance),
+    .scan_en (scan_en),
+    .gclk    (clk_advance)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    a_hold_q <= read_bank1 ? bank1_data : bank0_data;
+  end
+
+  always_ff @(posedge clk_advance) begin
+    a_q <= a_hold_q;
   end
 
   // a dechirp sample passes through the sum path with a forced to zero and no rounding

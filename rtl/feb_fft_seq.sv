@@ -1,6 +1,7 @@
 module feb_fft_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        start,
   input  logic        down_chirp,
@@ -84,6 +85,32 @@ module feb_fft_seq (
   assign issue = begin_pass || state_q == RUN;
   assign issue_pass = (state_q == IDLE) ? 4'd0 : (begin_pass ? next_pass : pass_q);
 
+  // the pipeline has drained before the sequencer returns to IDLE, so nothing of the run group
+  // moves there; pass settings change only when a pass begins, from IDLE or DRAIN
+  logic run_enable;
+  logic pass_enable;
+  logic clk_run;
+  logic clk_pass;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign run_enable = !rst_n || clear || start || state_q != IDLE;
+  assign pass_enable = !rst_n || clear || start || state_q == DRAIN;
+
+  feb_clock_gate u_cg_run (
+    .clk     (clk),
+    .en      (run_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_run)
+  );
+
+  feb_clock_gate u_cg_pass (
+    .clk     (clk),
+    .en      (pass_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_pass)
+  );
+
   // pass settings
   logic       issue_dechirp;
   logic [3:0] issue_stage;
@@ -91,11 +118,9 @@ module feb_fft_seq (
   assign issue_dechirp = issue_pass == 4'd0;
   assign issue_stage = issue_pass - 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_pass or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= IDLE;
       pass_q <= '0;
-      count_q <= '0;
       dechirp_q <= 1'b0;
       read_bank1_q <= 1'b0;
       write_bank1_q <= 1'b0;
@@ -103,19 +128,26 @@ module feb_fft_seq (
       low_mask_q <= '0;
       twiddle_shift_q <= '0;
     end else if (clear) begin
-      state_q <= IDLE;
       pass_q <= '0;
+    end else if (begin_pass) begin
+      pass_q <= issue_pass;
+      dechirp_q <= issue_dechirp;
+      read_bank1_q <= !issue_dechirp && !issue_pass[0];
+      write_bank1_q <= issue_pass[0];
+      span_q <= 9'd1 << issue_stage;
+      low_mask_q <= 8'((9'd1 << issue_stage) - 9'd1);
+      twiddle_shift_q <= 4'd9 - issue_stage;
+    end
+  end
+
+  always_ff @(posedge clk_run or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      count_q <= '0;
+    end else if (clear) begin
+      state_q <= IDLE;
       count_q <= '0;
     end else begin
-      if (begin_pass) begin
-        pass_q <= issue_pass;
-        dechirp_q <= issue_dechirp;
-        read_bank1_q <= !issue_dechirp && !issue_pass[0];
-        write_bank1_q <= issue_pass[0];
-        span_q <= 9'd1 << issue_stage;
-        low_mask_q <= 8'((9'd1 << issue_stage) - 9'd1);
-        twiddle_shift_q <= 4'd9 - issue_stage;
-      end
       if (issue) begin
         count_q <= begin_pass ? 9'd1 : count_q + 9'd1;
       end
@@ -161,15 +193,28 @@ module feb_fft_seq (
     end
   end
 
-  // chirp phase (n*n + 512*n) mod 1024 by differences
-  always_ff @(posedge clk) begin
+  // chirp phase (n*n + 512*n) mod 1024 by differences; it moves only in the dechirp pass, whose
+  // first step comes with start
+  logic chirp_enable;
+  logic clk_chirp;
+
+  assign chirp_enable = start || (state_q == RUN && dechirp_q);
+
+  feb_clock_gate u_cg_chirp (
+    .clk     (clk),
+    .en      (chirp_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_chirp)
+  );
+
+  always_ff @(posedge clk_chirp) begin
     if (issue && issue_dechirp) begin
       chirp_phase_q <= begin_pass ? 10'd513 : chirp_phase_q + chirp_step_q;
       chirp_step_q <= begin_pass ? 10'd515 : chirp_step_q + 10'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     phase <= issue_phase;
     negate_sin <= !(issue_dechirp && down_chirp);
   end
@@ -178,7 +223,7 @@ module feb_fft_seq (
   assign window_address = read_address;
 
   // tags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid_q <= '0;
       tag_b_q <= '0;
@@ -191,7 +236,7 @@ module feb_fft_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     tag_address_q[0] <= write_address;
     for (int age = 1; age < 5; age++) begin
       tag_address_q[age] <= tag_address_q[age - 1];
@@ -216,7 +261,7 @@ module feb_fft_seq (
   assign write_pin_address = write_a ? tag_address_q[4] : b_address_q;
   assign write_pin_data = write_a ? butterfly_a : b_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       b_pending_q <= 1'b0;
     end else if (clear) begin
@@ -226,11 +271,22 @@ module feb_fft_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_a) begin
-      b_data_q <= butterfly_b;
-      b_address_q <= tag_address_q[4] | span_q;
-    end
+  // B of the dechirp is never written, so the dechirp leaves it alone
+  logic b_enable;
+  logic clk_b;
+
+  assign b_enable = write_a && !dechirp_q;
+
+  feb_clock_gate u_cg_b (
+    .clk     (clk),
+    .en      (b_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_b)
+  );
+
+  always_ff @(posedge clk_b) begin
+    b_data_q <= butterfly_b;
+    b_address_q <= tag_address_q[4] | span_q;
   end
 
   // bank pins, each driven straight from its own flops
@@ -244,7 +300,7 @@ module feb_fft_seq (
   assign write0 = write_any && !write_bank1_q;
   assign write1 = write_any && write_bank1_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       bank0_men <= 1'b0;
       bank0_wen <= 1'b0;
@@ -272,19 +328,39 @@ module feb_fft_seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_run) begin
     if (read0 || write0) begin
       bank0_address <= write0 ? write_pin_address : read_address;
-    end
-    if (write0) begin
-      bank0_din <= write_pin_data;
     end
     if (read1 || write1) begin
       bank1_address <= write1 ? write_pin_address : read_address;
     end
-    if (write1) begin
-      bank1_din <= write_pin_data;
-    end
+  end
+
+  // write data, each bank taking it in about half the passes
+  logic clk_din0;
+  logic clk_din1;
+
+  feb_clock_gate u_cg_din0 (
+    .clk     (clk),
+    .en      (write0),
+    .scan_en (scan_en),
+    .gclk    (clk_din0)
+  );
+
+  feb_clock_gate u_cg_din1 (
+    .clk     (clk),
+    .en      (write1),
+    .scan_en (scan_en),
+    .gclk    (clk_din1)
+  );
+
+  always_ff @(posedge clk_din0) begin
+    bank0_din <= write_pin_data;
+  end
+
+  always_ff @(posedge clk_din1) begin
+    bank1_din <= write_pin_data;
   end
 
   // the butterfly loop, from the read of b to the write of B, takes at most six cycles
@@ -306,7 +382,7 @@ module feb_fft_seq (
     !(read0 && write0) && !(read1 && write1));
 
   // window memory free after the last dechirp read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       window_released <= 1'b0;
     end else if (clear) begin

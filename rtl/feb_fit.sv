@@ -1,6 +1,7 @@
 module feb_fit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
 
   // context read answer
@@ -43,7 +44,23 @@ module feb_fit (
 
   state_t state_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the fit works for about 20 cycles of a window and holds every register otherwise, so one
+  // gate serves the unit; done needs the cycle after FINISH to fall
+  logic fit_enable;
+  logic clk_fit;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign fit_enable = !rst_n || clear || context_load || start || state_q != IDLE || done;
+
+  feb_clock_gate u_cg_fit (
+    .clk     (clk),
+    .en      (fit_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_fit)
+  );
+
+  always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       done <= 1'b0;
@@ -98,7 +115,7 @@ module feb_fit (
   assign symbol_up = (kind == 2'd0 || kind == 2'd1) && symbol_q < 14'd8;
   assign symbol_down = kind == 2'd2 && (symbol_q == 14'd8 || symbol_q == 14'd9);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     if (state_q == IDLE && start) begin
       granted_q <= granted;
       fine_q <= fine;
@@ -112,7 +129,7 @@ module feb_fit (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       est_final <= 1'b0;
     end else if (clear) begin
@@ -138,7 +155,7 @@ module feb_fit (
   assign unwrapped_wide = {{3{unwrapped_q[16]}}, unwrapped_q};
   assign weighted = (symbol_q[0] ? unwrapped_wide : 20'd0) + (symbol_q[1] ? {unwrapped_wide[18:0], 1'b0} : 20'd0) + (symbol_q[2] ? {unwrapped_wide[17:0], 2'b00} : 20'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     if (state_q == REFERENCE) begin
       reference_q <= reference;
     end
@@ -151,7 +168,7 @@ module feb_fit (
   end
 
   // context update
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       up_mask_q <= '0;
       down_mask_q <= '0;
@@ -223,7 +240,7 @@ module feb_fit (
   assign timing_raw = up_reference_q - down_q;
   assign offset_raw = up_reference_q - sto_q[14:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_fit) begin
     case (state_q)
       SLOPE: slope_q <= {sum_kf_q[22], sum_kf_q, 1'b0} - {{2{sum_f_q[19]}}, sum_f_q, 3'b000} + {{5{sum_f_q[19]}}, sum_f_q};
       TRIPLE: triple_q <= {{2{slope_q[24]}}, slope_q} + {slope_q[24], slope_q, 1'b0};
@@ -245,7 +262,7 @@ module feb_fit (
   assign estimate_valid = up_mask_q == 8'hff && down_mask_q == 2'b11;
   assign est_result = {sto_q, rate_q, 16'd0, head_q, 9'd0, cfo_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       rate_q <= '0;
       sto_q <= '0;

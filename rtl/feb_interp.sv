@@ -1,6 +1,7 @@
 module feb_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        start,
   input  logic [8:0]  bin,
@@ -15,7 +16,22 @@ module feb_interp (
   logic        busy_q;
   logic [2:0]  step_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every register loads only from start to the cycle after the last step
+  logic interp_enable;
+  logic clk_interp;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign interp_enable = !rst_n || clear || start || busy_q || done;
+
+  feb_clock_gate u_cg_interp (
+    .clk     (clk),
+    .en      (interp_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_interp)
+  );
+
+  always_ff @(posedge clk_interp or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       step_q <= '0;
@@ -44,7 +60,7 @@ module feb_interp (
   logic [16:0] centre_q;
   logic [16:0] right_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_interp) begin
     if (start) begin
       bin_q <= bin;
       left_q <= left;
@@ -71,7 +87,7 @@ module feb_interp (
   assign fits = !trial[22];
 
   // restoring division of 32 |right - left| by the denominator
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_interp) begin
     if (busy_q && step_q == 3'd0) begin
       negative_q <= difference[17];
       remainder_q <= {difference_abs, 5'd0};
@@ -91,7 +107,7 @@ module feb_interp (
 
   assign fraction = negative_q ? -{9'd0, quotient_q} : {9'd0, quotient_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_interp) begin
     if (busy_q && step_q == 3'd7) begin
       fine <= {bin_q, 6'd0} + fraction;
     end

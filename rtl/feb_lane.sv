@@ -98,10 +98,71 @@ module feb_lane (
     end
   end
 
-  // the header flag in bit 39 repeats win_first, and context bits 104:102 are always zero
-  always_ff @(posedge clk) begin
+  logic hold;
+  logic window_full;
+  logic window_released;
+
+  // The top sends a window only into a free window memory, so the beat register is clocked
+  // only while the memory is free or is freed in this cycle. The header flag in bit 39 repeats
+  // win_first.
+  logic window_in_enable;
+  logic clk_window_in;
+
+  assign window_in_enable = !window_full || window_released;
+
+  feb_clock_gate u_cg_window_in (
+    .clk     (clk),
+    .en      (window_in_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_window_in)
+  );
+
+  always_ff @(posedge clk_window_in) begin
     win_data_q <= win_data[38:0];
+  end
+
+  // the context is read only in the cycle after the answer to a context read, so it is clocked
+  // from that request to its answer; context bits 104:102 are always zero
+  logic context_wait_q;
+  logic context_enable;
+  logic clk_context;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_wait_q <= 1'b0;
+    end else if (hold) begin
+      context_wait_q <= 1'b0;
+    end else if (clm_req && !clm_op) begin
+      context_wait_q <= 1'b1;
+    end else if (clm_ack_q) begin
+      context_wait_q <= 1'b0;
+    end
+  end
+
+  assign context_enable = context_wait_q || (clm_req && !clm_op);
+
+  feb_clock_gate u_cg_context (
+    .clk     (clk),
+    .en      (context_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_context)
+  );
+
+  always_ff @(posedge clk_context) begin
     clm_ctx_q <= {clm_ctx[127:105], clm_ctx[101:0]};
+  end
+
+  // the bist address and pattern are used only while the function is stopped
+  logic clk_bist_port;
+
+  feb_clock_gate u_cg_bist_port (
+    .clk     (clk),
+    .en      (hold),
+    .scan_en (scan_en),
+    .gclk    (clk_bist_port)
+  );
+
+  always_ff @(posedge clk_bist_port) begin
     bist_addr_q <= bist_addr;
     bist_pattern_q <= bist_pattern;
   end
@@ -113,7 +174,6 @@ module feb_lane (
   assign scan_out = '0;
 
   // memory bist and function stop
-  logic        hold;
   logic        mem_bist_en;
   logic        mem_bist_men;
   logic        mem_bist_wen;
@@ -127,6 +187,7 @@ module feb_lane (
   feb_lane_bist u_bist (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .mode        (bist_mode_q),
     .men         (bist_men_q),
     .wen         (bist_wen_q),
@@ -155,18 +216,17 @@ module feb_lane (
   logic [8:0]  window_address;
   logic [31:0] window_din;
   logic [31:0] window_dout;
-  logic        window_full;
   logic [1:0]  window_kind;
   logic [4:0]  window_tag;
   logic [22:0] window_timestamp;
   logic [8:0]  window_coarse;
   logic        window_read;
   logic [8:0]  window_read_address;
-  logic        window_released;
 
   feb_win_load u_load (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (hold),
     .beat_valid   (win_valid_q),
     .beat_first   (win_first_q),
@@ -233,6 +293,7 @@ module feb_lane (
   feb_fft_seq u_seq (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .clear           (hold),
     .start           (transform_start),
     .down_chirp      (clm_kind == 2'd2),
@@ -296,19 +357,85 @@ module feb_lane (
     .bist_din  (mem_bist_din)
   );
 
-  // read data flops at the memory pins
-  always_ff @(posedge clk) begin
+  // read data flops at the memory pins; a memory output changes only in the cycle after a read,
+  // by either port, so each flop is clocked only then
+  logic bist_read;
+  logic window_read_q;
+  logic bank0_read_q;
+  logic bank1_read_q;
+
+  assign bist_read = mem_bist_men && mem_bist_ren;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_read_q <= 1'b0;
+      bank0_read_q <= 1'b0;
+      bank1_read_q <= 1'b0;
+    end else begin
+      window_read_q <= (window_men && window_ren) || bist_read;
+      bank0_read_q <= (bank0_men && bank0_ren) || bist_read;
+      bank1_read_q <= (bank1_men && bank1_ren) || bist_read;
+    end
+  end
+
+  logic clk_window_data;
+  logic clk_bank0_data;
+  logic clk_bank1_data;
+
+  feb_clock_gate u_cg_window_data (
+    .clk     (clk),
+    .en      (window_read_q),
+    .scan_en (scan_en),
+    .gclk    (clk_window_data)
+  );
+
+  feb_clock_gate u_cg_bank0_data (
+    .clk     (clk),
+    .en      (bank0_read_q),
+    .scan_en (scan_en),
+    .gclk    (clk_bank0_data)
+  );
+
+  feb_clock_gate u_cg_bank1_data (
+    .clk     (clk),
+    .en      (bank1_read_q),
+    .scan_en (scan_en),
+    .gclk    (clk_bank1_data)
+  );
+
+  always_ff @(posedge clk_window_data) begin
     window_data_q <= window_dout;
+  end
+
+  always_ff @(posedge clk_bank0_data) begin
     bank0_data_q <= bank0_dout;
+  end
+
+  always_ff @(posedge clk_bank1_data) begin
     bank1_data_q <= bank1_dout;
   end
+
+  // The chirp generator and the multiplier are clocked from the start of a transform until the
+  // peak search has its candidates, after the last product has been written back.
+  logic        search_ready;
+  logic        datapath_enable;
+  logic        clk_datapath;
+
+  assign datapath_enable = transform_start || !search_ready;
+
+  feb_clock_gate u_cg_datapath (
+    .clk     (clk),
+    .en      (datapath_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_datapath)
+  );
 
   // chirp and twiddle
   logic [15:0] cos_value;
   logic [15:0] sin_value;
 
   feb_chirp_gen u_chirp (
-    .clk        (clk),
+    .clk        (clk_datapath),
     .phase      (phase),
     .negate_sin (negate_sin),
     .cos_value  (cos_value),
@@ -323,7 +450,7 @@ module feb_lane (
   assign multiplicand = source_window ? window_data_q : (source_bank1 ? bank1_data_q : bank0_data_q);
 
   feb_cmul u_cmul (
-    .clk        (clk),
+    .clk        (clk_datapath),
     .x_re       (multiplicand[31:16]),
     .x_im       (multiplicand[15:0]),
     .w_re       (cos_value),
@@ -335,6 +462,7 @@ module feb_lane (
 
   feb_butterfly u_butterfly (
     .clk        (clk),
+    .scan_en    (scan_en),
     .a_capture  (a_capture),
     .a_advance  (a_advance),
     .read_bank1 (source_bank1),
@@ -348,7 +476,6 @@ module feb_lane (
   );
 
   // peak search on the stage 8 write stream
-  logic             search_ready;
   logic [3:0]       cand_valid;
   logic [3:0][8:0]  cand_bin;
   logic [3:0][16:0] cand_left;
@@ -358,6 +485,7 @@ module feb_lane (
   feb_peak_search u_search (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (hold || transform_start),
     .in_valid    (spectrum_valid),
     .in_bin      (bank1_address),
@@ -377,16 +505,17 @@ module feb_lane (
   logic [14:0] fine;
 
   feb_interp u_interp (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (hold),
-    .start  (interp_start),
-    .bin    (cand_bin[interp_select]),
-    .left   (cand_left[interp_select]),
-    .centre (cand_centre[interp_select]),
-    .right  (cand_right[interp_select]),
-    .done   (interp_done),
-    .fine   (fine)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clear   (hold),
+    .start   (interp_start),
+    .bin     (cand_bin[interp_select]),
+    .left    (cand_left[interp_select]),
+    .centre  (cand_centre[interp_select]),
+    .right   (cand_right[interp_select]),
+    .done    (interp_done),
+    .fine    (fine)
   );
 
   // fit and context
@@ -398,6 +527,7 @@ module feb_lane (
   feb_fit u_fit (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (hold),
     .context_load (context_load),
     .context_in   (clm_ctx_q),
@@ -417,6 +547,7 @@ module feb_lane (
   feb_lane_ctrl u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (hold),
     .window_full      (window_full),
     .window_kind      (window_kind),

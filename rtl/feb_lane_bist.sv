@@ -1,6 +1,7 @@
 module feb_lane_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // port registers
   input  logic        mode,
@@ -83,7 +84,18 @@ module feb_lane_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and pattern matter only while the function is stopped, which lasts from the mode's
+  // rise to three cycles after its fall and so covers every command and its compare
+  logic clk_pattern;
+
+  feb_clock_gate u_cg_pattern (
+    .clk     (clk),
+    .en      (hold),
+    .scan_en (scan_en),
+    .gclk    (clk_pattern)
+  );
+
+  always_ff @(posedge clk_pattern) begin
     address_q <= address;
     even_q <= pattern[0] ^ pattern[1];
     odd_q <= pattern[0];
@@ -112,7 +124,7 @@ module feb_lane_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pattern) begin
     even_read_q <= even_pin_q;
     odd_read_q <= odd_pin_q;
     even_data_q <= even_read_q;

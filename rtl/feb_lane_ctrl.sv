@@ -1,6 +1,7 @@
 module feb_lane_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
 
   // loaded window
@@ -166,7 +167,21 @@ module feb_lane_ctrl (
   assign interp_select = cand_index_q;
 
   // header of the window in work, also the claim request fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_enable;
+  logic clk_header;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign header_enable = !rst_n || begin_window || state_q == CLAIM;
+
+  feb_clock_gate u_cg_header (
+    .clk     (clk),
+    .en      (header_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_header)
+  );
+
+  always_ff @(posedge clk_header or negedge rst_n) begin
     if (!rst_n) begin
       clm_tag <= '0;
       clm_kind <= '0;
@@ -206,11 +221,24 @@ module feb_lane_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // tag and cycle count of the result
+  logic result_enable;
+  logic clk_result;
+
+  assign result_enable = !rst_n || (state_q == FIT && fit_done);
+
+  feb_clock_gate u_cg_result (
+    .clk     (clk),
+    .en      (result_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
       est_tag <= '0;
       est_cycles <= '0;
-    end else if (state_q == FIT && fit_done) begin
+    end else begin
       est_tag <= clm_tag;
       est_cycles <= (cycles_q == 16'hffff) ? cycles_q : cycles_q + 16'd1;
     end

@@ -1,6 +1,7 @@
 module feb_peak_search (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             in_valid,
   input  logic [8:0]       in_bin,
@@ -27,7 +28,18 @@ module feb_peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage's data is read only under its valid flag, so it is clocked only when that flag's
+  // stage ahead of it is valid
+  logic clk_abs;
+
+  feb_clock_gate u_cg_abs (
+    .clk     (clk),
+    .en      (in_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_abs)
+  );
+
+  always_ff @(posedge clk_abs) begin
     abs_bin_q <= in_bin;
     abs_re_q <= in_data[31] ? -in_data[31:16] : in_data[31:16];
     abs_im_q <= in_data[15] ? -in_data[15:0] : in_data[15:0];
@@ -51,7 +63,16 @@ module feb_peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_mag;
+
+  feb_clock_gate u_cg_mag (
+    .clk     (clk),
+    .en      (abs_valid_q),
+    .scan_en (scan_en),
+    .gclk    (clk_mag)
+  );
+
+  always_ff @(posedge clk_mag) begin
     mag_bin_q <= abs_bin_q;
     mag_q <= {1'b0, larger} + 17'(smaller >> 1);
   end
@@ -67,16 +88,23 @@ module feb_peak_search (
   assign run = mag_bin_q[8];
   assign position = mag_bin_q[7:0];
 
-  always_ff @(posedge clk) begin
-    if (mag_valid_q) begin
-      previous_q[run] <= mag_q;
-      before_q[run] <= previous_q[run];
-      if (position == 8'd0) begin
-        first_q[run] <= mag_q;
-      end
-      if (position == 8'd1) begin
-        second_q[run] <= mag_q;
-      end
+  logic clk_neighbour;
+
+  feb_clock_gate u_cg_neighbour (
+    .clk     (clk),
+    .en      (mag_valid_q),
+    .scan_en (scan_en),
+    .gclk    (clk_neighbour)
+  );
+
+  always_ff @(posedge clk_neighbour) begin
+    previous_q[run] <= mag_q;
+    before_q[run] <= previous_q[run];
+    if (position == 8'd0) begin
+      first_q[run] <= mag_q;
+    end
+    if (position == 8'd1) begin
+      second_q[run] <= mag_q;
     end
   end
 
@@ -158,7 +186,16 @@ module feb_peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_peak;
+
+  feb_clock_gate u_cg_peak (
+    .clk     (clk),
+    .en      (test_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_peak)
+  );
+
+  always_ff @(posedge clk_peak) begin
     peak_bin_q <= test_bin;
     peak_left_q <= test_left;
     peak_centre_q <= test_centre;
@@ -187,7 +224,21 @@ module feb_peak_search (
   assign shifted_centre = {cand_centre[2:0], 17'd0};
   assign shifted_right = {cand_right[2:0], 17'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic cand_enable;
+  logic clk_cand;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign cand_enable = !rst_n || clear || peak_valid_q;
+
+  feb_clock_gate u_cg_cand (
+    .clk     (clk),
+    .en      (cand_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_cand)
+  );
+
+  always_ff @(posedge clk_cand or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= '0;
     end else if (clear) begin
@@ -201,7 +252,7 @@ module feb_peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cand) begin
     if (peak_valid_q) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (!better[slot]) begin

@@ -1,6 +1,7 @@
 module feb_win_load (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // port registers
@@ -37,28 +38,50 @@ module feb_win_load (
   assign header = beat_valid && beat_first;
   assign sample = beat_valid && !beat_first && loading_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample count, which moves only on a beat
+  logic count_enable;
+  logic clk_count;
+
+  // the reset opens the gate, so that a reset that starts low with no falling edge still clears
+  // the registers behind it in simulation
+  assign count_enable = !rst_n || clear || beat_valid;
+
+  feb_clock_gate u_cg_count (
+    .clk     (clk),
+    .en      (count_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       loading_q <= 1'b0;
       count_q <= '0;
-      full <= 1'b0;
-      credit <= 1'b0;
     end else if (clear) begin
       loading_q <= 1'b0;
       count_q <= '0;
+    end else if (header) begin
+      loading_q <= 1'b1;
+      count_q <= '0;
+    end else if (sample) begin
+      count_q <= count_q + 9'd1;
+      if (count_q == 9'd511) begin
+        loading_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= 1'b0;
+      credit <= 1'b0;
+    end else if (clear) begin
       full <= 1'b0;
       credit <= 1'b0;
     end else begin
       credit <= released;
-      if (header) begin
-        loading_q <= 1'b1;
-        count_q <= '0;
-      end else if (sample) begin
-        count_q <= count_q + 9'd1;
-        if (count_q == 9'd511) begin
-          loading_q <= 1'b0;
-          full <= 1'b1;
-        end
+      if (sample && count_q == 9'd511) begin
+        full <= 1'b1;
       end
       if (released) begin
         full <= 1'b0;
@@ -67,13 +90,20 @@ module feb_win_load (
   end
 
   // header of the loaded window
-  always_ff @(posedge clk) begin
-    if (header) begin
-      kind <= beat_data[38:37];
-      tag <= beat_data[36:32];
-      timestamp <= beat_data[31:9];
-      coarse <= beat_data[8:0];
-    end
+  logic clk_header;
+
+  feb_clock_gate u_cg_header (
+    .clk     (clk),
+    .en      (header),
+    .scan_en (scan_en),
+    .gclk    (clk_header)
+  );
+
+  always_ff @(posedge clk_header) begin
+    kind <= beat_data[38:37];
+    tag <= beat_data[36:32];
+    timestamp <= beat_data[31:9];
+    coarse <= beat_data[8:0];
   end
 
   // memory pins
@@ -93,13 +123,24 @@ module feb_win_load (
     end
   end
 
+  // the read request is deep logic in the sequencer, so the address keeps its load enable
   always_ff @(posedge clk) begin
     if (sample || read) begin
       mem_address <= sample ? count_q : read_address;
     end
-    if (sample) begin
-      mem_din <= beat_data[31:0];
-    end
+  end
+
+  logic clk_din;
+
+  feb_clock_gate u_cg_din (
+    .clk     (clk),
+    .en      (sample),
+    .scan_en (scan_en),
+    .gclk    (clk_din)
+  );
+
+  always_ff @(posedge clk_din) begin
+    mem_din <= beat_data[31:0];
   end
 
 endmodule
