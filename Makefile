@@ -99,7 +99,7 @@ grt-lane: $(LANE)/grt/5_1_grt.odb
 route-lane: $(LANE)/route/5_route.odb
 gds-lane: $(LANE)/final/feb_lane.gds
 
-CTS_INPUTS = $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/report_stage.tcl $(ROOT)/flow/memory_clock_detach.tcl \
+CTS_INPUTS = $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/clock_balance.tcl $(ROOT)/flow/report_stage.tcl $(ROOT)/flow/memory_clock_detach.tcl \
   $(ROOT)/flow/clock_gate_place.tcl
 GRT_INPUTS = $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/report_stage.tcl
 ROUTE_INPUTS = $(ROOT)/flow/fill.tcl

@@ -27,7 +27,7 @@ foreach name $memories {
     }
     set leaf [$driver getInst]
     set parent [[$leaf findITerm A] getNet]
-    if { $parent eq "NULL" || [$parent getITermCount] - 1 >= 8 } {
+    if { $parent eq "NULL" } {
       continue
     }
 
@@ -35,10 +35,20 @@ foreach name $memories {
     if { [clock_gate_above $parent] ne "" } {
       continue
     }
+
+    # the buffer shares the leaf's input where that net has room, else it hangs on the leaf itself
+    if { [$parent getITermCount] - 1 < 8 } {
+      set source $parent
+    } elseif { [$net getITermCount] - 1 < 8 } {
+      set source $net
+    } else {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best eq "" || $distance < $best_distance } {
       set best $leaf
+      set best_source $source
       set best_distance $distance
     }
   }
@@ -47,10 +57,17 @@ foreach name $memories {
   }
 
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$count]
-  lassign [$best getLocation] x y
-  $buffer setLocation $x $y
+  # at the top the buffer stands beside the memory's clock pin, so that a long wire from a distant
+  # leaf is its input and the memory's pin keeps a sharp edge, and the balance step below evens out
+  # its arrival; in the lane it stands beside its leaf, where the wire to the memory adds the delay
+  # that brings the memory to its flip-flops' arrival behind the gates
+  if { [env_var_equals MEMORY_CLOCK_BUFFER_AT memory] } {
+    $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+  } else {
+    $buffer setLocation {*}[$best getLocation]
+  }
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $best_source
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
@@ -65,8 +82,9 @@ foreach name $memories {
   if { $gate ne "" } {
     error "memory clocks: $name landed behind $gate"
   }
-  puts "memory clocks: $name on clkbuf_memory_$count beside [$best getName], [expr { $best_distance / double($dbu) }] um away"
-  dict set upsize [[[[$best findITerm A] getNet] getFirstOutput] getInst] [$best getMaster]
+  puts "memory clocks: $name on clkbuf_memory_$count from [$best_source getName], leaf [$best getName]\
+ [expr { $best_distance / double($dbu) }] um away"
+  dict set upsize [[$best_source getFirstOutput] getInst] [$best getMaster]
   incr count
 }
 
@@ -175,6 +193,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the gated, ungated and block branches of the clock balanced against each other, ahead of repair
+if { [env_var_equals CLOCK_BALANCE 1] } {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 
 repair_timing_helper
 detailed_placement

@@ -15,3 +15,9 @@ export TREE_SDC = $(ROOT)/constraints/feb_lane_flow.sdc
 
 # hold into the memories' pins needs the larger margin
 export HOLD_SLACK_MARGIN = 0.1
+
+# the memories' clock buffers hang on the nearest ungated leaf, which in this lane feeds the clock
+# gates and so lies a gate and a gated tree ahead of the flip-flops: the balance step brings each
+# memory's branch to the flip-flops' arrival; the lane has no tap of its own
+export CLOCK_BALANCE = 1
+export BALANCE_TAP = none

@@ -15,5 +15,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
 export TREE_SDC = $(ROOT)/constraints/fornax_feb_flow.sdc
 
+# the taps' and gates' trees are balanced against each other and the lanes before repair
+export CLOCK_BALANCE = 1
+export MEMORY_CLOCK_BUFFER_AT = memory
+
 # hold into the memories' pins needs the larger margin
 export HOLD_SLACK_MARGIN = 0.1
