@@ -149,7 +149,8 @@ def main():
     text = "\n".join(lines) + "\n"
     if args.out:
         with open(args.out, "w") as handle:
-            handle.write(f".. Written by scripts/gate_duty.py from {args.log}\n\n" + text)
+            handle.write(".. Written by scripts/gate_duty.py (make gate-duty) from the bench's test=workload run\n"
+                         "   with scripts/gate_duty.sv bound into every clock gate.\n\n" + text)
     print(text)
     print("\n".join(summary))
     if failed:
