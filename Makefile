@@ -221,7 +221,7 @@ $(TOP)/floorplan/2_floorplan.odb: $(TOP)/floorplan.stamp
 	cp $(TOP)/$(call RESULTS,fornax_feb)/2_floorplan.odb $(TOP)/$(call RESULTS,fornax_feb)/2_floorplan.sdc $(TOP)/floorplan/
 
 $(TOP)/place.stamp: $(TOP)/floorplan.stamp FORCE
-	$(call stamp,$(TOP)/floorplan.stamp $(PLACE_INPUTS) $(ROOT)/flow/fornax_feb/config.mk)
+	$(call stamp,$(TOP)/floorplan.stamp $(PLACE_INPUTS) $(ROOT)/flow/tap_region.tcl $(ROOT)/flow/fornax_feb/config.mk)
 
 $(TOP)/place/fornax_feb.def: $(TOP)/place.stamp $(TOP)/floorplan/2_floorplan.odb
 	rm -f $(TOP)/$(call RESULTS,fornax_feb)/3_*

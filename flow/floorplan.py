@@ -39,6 +39,10 @@ def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
 
 
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 3)
+
+
 def core_box(margin, width, height):
     """Core on the site and row grid, which the floorplan counts from the die's origin."""
     x = snap_up(margin, SITE_WIDTH)
@@ -203,8 +207,12 @@ def top_plan(instances, masters, ports, margin, halo, channel, band):
     std_area = cell_area(instances, masters)
 
     # lanes in a row along the north edge, channels between them and beside the outer ones
-    # for the grid's risers; the die is twice as wide as it is high
-    width = snap_up(4 * lane_w + 5 * channel, SITE_WIDTH * 10)
+    # for the grid's risers; the die is twice as wide as it is high. The lanes' pitch is snapped
+    # down to 2.4 um, on the site grid and on the grid's step for the risers at a fifth of it,
+    # and the core's width down to 4.8 um, so that no channel is wider than the plan's
+    pitch = snap_down(lane_w + channel, SITE_WIDTH * 5)
+    gap = pitch - lane_w
+    width = snap_down(3 * pitch + lane_w + 2 * gap, SITE_WIDTH * 10)
     origin = core_box(margin, 0, 0)
     height = snap_up((origin[0] + width + margin) / 2 - origin[1] - margin, ROW_HEIGHT)
     core = core_box(margin, width, height)
@@ -214,8 +222,7 @@ def top_plan(instances, masters, ports, margin, halo, channel, band):
     y_lane = math.floor((core[3] - lane_h - core[1]) / ROW_HEIGHT) * ROW_HEIGHT + core[1]
     lane_x = []
     for index, name in enumerate(lanes):
-        x = core[0] + channel + index * (lane_w + channel)
-        x = math.floor((x - core[0]) / SITE_WIDTH) * SITE_WIDTH + core[0]
+        x = round(core[0] + snap_down((width - 3 * pitch - lane_w) / 2, SITE_WIDTH) + index * pitch, 3)
         lane_x.append(x)
         places.append((name, x, y_lane, "R0", halo))
 

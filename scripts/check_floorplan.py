@@ -345,7 +345,7 @@ def scan_checks(check, design, masters, settings, level):
             else:
                 sinks.setdefault(index, []).append((inst, pin))
     def clock_of(inst):
-        """The port that clocks a register, back through buffers, inverters and clock gates."""
+        """The port that clocks a register, back through buffers, delay cells, inverters and clock gates."""
         net = by_pin.get((inst, "CLK"))
         for _ in range(100):
             ports = [pin for owner, pin in design["nets"][net] if owner == "PIN"] if net is not None else []
@@ -354,7 +354,7 @@ def scan_checks(check, design, masters, settings, level):
             owner, _ = drivers[net]
             if re.match(r"sg13g2_s?lgcp", components[owner][0]):
                 net = by_pin.get((owner, "CLK"))
-            elif re.match(r"sg13g2_(buf|inv)", components[owner][0]):
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", components[owner][0]):
                 net = by_pin.get((owner, "A"))
             else:
                 return None

@@ -41,6 +41,8 @@ export SCAN_SYNC_FIRST = *.stage1*
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROOT)/flow/pins.tcl
+# the TAP's cells are fenced beside its pins, which the pin placement has put by then
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/tap_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/scan_pins.tcl
 export PLACE_DENSITY = 0.55
 
