@@ -377,8 +377,240 @@ level handshake under the same rule, and the result returns with the acknowledge
 BIST settings are captured in ``clk`` when a run starts.
 
 Synchronizers (``feb_sync``), reset synchronizers (``feb_reset_sync``) and the SRAMs
-(``feb_sram_1p``, ``feb_sram_2p``) are instantiated only through their wrapper modules. The design
-has no clock gates: registers hold their value through enables.
+(``feb_sram_1p``, ``feb_sram_2p``) are instantiated only through their wrapper modules, and so is
+the clock gate (``feb_clock_gate``), which the next section describes.
+
+Clock gating
+------------
+
+Registers that hold their value in most cycles take their clock through a clock gate instead of a
+feedback multiplexer. ``feb_clock_gate`` is the one wrapper of the kit's latch-based gate with a
+test enable (``sg13g2_slgcp_1``, instantiated by name, since synthesis leaves the kit's gates
+alone). Its latch is open while the clock is low, so the enable must settle before the rising
+edge, and the gate passes every rising edge that finds ``en`` or ``scan_en`` high. ``scan_en``
+opens every gate in shift, so each flop behind a gate shifts like any other, and capture, with
+``scan_en`` low, tests the functional enables. A unit that holds a gate takes ``scan_en`` as an
+input of its own; its other ports are those of release 1.0.
+
+A group's enable is the OR of the conditions under which any of its registers loads. Where its
+registers load at different times, or where the exact condition is a deep path, the gate takes a
+shallow superset from registers and the exact condition stays as an ``if`` inside the group. Where
+every register of the group loads whenever the gate opens, the group has no ``if`` and so no
+feedback multiplexer. A group that has an asynchronous reset also opens while its reset is low: the
+reset needs no clock, but a simulation that starts with the reset already low applies it only at a
+clock edge.
+
+A group pays for its gate when it holds at least 8 flip-flops and ``N x (1 - d) >= 4``, with ``N``
+its flip-flops and ``d`` the share of workload cycles in which its enable is high. The gate's own
+clock pin costs about one flip-flop's clock power, and its 30.8 um2 about what three flip-flops'
+feedback multiplexers take. Groups that load in nearly every cycle (the lanes' FFT datapath while a
+window is in work, the crossbar's and ring's sample paths) are gated only where the ring and the
+lanes leave them idle for a share of the workload. Synchronizers, reset synchronizers, state
+machines that change in most cycles and the TAP's ``tck`` domain are not gated.
+
+The gates are listed below by level, with the registers behind each, the enable and why the
+registers hold outside it. The measured share of workload cycles in which each enable is high, and
+the flip-flops that each gate drives in the netlist after synthesis, are in the table that
+``make gate-duty`` writes from the bench's ``test=workload`` run (``scripts/gate_duty.sv`` bound
+into every gate):
+
+.. include:: gate_duty.rst
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Gate
+     - Registers
+     - Enable
+     - Why they hold outside it
+   * - ``u_claim_table.g_fields[e].u_cg_ts0`` (one per entry)
+     - ``ts0_q[e]``
+     - a start header takes entry ``e``
+     - ``ts0`` is written only when the entry starts.
+   * - ``u_claim_table.g_fields[e].u_cg_context``
+     - ``context_q[e]``
+     - a start header takes entry ``e``, or a context return names it
+     - A context is written only at the start (cleared) and by a return.
+   * - ``u_claim_table.g_fields[e].u_cg_keys``
+     - ``up_key_q[e]``, ``down_key_q[e]``
+     - the selected request is a claim for entry ``e`` (registered select, tag and operation); the
+       grant condition stays inside
+     - A claim key changes only when a claim on the entry is granted.
+   * - ``u_claim_table.g_request[l].u_cg_request`` (one per lane)
+     - ``pend_*_q[l]``
+     - lane ``l``'s request pin register
+     - A pending request is taken only when the lane raises one.
+   * - ``u_claim_table.u_cg_select``
+     - ``sel_*_q``
+     - some request is eligible and the function is not stopped
+     - The selection registers are read only with ``sel_valid_q``, which is loaded outside the
+       group.
+   * - ``u_claim_table.u_cg_answer``, ``u_cg_context_out``
+     - ``ans_ctx_q``, ``ctx_out_q``
+     - a selected context read, then its answer
+     - Both are read only with their valid flags, one cycle after a context read.
+   * - ``u_claim_table.u_cg_return``, ``u_cg_window_cycles``
+     - ``ret_*_q``, ``evt_window_cycles``
+     - a servable estimate is taken; a return is registered
+     - A return's fields are read only with ``ret_valid_q``.
+   * - ``u_claim_table.u_cg_newest``
+     - ``newest_q``
+     - a start, window or release header, or reset
+     - The newest timestamp changes only with an accepted header.
+   * - ``u_result_packer.g_store[w].u_cg_store`` (one per word)
+     - ``store_q[w]``
+     - an estimate is pushed into word ``w``
+     - A store word is written only by a push to it.
+   * - ``u_result_packer.u_cg_beat``
+     - ``m_data``
+     - an output beat is loaded and the function is not cleared, or reset
+     - The beat holds while ``m_valid`` waits for ``m_ready``.
+   * - ``u_ring.g_header[s].u_cg_header`` (one per slot), ``u_ring.u_cg_order``
+     - ``slot_header[s]``, ``slot_older``
+     - a header is allocated to slot ``s``; any allocation, or reset
+     - A slot's header and the arrival order change only when a window is allocated.
+   * - ``u_ring.u_cg_write``, ``u_cg_read``
+     - ``wr_addr_q``, ``wr_data_q``; ``rd_addr_q``
+     - a sample is written; a sample is read
+     - The memory address and data registers are used only in the access that follows them.
+   * - ``u_ring.g_data[s].u_cg_data``
+     - ``slot_data[s]``
+     - ``read_done_q[s]``: slot ``s`` was read in the cycle before, by the function or the BIST
+     - The memory holds its output between reads, so the register takes the same word at the
+       same edge as before.
+   * - ``u_xbar.u_cg_pipe``, ``u_cg_stage``, ``u_cg_out``
+     - ``first_q``, ``slot_q``, ``lane_q``; ``stage_*_q``; ``first_out_q``, ``data_out_q``
+     - a beat enters or moves in the crossbar's pipeline (its valid bits), or reset
+     - A stage is read only with its valid bit, and a valid beat moves on with the gate open.
+   * - ``u_ring_writer.u_cg_head``, ``u_cg_spare``
+     - ``head_data``, ``spare_data``
+     - the head is taken or empty and a beat arrives; the spare takes a beat
+     - The two-entry input buffer loads only on its own handshake.
+   * - ``u_core_regs.u_cg_serve``, ``u_cg_count``
+     - read data and the settings; the drop, window and estimate counters
+     - a register access is served, or reset; any counting event, or reset
+     - Settings change only by a write, counters only by their events.
+   * - ``u_mbist.u_cg_sequence``, ``u_cg_compare``
+     - the March sequencer and its result flags; ``ring_data``
+     - a run is active or starts, or reset; the compare stage
+     - In ``IDLE`` without a start every register of the sequencer equals its next state.
+   * - ``u_cg_lane_settings``
+     - the lanes' BIST command and setting registers and ``lane_fail_q``
+     - the function is stopped, the candidate limit changes, or reset
+     - The BIST's lane commands change only while the function is stopped, and the limit copies
+       load whenever the setting differs.
+   * - ``u_ahb_port.u_cg_wdata``, ``u_cg_rdata`` (``hclk``)
+     - ``reg_wdata``; ``hrdata``
+     - a core write's data phase; a read, or reset
+     - The write data and read data hold between transfers.
+
+Not gated at the top: the dispatcher (its exact enable is its deepest path, and a shallow superset
+is open in most cycles, since the ring mostly holds windows waiting for a lane), the claim table's
+per-entry state and counts (swept every eight cycles), and control registers of fewer than 8 flops.
+
+The ring memories' enables are asserted only in a cycle that reads or writes: port A's only by a
+registered sample write or a BIST write, port B's only by a registered read of a burst to a lane or
+a BIST read, with the write and read selects tied. The BIST rule stays: every enable is held low
+for a cycle on each side of a change of the BIST enable.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Gate
+     - Registers
+     - Enable
+     - Why they hold outside it
+   * - ``u_fit.u_cg_fit``
+     - every register of the fit
+     - reset, clear, a context load, a start, a state other than ``IDLE``, or ``done``
+     - In ``IDLE`` without a start only a context load and a clear change a register, and
+       ``done`` falls in the cycle after ``FINISH``.
+   * - ``u_interp.u_cg_interp``
+     - every register of the interpolation
+     - reset, clear, a start, ``busy_q`` or ``done``
+     - Every load needs a start or ``busy_q``, and ``done`` falls a cycle after the work ends.
+   * - ``u_search.u_cg_abs``, ``u_cg_mag``, ``u_cg_neighbour``, ``u_cg_peak``
+     - the peak search's pipeline stages
+     - each stage's own input valid flag
+     - A stage is read only under its valid flag, one cycle later; the neighbours' position
+       conditions stay inside.
+   * - ``u_search.u_cg_cand``
+     - the candidate list
+     - reset, clear, or a peak found
+     - The list changes only by a clear or an insertion.
+   * - ``u_ctrl.u_cg_header``, ``u_cg_result``
+     - the claim request fields; the estimate's tag and cycle count
+     - reset, a window begins or a claim is offered; reset, or the fit finishes
+     - The request fields are set when a window begins and the bin when a candidate is offered;
+       the estimate fields when the fit ends.
+   * - ``u_load.u_cg_count``, ``u_cg_header``, ``u_cg_din``
+     - ``loading_q``, ``count_q``; the window's header fields; the memory's write data
+     - reset, clear or a beat; a header beat; a sample beat
+     - Every load of these registers needs a beat.
+   * - ``u_bist.u_cg_pattern``, ``u_cg_bist_port``
+     - the BIST's address, pattern and expected-data pipeline; the lane's BIST port registers
+     - ``hold``: the BIST mode in any of the last four cycles
+     - A BIST command needs the mode a cycle before it, and its address and data load in the
+       four cycles after; the memories ignore their BIST pins while the BIST enable is low.
+   * - ``u_seq.u_cg_run``
+     - the sequencer's state, counts, tags and memory pin registers
+     - reset, clear, a start, or a state other than ``IDLE``
+     - A transform finishes only with an empty pipeline, so in ``IDLE`` every one of these
+       registers holds its value.
+   * - ``u_seq.u_cg_pass``
+     - the pass settings
+     - reset, clear, a start, or the ``DRAIN`` state
+     - A pass begins only from ``IDLE`` with a start, or from ``DRAIN``.
+   * - ``u_seq.u_cg_chirp``
+     - the chirp phase and step
+     - a start, or the ``RUN`` state in the dechirp pass
+     - The chirp advances only while the dechirp pass issues samples.
+   * - ``u_seq.u_cg_b``, ``u_cg_din0``, ``u_cg_din1``
+     - the held ``b`` operand and address; each bank's write data
+     - a write of ``a`` outside the dechirp pass; a write to bank 0; to bank 1
+     - ``b`` is read only a cycle after such a write, and the write data only with its write.
+   * - ``u_butterfly.u_cg_hold``, ``u_cg_advance``
+     - ``a_hold_q``, ``a_q``
+     - ``a_capture``, ``a_advance``
+     - These were the registers' only load conditions.
+   * - ``u_cg_datapath``
+     - every register of the dechirp multiplier and the chirp generator, through their ``clk`` port
+     - a transform starts, or the peak search is not ready
+     - Products are used only at the write-backs of a running transform, and the search reports
+       ready at least eight cycles after the last one.
+   * - ``u_cg_context``
+     - ``clm_ctx_q``
+     - a context read is pending (``context_wait_q``), or one is requested
+     - The fit reads the context only at its load, the cycle after the read's answer.
+   * - ``u_cg_window_in``
+     - ``win_data_q``
+     - the window memory is free, or is freed in this cycle
+     - The top sends a window only into a free window memory (asserted by ``a_window_free``).
+   * - ``u_cg_window_data``, ``u_cg_bank0_data``, ``u_cg_bank1_data``
+     - each memory's registered read data
+     - the memory was read by either port in the cycle before (a flag flop for each memory)
+     - A memory's output changes only after a read, so each register holds what it held before
+       in every cycle.
+
+Not gated in the lane: the port registers that sample every cycle, the BIST command pipeline,
+small state machines (the fit's aside), the cycle counter (running in about 95% of the workload) and
+the window load's memory address (whose exact enable is the sequencer's deep read request): 89
+flip-flops.
+
+The lane's memories are enabled only in a cycle that reads or writes: the window memory by a sample
+write or a sequencer read, each bank by a sequencer read or write, and each by a BIST read or
+write. In the workload the window memory is enabled in 18.3% of cycles, bank 0 in 91.6% and bank 1
+in 82.4%, each of them an access, so their power is that of the accesses. The BIST rule stays:
+every enable is held low for a cycle on each side of a change of the BIST enable, and the
+wrappers hold the enables low in shift.
 
 Modes
 -----
@@ -429,20 +661,28 @@ Floorplan
 ---------
 
 The lane is hardened once and placed four times, unmirrored. Its outline follows from the cell
-area of its first synthesis: 273,385 um2 of standard cells (every flip-flop counted at the size of
-its scan twin) plus 15% for the clock tree and repair, and 239,160 um2 for the three memories, at
-52% utilization, give a core of 1,032 by 1,032 um and a die of 1,052.08 by 1,053.28 um
-(``runs/lane_place_1.rst``). Bank 0 and the window memory stand in the north corners with their pins
+area of its synthesis: with the clock gates (release 1.1), 269,290 um2 of standard cells (every
+flip-flop counted at the size of its scan twin) plus 10.5% for the clock tree, the balance step's
+delay cells and repair, and 239,160 um2 for the three memories, at 52% utilization, give a core of
+1,017.60 by 1,016.82 um and a die of 1,037.68 by 1,038.16 um. The growth of 10.5% is what release
+1.0 took from synthesis to the routed lane. The floorplan check holds the routed lane to 52% within
+one point, counting the final standard cells (fill and decap left out) and the memories over the
+core: 52.2% on the layouts of ``runs/top_route_6.rst``. Release 1.0's lane, sized with 15% of
+growth, measured 50.8% routed. Bank 0 and the window memory stand in the north corners with their pins
 facing south, and bank 1 is mirrored under bank 0, so that the two banks' pin rows face the 103.5 um
 butterfly channel between them. The rest of the lane lies south of the memories, and every signal
 pin is on the south edge, where the port registers stand.
 
-The top is a 2:1 rectangle of 4,431.28 by 2,217.52 um. The four lanes stand in a row along the
-north edge, ``u_lane0`` in the west, with channels of 39.9 um between them and beside the outer two.
+The top is a 2:1 rectangle of 4,368.88 by 2,187.28 um. The four lanes stand in a row along the
+north edge, ``u_lane0`` in the west, at a pitch of 1,077.6 um (a multiple of 2.4 um, on the site
+grid and on the grid's step for the TopMetal1 risers at a fifth of it), with channels of 39.9 um
+between them and of 38.9 and 39.4 um beside the outer two.
 Below them lies a channel band of 300 um that holds the crossbar, dispatcher, claim table and
 packer, and below the band the four ring memories stand in a row, mirrored so that their pins face
 north into it. The AHB-Lite port, the TAP and the memory BIST controller lie along the south edge
-next to their pins. The south edge is planned by interface. ``clk`` and ``rst_n`` stand in the
+next to their pins. A fence of 230 by 150 um from the core's south edge, ending just east of the TAP's
+pins, holds the TAP's cells beside them (``flow/tap_region.tcl``); the TAP speaks to the BIST
+controller only through synchronizers. The south edge is planned by interface. ``clk`` and ``rst_n`` stand in the
 south-west corner, 10 um apart, so that the trunk's wide wire at ``clk`` keeps clear of ``rst_n``. Each lane's scan ports stand under the lane's own scan pins, where its chains
 end. The AHB-Lite pins, with ``hclk``, ``hresetn`` and the ports of the ``hclk`` scan chain, take the
 gap between the middle lanes' scan pins, in front of the register port, and the TAP pins with
@@ -472,6 +712,21 @@ own, clocking them up to 0.7 ns ahead of the flip-flops, so their clock pins are
 clock net before the tree is built and joined afterwards to the nearest leaf of the register tree
 that has room under the fanout limit of 8 (``flow/memory_clock_detach.tcl``, ``flow/post_cts.tcl``).
 The far lane lies about 3 mm from the corner, so the trunk is buffered along its length.
+
+The tree runs through the clock gates. Before the tree is built, each gate moves to the centre of
+the registers that it drives (``flow/clock_gate_place.tcl``). In the lane the tree builder builds
+``clk`` through the gates; at the top the gates take ``clk`` from a tap of their own beside the
+register tap at the H-tree's root, and the tree builder builds each gate's output net as a tree of
+its own. It does not balance these trees against each other, so a step after the tree
+(``flow/clock_balance.tcl``) groups every sink of ``clk`` by the root of its branch (the register
+tap, each gate, each memory's clock buffer, and each lane through the clock tree figures of its
+timing view), times the groups at the slow corner, and brings each early group to the latest
+group's mean arrival by delay cells at its root, in rounds that are timed again. In the lane the
+memories' clock buffers hang on the nearest ungated leaf, which feeds the gates and so lies ahead
+of the flip-flops, and the same step brings them to the flip-flops' arrival. Every sink of
+``clk`` counts in the skew: free and gated flip-flops, the memories' clock pins and the lanes'
+flip-flops. Each gate's enable is timed against the gate's own clock pin (the gating check), which
+is earlier than its flip-flops by the gate and its tree.
 
 Port budgets are not counted from the ``clk`` pin. Each level's constraints name a reference
 register, the one of the level's own flip-flops whose arrival is nearest the mean arrival over
@@ -508,6 +763,8 @@ Scan
 
 Every flop of the ``clk`` and ``hclk`` domains is a mux-D scan flop. The TAP's flops stay off the
 chains because the TAP controls the test. Chains do not cross clock domains, no chain ends on a
-synchronizer's first stage, and no chain holds more than 600 flops. Each lane has eight chains,
+synchronizer's first stage, and no chain holds more than 600 flops. Every clock gate takes ``scan_en`` as
+its test enable, so in shift every gate is open and each flop behind it shifts, and in capture the
+gates follow their functional enables. Each lane has eight chains,
 which reach the top's ``scan_in[31:0]`` and ``scan_out[31:0]`` directly. The top has eleven ``clk``
 chains and one ``hclk`` chain. ``test_mode`` bypasses the reset synchronizers.
