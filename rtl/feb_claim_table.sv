@@ -89,15 +89,16 @@ module feb_claim_table #(
     return index;
   endfunction
 
-  // entries
+  // entries; the fields that each entry loads under a clock gate of its own are packed vectors,
+  // so that they read as registers and not as a memory written under eight clocks
   logic [1:0]   state_q      [CLAIM_ENTRIES];
   logic [2:0]   count_q      [CLAIM_ENTRIES];
-  logic [22:0]  ts0_q        [CLAIM_ENTRIES];
-  logic [101:0] context_q    [CLAIM_ENTRIES];
+  logic [CLAIM_ENTRIES-1:0][22:0]  ts0_q;
+  logic [CLAIM_ENTRIES-1:0][101:0] context_q;
   logic [CLAIM_ENTRIES-1:0] up_valid_q;
-  logic [8:0]   up_key_q     [CLAIM_ENTRIES];
+  logic [CLAIM_ENTRIES-1:0][8:0]   up_key_q;
   logic [CLAIM_ENTRIES-1:0] down_valid_q;
-  logic [8:0]   down_key_q   [CLAIM_ENTRIES];
+  logic [CLAIM_ENTRIES-1:0][8:0]   down_key_q;
 
   always_comb begin
     for (int entry = 0; entry < CLAIM_ENTRIES; entry++) begin

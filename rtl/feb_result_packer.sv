@@ -19,7 +19,9 @@ module feb_result_packer (
 
   localparam int DEPTH = 8;
 
-  logic [102:0] store_q [DEPTH];
+  // the store's words, each loaded under a clock gate of its own, as one packed vector, so that
+  // they read as registers and not as a memory written under eight clocks
+  logic [DEPTH-1:0][102:0] store_q;
   logic [2:0]   write_q;
   logic [2:0]   read_q;
   logic [3:0]   count_q;
