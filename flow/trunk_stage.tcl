@@ -6,6 +6,45 @@ load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] trunk_width.tcl]
 widen_trunk $::env(TRUNK_RULE) 3.0
 
+# a taper that cannot widen or move because a supply shape stands beside its jog: the trunk net is
+# routed again with a blockage over the shape and the rule's spacing round it, so that the router
+# puts the jog elsewhere; the blockages go once it is routed, and the tapers are widened again
+set rerouted_trunks {}
+foreach round {1 2} {
+  if { [llength $::trunk_narrow] == 0 } {
+    break
+  }
+  set block [ord::get_db_block]
+  set spacings [dict create]
+  foreach entry [[$block findNonDefaultRule $::env(TRUNK_RULE)] getLayerRules] {
+    dict set spacings [[$entry getLayer] getName] [$entry getSpacing]
+  }
+  set blockages {}
+  set names {}
+  foreach item $::trunk_narrow {
+    lassign $item name layer_name box
+    lassign $box x0 y0 x1 y1
+    set margin [dict get $spacings $layer_name]
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [expr { $x0 - $margin }] [expr { $y0 - $margin }] [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  lappend rerouted_trunks {*}$names
+  puts "trunk: [llength $names] trunk nets routed again beside [llength $blockages] supply shapes"
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_trunk_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  widen_trunk $::env(TRUNK_RULE) 3.0
+  puts "trunk: [llength $::trunk_narrow] tapers left narrow beside a supply shape after round $round"
+}
+
 # signal wires too close to the trunk
 # The router keeps them only at the technology's spacing, so each such net is routed again with
 # thin blockages beside the trunk wire, which go once it is routed.
@@ -39,7 +78,7 @@ foreach round {1 2 3} {
 # antennas of the nets routed again; the lanes' inputs that the ECO stage could not repair are
 # left as they are
 set broken 0
-foreach name [lsort -unique $routed] {
+foreach name [lsort -unique [concat $routed $rerouted_trunks]] {
   incr broken [check_antennas -net $name]
 }
 if { $broken } {

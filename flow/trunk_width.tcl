@@ -237,6 +237,8 @@ proc widen_trunk { rule_name reach_um {shift_max_um 0.5} } {
   set shift_max [expr { round($shift_max_um * [$block getDbUnitsPerMicron]) }]
   set supply [trunk_supply_boxes $block [dict keys $layer_rule]]
   set narrow_total 0
+  # the pieces left narrow, as {net layer supply_box}, for the trunk stage to route again
+  set ::trunk_narrow {}
   set widened_total 0
   set kept_total 0
   foreach net [$block getNets] {
@@ -337,6 +339,7 @@ proc widen_trunk { rule_name reach_um {shift_max_um 0.5} } {
       } elseif { $pass == 2 } {
         incr narrow
         puts "widen_trunk: [$net getName]: a $layer_name taper at [lindex $points 0] stays narrow beside a supply shape"
+        lappend ::trunk_narrow [list [$net getName] $layer_name [lindex $conflict 0]]
       }
     }
     }
