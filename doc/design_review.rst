@@ -276,3 +276,116 @@ and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
        counts them, and the bench reports both.
      - ``test=workload``: 43,115 cycles for the eight up-chirp windows (an upper bound) and 53,355
        over all ten windows.
+
+Release review (release 1.1)
+----------------------------
+
+Release 1.0 (``runs/top_route_5.rst``) was read for its power: the power check's instance table,
+the specification and the README's figures. Its findings are P1 to P5. The clock gates that P1
+brought in change the clocking, so the gated design was read again, case by case, at placement and
+after the tree and on the release build; its findings are G1 to G6. The fixes and the runs that
+cover them are those of ``runs/top_route_6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - No register is clock-gated: every register with a load enable is a flip-flop with a feedback
+       multiplexer, clocked in every cycle. Flip-flops and clock trees take 89 of the 134 mW of the
+       workload, most of it in registers that hold (claim contexts, result store, fit, peak search).
+     - serious
+     - Clock gates behind one wrapper (``feb_clock_gate``, the kit's ``sg13g2_slgcp_1``), 28 in
+       each lane and 66 at the top, planned in the specification's section on clock gating with
+       each group's enable and measured duty; sign-off goals of 19.0 mW for the lane and 100.0 mW
+       for the top with its lanes.
+     - The power check of the whole runs and its goals: 15.81 mW for the lane and 74.00 mW
+       for the top (release 1.0: 25.11 and 133.96), with the before-and-after tables by group in
+       ``runs/top_route_6.rst``.
+   * - P2
+     - The README's IR row states a derived 1.6% at the workload's power, not the specification's
+       target.
+     - minor
+     - The README states the target, 2% per rail at 1.25 times the workload's power, with the
+       figures at 1.25 times from the final database.
+     - ``make ir-em-report`` on the release database (``make handoff``): 0.552% VDD and 0.505% VSS
+       at 1.25 times the workload's power, in the README.
+   * - P3
+     - The integration notes' clock arrivals per corner and the committed drop maps came from
+       ``top_route_4``, while ``top_route_5`` rerouted the clock root net.
+     - minor
+     - ``make handoff`` writes the arrivals at each reference register per corner
+       (``fornax_feb_clock_arrivals.csv``, one timer session a corner) and the drop maps, and
+       both are taken from the released database.
+     - ``make handoff`` on the release build of ``runs/top_route_6.rst``; on ``top_route_5`` the
+       new file equalled the old table within 1 ps.
+   * - P4
+     - The lane measured 50.8% utilization routed against the specification's 52%, read as met.
+     - minor
+     - The lane's core is planned from its synthesis with 10.5% growth to routing (release 1.0's
+       measured growth), and the floorplan check holds the routed lane to 52% within one point.
+     - ``make check-floorplan-final``: 52.2% routed; release 1.0's lane fails it at 50.8%.
+   * - P5
+     - The power row rests partly on the memories' typical-only Liberty without saying so.
+     - minor
+     - Every power figure gives the memories' part as an estimate.
+     - README and ``runs/top_route_6.rst``: memories 6.17 mW in each lane and 4.38 mW at
+       the top, from their typical Liberty.
+   * - G1
+     - At the top 3,778 of about 4,000 flip-flops hang behind gates, each gate with a tree of its
+       own that the tree builder does not balance against the others: the free flip-flops
+       arrived at 1.79 ns, the gated ones from 2.23 to 2.91 ns and the lanes' from 2.26 to 2.45 ns
+       (slow), a skew of 1.116 ns over every sink of ``clk`` against 0.7 ns, and sign-off's skew
+       at the port registers read 0.741 ns against 0.5 ns.
+     - serious
+     - The gates take ``clk`` from a tap of their own at the H-tree's root, and a step after the
+       tree (``flow/clock_balance.tcl``) brings every early branch to the latest branch's mean by
+       delay cells at its root.
+     - ``make check-flat-clock``: 0.423 ns at slow over 13,016 sinks; sign-off's ``clocks``
+       group at the top.
+   * - G2
+     - In the lane nearly every leaf of the tree is gated, so the memories' clock buffers hang on
+       an ungated leaf that feeds the gates, and the memories were clocked 0.5 ns ahead of the
+       flip-flops (0.53 against 1.00 to 1.10 ns at slow).
+     - serious
+     - The balance step runs in the lane too and brings each memory's branch to the flip-flops'
+       arrival.
+     - The lane's tree: 0.156 ns of skew at slow after the step (0.603 before); ``make
+       check-flat-clock``.
+   * - G3
+     - A gated register with an asynchronous reset takes the reset only at a clock edge in a
+       simulation that starts with the reset already low, so from a random start such registers
+       kept random values behind a closed gate (the ``regs`` run read ``CLAIM_TOL`` as 0x40a).
+     - moderate
+     - Every gate of a group with an asynchronous reset also opens while the reset is low.
+     - ``make bench-sim`` from a random start, and sign-off's ``gatesim`` from three random
+       starts and from all ones, at both levels.
+   * - G4
+     - With the gated BIST controller placed differently, the TAP's cells drifted 619 um west of
+       its pins (the floorplan check's limit is 300 um).
+     - minor
+     - A fence beside the TAP's pins holds its cells (``flow/tap_region.tcl``).
+     - ``make check-floorplan-final``: the farthest TAP pin 182 um from the middle of its cells.
+   * - G5
+     - A gate's clock pin is earlier than its flip-flops by the gate and its tree, so each enable
+       has less than a period; no check named the gating checks apart.
+     - moderate
+     - Enables come from registers or a few gates, and the flat timing check reports the worst
+       gating setup and hold at every gate's enable pin and fails on a negative one.
+     - ``make check-flat-timing``: gating setup +0.579 ns and hold +0.174 ns; sign-off's
+       ``slack`` (gating included) at both levels.
+   * - G6
+     - In the capture mode ``test_mode`` bypasses the reset synchronizer, and the recovery path from
+       ``rst_n`` to lane 0's registers runs through the bypass multiplexer, a 0.62 ns delay cell
+       that hold repair put after it, repair buffers to the lane's pin at 5.85 ns, and the lane's
+       reset tree (2.55 ns): 0.133 ns over the 8.51 ns maximum delay at the slow corner.
+     - moderate
+     - None in release 1.1: sign-off passes at both levels, which time the lane through its view,
+       and the flat check's miss stays open in ``signoff/pending``.
+     - ``make check-flat-timing``: fails setup in ``capture`` at slow by 0.133 ns (TNS -1.821 ns);
+       every other mode and corner passes.

@@ -135,6 +135,26 @@ than sign-off. Sign-off's own figures are in the run records.
      - 2
      - 0
      - 5,528,306 (57%)
+   * - `top_route_6`_
+     - ``feb_lane``
+     - ``d2e8d5e2c94d``
+     - routed, ECO
+     - +0.796
+     - 0.000
+     - +0.119
+     - 2
+     - 0
+     - 540,287 (52%)
+   * - `top_route_6`_
+     - ``fornax_feb``
+     - ``8c23f078d8af``
+     - routed, ECO, trunk stage
+     - +0.575
+     - 0.000
+     - +0.111
+     - 17
+     - 0
+     - 5,364,700 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -145,12 +165,16 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_3: top_route_3.rst
 .. _top_route_4: top_route_4.rst
 .. _top_route_5: top_route_5.rst
+.. _top_route_6: top_route_6.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
 detailed routing resolved. ``top_route_4`` is the clean-checkout run of ``make signoff``, on the
 register port's change after RTL freeze. ``top_route_5`` is the next, with the trunk stage's
-neighbours routed again; its lane is that of ``top_route_4``, DEF for DEF.
+neighbours routed again; its lane is that of ``top_route_4``, DEF for DEF. ``top_route_6`` is release 1.1, with the
+clock gates, the balance step after the tree, the lane sized at 52% and the top's outline that
+follows; its top's global routing ends with 17 tracks of overflow, which detailed routing resolves
+(0 violations).
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.
@@ -209,6 +233,19 @@ Cell counts
      - 4,533
      - 22,557
      - 4,137
+   * - ``feb_lane``, clock gates (``top_route_6``)
+     - synthesis
+     - 15,800
+     - 633
+     - 15,167
+     - 2,247
+   * - ``fornax_feb``, clock gates (``top_route_6``)
+     - synthesis
+     - 13,454
+     - 669
+     - 12,785
+     - 4,139
 
-Buffers are the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells (``flow/cell_count.py``). The top's
+Buffers are the ``sg13g2_buf`` and ``sg13g2_dlygate`` cells (``flow/cell_count.py``); the clock
+gates (28 in the lane, 66 at the top in ``top_route_6``) count among the cells. The top's
 counts leave out the four lanes, which it holds as blocks, and include its four ring memories.
