@@ -4,11 +4,11 @@ Integration notes
 Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
 sees the ports of ``doc/interface.rst`` and the views listed below.
 
-The figures in these notes come from the final databases of ``runs/top_route_4.rst``. Release 1.0
-is the layout of ``runs/top_route_5.rst``, whose top differs from it in four nets that the trunk
-stage routed again and in no cell. Its sign-off runs, project checks and ``make handoff`` gave the
-same slacks, skew, IR drop and current density, and named the same reference registers. The
-clock arrivals at the reference registers per corner were not measured again.
+The figures in these notes come from the final databases of ``runs/top_route_6.rst``, the layouts
+of release 1.1. Release 1.1 adds clock gates to the lane and the top, and with them a smaller lane,
+a new outline of the block and a new clock tree, so none of the layout figures of release 1.0
+(``runs/top_route_5.rst``) holds for it. The clock arrivals at the reference registers per corner
+and the drop maps are those that ``make handoff`` wrote on the released database.
 
 Views
 -----
@@ -55,13 +55,20 @@ variable of ``scripts/handoff.mk``.
    * - TAP instructions
      - ``fornax_feb_tap_instructions.csv``
      - ``scripts/tap_instructions.py`` at hand-off.
+   * - Clock arrivals
+     - ``fornax_feb_clock_arrivals.csv``
+     - A timer session for each corner on the top's final database with the written ``func`` SDC
+       at hand-off (``flow/clock_arrivals.tcl``), tabled by ``scripts/clock_arrivals.py``.
+
+On the released database ``files.csv`` lists 37 files: 14 of the lane, 15 of the top, the clock
+arrivals, the TAP instructions and the six files of ``ir_em/``.
 
 The top's stream already holds the lanes, since the final stage merges the lane's GDS into it.
 ``scripts/handoff_gds.py`` reads both streams with KLayout and checks that the top places
 ``feb_lane`` four times and that every shape and instance of every cell of the lane's own GDS is in
 the top's copy. Where the top's ``feb_lane`` cell is empty, it merges the lane in and checks again.
-On the final databases of ``runs/top_route_4.rst`` the top's stream was taken as it stands. Its
-copies of 105 library cells (standard cells, vias and memory leaf cells) hold each shape twice,
+On the final databases of ``runs/top_route_6.rst`` the top's stream was taken as it stands. Its
+copies of 107 library cells (standard cells, vias and memory leaf cells) hold each shape twice,
 because the stream adds the lane's copy of a cell to the top's own, and ``RSC_IHPSG13_CDLYX1``
 carries the boundary boxes of both memories (189/4 and 235/4), which the kit's two memory streams
 draw on different layers under that one name. Both leave the drawn geometry as it is.
@@ -82,12 +89,14 @@ and every clock is propagated. The library name that the timer writes into each
 ``set_driving_cell`` is taken out, so that a file reads with any one corner's libraries. A fresh
 session then reads the written file without the helper. It must give no warning while reading it,
 no warning that the first session did not give, and the same worst setup and hold slack at each
-corner to 1 ps. At the top both sessions give the same warnings from the lane's timing model: its
-constant outputs (such as ``est_ctx[104]``) have no timing arc, and the model cannot tell that
-``bist_check`` and ``bist_ren`` of a lane switch together.
+corner to 1 ps. On the released database the lane's sessions give no warning. At the top both
+sessions of each mode give the same warnings, all from the lane's timing model: its 28 constant
+outputs (such as ``est_ctx[104]``) have no timing arc in any corner's model, and in every mode but
+``shift`` the model cannot tell that ``bist_check`` and ``bist_ren`` of a lane switch together.
 
-On the final databases of ``runs/top_route_4.rst`` every port budget of every mode resolved to one
-register for each clock, the same in all four modes (``runs/handoff_top_route_4.txt``):
+On the final databases of ``runs/top_route_6.rst`` every port budget of every mode resolved to one
+register for each clock, and the written SDC files of all four modes name the same registers
+(``runs/handoff_top_route_6.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +107,30 @@ register for each clock, the same in all four modes (``runs/handoff_top_route_4.
      - Port delays
    * - ``feb_lane``
      - ``clk``
-     - ``u_load.count_q[8]$_DFFE_PN0P_/CLK``
+     - ``clm_ctx_q[29]$_DFF_P_/CLK``
      - 1,086
    * - ``fornax_feb``
      - ``clk``
-     - ``u_claim_table.up_key_q[4][3]$_DFFE_PP_/CLK``
+     - ``u_claim_table.context_q[748]$_DFF_P_/CLK``
      - 390
    * - ``fornax_feb``
      - ``hclk``
-     - ``u_ahb_port.hrdata[1]$_DFFE_PN0P_/CLK``
+     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
      - 234
    * - ``fornax_feb``
      - ``tck``
-     - ``u_tap.done$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[2]$_DFFE_PN0P_/CLK``
      - 8
 
 The register changes with every new clock tree, so the SDC files belong to the database that they
-were written on, and ``make handoff`` writes them again each time.
+were written on, and ``make handoff`` writes them again each time. The same run measures the
+arrival of each clock at its register and writes ``fornax_feb_clock_arrivals.csv``: for each clock
+of the top and each corner, the reference register that the written ``func`` SDC names, the early,
+late and mean arrival of the rising edge there in ns from the block's clock pin, and the derates
+that the SDC brings. Each corner has a timer session of its own, with that corner's libraries and
+sign-off's extraction at that corner. The target fails on a reference pin that names nothing, on a
+pin that is no register's clock pin, on a missing view and on a report line that it cannot read.
+`Clocks at the ports`_ gives the figures of the released database.
 
 The TAP instruction list is generated from ``rtl/feb_tap.sv``, whose codes, register lengths,
 capture value and reset instruction it reads, and the descriptions come from the instruction table
@@ -124,14 +140,20 @@ with BYPASS for each code that selects no other register.
 Placement and pins
 ------------------
 
-The block is a 2:1 rectangle of 4,431.28 by 2,217.52 um, with a core of 4,411.20 by 2,196.18 um.
-The four lanes stand in a row along the north edge at a pitch of 1,092.00 um, ``u_lane0`` in the
-west. The channel band lies below them, the four ring memories below the band, and the register
-port, TAP and memory BIST controller along the south edge. The block uses every routing layer up to
-TopMetal2, and TopMetal2 belongs to it over its whole area (see `Supply`_).
+The block is a 2:1 rectangle of 4,368.88 by 2,187.28 um, with a core of 4,348.80 by 2,165.94 um
+whose lower left corner is at (10.08, 11.34) um. The four lanes stand in a row along the north
+edge, ``u_lane0`` in the west, each 1,037.68 by 1,038.16 um and placed R0. Their lower left
+corners are at x 48.96, 1,126.56, 2,204.16 and 3,281.76 um and y 1,137.78 um, a pitch of
+1,077.60 um. The channels between the lanes are 39.9 um wide. Beside the outer lanes, 38.9 um
+(west of ``u_lane0``) and 39.4 um (east of ``u_lane3``) are left to the core's edge. The channel
+band lies below the lanes, the four ring memories below the band, and the register port, TAP and
+memory BIST controller along the south edge. The TAP's cells are fenced in a region of 230 by 150 um
+beside its pins (x 1,956.80 to 2,186.80 um, y 11.34 to 161.34 um, ``flow/tap_region.tcl``). The
+block uses every routing layer up to TopMetal2, and TopMetal2 belongs to it over its whole area
+(see `Supply`_).
 
 ``flow/floorplan.py`` gives each group of pins a stretch of one edge, planned by interface, and the
-placer puts the pins within it. The tables give the stretches written for ``top_route_4``
+placer puts the pins within it. The tables give the stretches written for ``top_route_6``
 (``build/fornax_feb/floorplan/pins.tcl``) and the places of the pins in that run's final DEF, in um
 from the die's lower left corner. The LEF abstract gives each pin's place. Signal pins lie on the
 die edge, on Metal2 (0.2 by 0.72 um) on the south edge and on Metal3 (0.72 by 0.2 um) on the west
@@ -146,12 +168,12 @@ and east edges. The north edge has no signal pins, and the supply taps are given
      - Pins placed
    * - west
      - ``s_valid``, ``s_ready``, ``s_data[39:0]``
-     - y 861.03 to 1,142.90 (the channel band)
-     - y 861.42 to 895.86
+     - y 845.91 to 1,127.78 (the channel band)
+     - y 846.30 to 880.74
    * - east
      - ``m_valid``, ``m_ready``, ``m_data[63:0]``, ``m_last``
-     - y 861.03 to 1,142.90
-     - y 861.42 to 916.86
+     - y 845.91 to 1,127.78
+     - y 846.30 to 901.74
    * - south, corner
      - ``clk``, ``rst_n``
      - x 10.08 to 30.08 (``clk``), x 40.08 to 60.08 (``rst_n``)
@@ -159,21 +181,21 @@ and east edges. The north edge has no signal pins, and the supply taps are given
    * - south, lanes' chains
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 20 um under the lane's own pin of the chain (table below)
-     - the middle of each stretch
+     - within 1 um of the middle of each stretch
    * - south, test
      - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``scan_en``, ``test_mode``
-     - x 2,203.04 to 2,217.55
-     - x 2,203.68 to 2,217.12
+     - x 2,171.36 to 2,188.61
+     - x 2,172.00 to 2,188.32
    * - south, AHB-Lite
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
        ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``,
        ``hwdata[31:0]``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``scan_in[43]``,
        ``scan_out[43]``
-     - x 2,237.55 to 2,451.52
-     - x 2,238.24 to 2,451.36 (``hclk`` 2,244.00, ``hresetn`` 2,277.60)
+     - x 2,208.61 to 2,463.04
+     - x 2,209.44 to 2,461.92 (``hclk`` 2,244.00, ``hresetn`` 2,288.16)
    * - south, top's ``clk`` chains
      - ``scan_in[42:32]``, ``scan_out[42:32]``
-     - x 70.08 to 4,361.28, then moved to the chain's end
+     - x 70.08 to 4,298.88, then moved to the chain's end
      - table below
 
 ``clk`` and ``rst_n`` have stretches of their own, 10 um apart, because the clock trunk leaves the
@@ -181,7 +203,7 @@ and east edges. The north edge has no signal pins, and the supply taps are given
 The test and AHB-Lite groups fill the gap between the scan pins of ``u_lane1`` and ``u_lane2``, in
 front of the register port and the TAP. Each lane's scan ports stand under the lane's scan pins,
 where its chains end. The stretches of ``u_lane0`` are given below, and those of lane ``n`` lie
-``n`` times 1,092.00 um further east, with the port bits raised by ``8n``.
+``n`` times 1,077.60 um further east, with the port bits raised by ``8n``.
 
 .. list-table::
    :header-rows: 1
@@ -190,29 +212,29 @@ where its chains end. The stretches of ``u_lane0`` are given below, and those of
      - ``scan_in[k]``
      - ``scan_out[k]``
    * - 0
-     - x 277.52 to 297.52
-     - x 360.08 to 380.08
+     - x 317.84 to 337.84
+     - x 350.48 to 370.48
    * - 1
-     - x 529.04 to 549.04
-     - x 530.00 to 550.00
+     - x 352.40 to 372.40
+     - x 523.28 to 543.28
    * - 2
-     - x 553.04 to 573.04
-     - x 684.56 to 704.56
+     - x 521.36 to 541.36
+     - x 522.32 to 542.32
    * - 3
-     - x 656.72 to 676.72
-     - x 734.48 to 754.48
+     - x 561.68 to 581.68
+     - x 590.48 to 610.48
    * - 4
-     - x 737.36 to 757.36
-     - x 833.36 to 853.36
+     - x 642.32 to 662.32
+     - x 778.64 to 798.64
    * - 5
-     - x 844.88 to 864.88
-     - x 861.20 to 881.20
+     - x 824.72 to 844.72
+     - x 868.88 to 888.88
    * - 6
-     - x 955.28 to 975.28
-     - x 1,080.08 to 1,100.08
+     - x 867.92 to 887.92
+     - x 1,061.84 to 1,081.84
    * - 7
-     - x 1,079.12 to 1,099.12
-     - x 1,081.04 to 1,101.04
+     - x 1,060.88 to 1,080.88
+     - x 1,063.76 to 1,083.76
 
 The top's 11 chains on ``clk`` are stitched on the first, rough placement, before their ends are
 known, so their ports are planned along the whole south edge. After global placement
@@ -227,45 +249,45 @@ group.
      - ``scan_in`` at x
      - ``scan_out`` at x
    * - 32
-     - 1,511.04
-     - 1,607.04
+     - 1,579.68
+     - 1,433.28
    * - 33
-     - 1,412.16
-     - 1,522.56
+     - 1,356.48
+     - 1,377.60
    * - 34
-     - 1,301.28
-     - 1,319.52
+     - 1,373.76
+     - 2,004.48
    * - 35
-     - 1,300.32
-     - 1,594.56
+     - 2,019.84
+     - 2,184.96
    * - 36
-     - 1,708.80
-     - 1,665.12
+     - 2,260.32
+     - 2,284.32
    * - 37
-     - 1,704.00
-     - 1,825.92
+     - 2,208.48
+     - 2,352.48
    * - 38
-     - 3,204.00
-     - 2,640.96
+     - 2,525.28
+     - 2,860.32
    * - 39
-     - 3,395.04
-     - 3,014.88
+     - 2,982.24
+     - 3,023.52
    * - 40
-     - 3,339.36
-     - 3,383.04
+     - 3,165.60
+     - 3,335.04
    * - 41
-     - 3,372.48
-     - 3,519.84
+     - 3,310.56
+     - 3,564.96
    * - 42
-     - 3,511.20
-     - 3,660.48
+     - 3,414.24
+     - 3,552.96
    * - 43 (``hclk``)
-     - 2,292.96
-     - 2,293.92
+     - 2,253.60
+     - 2,302.56
 
-``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_4``
+``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_6``
 all 323 signal pins are on their edge and in their stretch, ``clk`` is 29.6 um from the south-west
-corner, and the farthest chain port is 99 um in x from its chain's end (``scan_in[43]``).
+corner, and the farthest chain port is 35 um in x from its chain's end (``scan_in[37]``).
 
 Supply
 ------
@@ -274,10 +296,12 @@ TopMetal2 carries the block's supply. Its straps run east to west across the who
 routes no wire of its own on TopMetal2 over the block. Supply enters only through five VDD and five
 VSS taps, three of each on the north edge and two on the south. Each tap is a TopMetal2 stub from
 the die edge to the nearest strap of its net, with a pin 5 um wide that covers the stub, whose
-centre is given below, and the pad ring's supply lines must reach each of them. The north taps carry more than
-the south ones because they also feed the lanes. The currents come from the flat analysis of the
-final layouts of ``top_route_4`` (``runs/ir_em_top_route_4.rst``), and the run record of each later
-final database gives them again.
+centre is given below, and the pad ring's supply lines must reach each of them. The north taps
+stand at the quarter points of the north edge and the south taps at its thirds, each VDD tap
+30 um west of the point and each VSS tap 30 um east of it. The north taps carry more than the south
+ones because they also feed the lanes. The centres come from the final DEF of ``top_route_6``. The
+currents come from the flat analysis of the same final layouts, in the IR and EM reports that
+``make handoff`` takes from the released database (``ir_em/taps.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -287,54 +311,57 @@ final database gives them again.
      - Current at the workload's power (mA)
      - Current at 1.25 times the power (mA)
    * - ``VDD_north_1``
-     - 1077.82, 2203.18
-     - 29.49
-     - 36.86
+     - 1062.22, 2168.06
+     - 17.18
+     - 21.47
    * - ``VDD_north_2``
-     - 2185.64, 2203.18
-     - 27.90
-     - 34.87
+     - 2154.44, 2168.06
+     - 15.87
+     - 19.83
    * - ``VDD_north_3``
-     - 3293.46, 2203.18
-     - 28.95
-     - 36.19
+     - 3246.66, 2168.06
+     - 16.38
+     - 20.47
    * - ``VDD_south_4``
-     - 1447.09, 19.42
-     - 12.46
-     - 15.57
+     - 1426.29, 19.42
+     - 6.11
+     - 7.64
    * - ``VDD_south_5``
-     - 2924.19, 19.42
-     - 12.83
-     - 16.04
+     - 2882.59, 19.42
+     - 6.14
+     - 7.67
    * - ``VSS_north_6``
-     - 1137.82, 2195.68
-     - 31.06
-     - 38.82
+     - 1122.22, 2160.56
+     - 17.93
+     - 22.42
    * - ``VSS_north_7``
-     - 2245.64, 2195.68
-     - 28.85
-     - 36.06
+     - 2214.44, 2160.56
+     - 16.53
+     - 20.66
    * - ``VSS_north_8``
-     - 3353.46, 2195.68
-     - 30.16
-     - 37.70
+     - 3306.66, 2160.56
+     - 17.08
+     - 21.35
    * - ``VSS_south_9``
-     - 1507.09, 11.92
-     - 8.30
-     - 10.38
+     - 1486.29, 11.92
+     - 3.95
+     - 4.94
    * - ``VSS_south_10``
-     - 2984.19, 11.92
-     - 13.27
-     - 16.58
+     - 2942.59, 11.92
+     - 6.18
+     - 7.72
 
-Each rail carries 111.63 mA at the workload's power (134.0 mW at 1.20 V, typical corner). About a
-fifth of it is the memories' current, which comes from their typical Liberty and is spread evenly
-over their pins, so the tap currents are estimates.
+Each rail carries 61.67 mA at the workload's power and 77.09 mA at 1.25 times it. The workload's
+power is sign-off's figure for the top with its four lanes, 74.00 mW at 1.20 V (typical corner),
+in which each lane counts with the 15.81 mW of its own run. Of it, 29.05 mW is the memories'
+(6.17 mW in each lane and 4.38 mW at the top), which is an estimate, because it comes from the
+memories' typical-corner Liberty alone. The analysis spreads the memories' current evenly over
+their pins, and it makes 38% to 41% of each tap's current, so the tap currents are estimates too.
 
-The static drop limit of 2% per rail at 1.25 times the sustained workload's power is counted from
-the taps, so it assumes that the ten taps are fed without further drop. The drop in the package
-and the pad ring is the chip's. Inside the block the drops of the two levels add, and the limit is
-shared between them as follows.
+The specification's static drop limit of 2% per rail at 1.25 times the sustained workload's power is
+counted from the taps, so it assumes that the ten taps are fed without further drop. The drop in the
+package and the pad ring is the chip's. Inside the block the drops of the two levels add, and the
+limit is shared between them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -343,35 +370,69 @@ shared between them as follows.
      - Drop counted
      - Share at the workload's power
      - Share at 1.25 times
-     - ``top_route_4`` at 1.25 times, VDD and VSS
+     - ``top_route_6`` at 1.25 times, VDD and VSS
    * - ``fornax_feb``
      - from the taps to its own cells and to the points where its vias land on a lane's TopMetal1
      - 1.0%
      - 1.25%
-     - 0.871%, 0.852%
+     - 0.552%, 0.505%
    * - ``feb_lane``
      - from those landings to the lane's own cells
      - 0.6%
      - 0.75%
-     - 0.024%, 0.023%
+     - 0.026%, 0.027%
    * - the block
      - from the taps
      - 1.6%
      - 2.0%
-     - 0.871%, 0.852%
+     - 0.552%, 0.505%
 
-The worst drop of both rails lies in the top's own grid, in the south part of the channel band. ``make ir-em-report``
-gives the drop of each level, the maps of both rails and the tap currents from one flat solution
-of top and lanes, and ``make check-flat-ir`` judges the block's 1.6% at the workload's power.
+The worst drop of both rails lies in the top's own grid, on Metal1 at the south edge of the channel
+band (x 1,825.68, y 854.28 um for VDD and x 1,759.44, y 850.50 um for VSS), so the block's drop is
+the top's share. The largest share inside a lane is that of ``u_lane0`` on VDD and of ``u_lane3``
+on VSS. The memories' loads give 23% of the worst VDD drop and 25% of the worst VSS bounce, so
+these figures are estimates as well. At the workload's power itself the block's drop is 0.442%
+(VDD) and 0.404% (VSS).
+
+``make ir-em-report`` gives the drop of each level, the maps of both rails (``ir_map_VDD.png``,
+``ir_map_VSS.png``) and the tap currents from one flat solution of top and lanes, and
+``make check-flat-ir`` judges the block's 1.6% at the workload's power. ``make handoff`` runs
+``make ir-em-report`` first and takes its folder whole as ``ir_em/``, so the drop figures, maps and
+tap currents above are those of the released database.
 
 Clocks at the ports
 -------------------
+
+Inside the block, registers that hold their value in most cycles take their clock through a clock
+gate (``doc/specification.rst``, clock gating). Each gate is the kit's latch-based
+``sg13g2_slgcp_1`` behind the wrapper ``feb_clock_gate``, with ``scan_en`` on its test enable. It
+passes every rising edge that finds its enable or ``scan_en`` high. Traced through the final DEFs
+of ``top_route_6``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 66,
+of which 64 are on ``clk`` over 3,783 of its 4,008 flip-flops and 2 on ``hclk`` over 40 of its 57.
+The TAP's ``tck`` domain has no gate. The clock tree runs through the gates, and a balance step
+after the tree (``flow/clock_balance.tcl``) brings each early branch to the latest one with delay
+cells at its root. A gated flip-flop therefore counts in the skew and in the choice of a reference
+register like any other. Each gate's enable is timed against the gate's own clock pin (the gating
+check). The flat timing check reads this check at every gate of the top and the lanes in every
+mode at the slow and fast corners, and fails on a negative slack or a gate that no check reaches.
+The gates need nothing from the chip but ``scan_en``, which is low in function (see
+`Reset and test sequence`_).
+
+On the released database the gating check passes at all 178 gates in every mode at both corners.
+The least setup slack is +0.579 ns, at ``u_lane0/u_interp.u_cg_interp.u_cell`` in the capture mode
+at the slow corner, and the least hold slack +0.174 ns, at ``u_ahb_port.u_cg_wdata.u_cell`` at the
+fast corner in every mode. The flat timing check as a whole fails on this database, however. In the
+capture mode at the slow corner the recovery path from ``rst_n`` through the test-mode bypass of its
+synchronizer into the reset pins of ``u_lane0`` misses its bound of one ``clk`` period (8.51 ns)
+by 0.133 ns (TNS -1.821 ns). Every other mode and corner passes, and so does sign-off's timing of
+both levels, which times the lane through its timing model. Release 1.1 leaves this miss open
+(``signoff/pending``).
 
 Port budgets are not counted from the clock pins. Each clock's budgets count from the arrival of
 its rising edge at one reference register, the top's own flip-flop whose arrival lies nearest the
 mean over the top's flip-flops of that clock at all three corners (``doc/specification.rst``, clock
 tree). The hand-off SDC names it as a plain ``-reference_pin``. On the final database of
-``top_route_4``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
+``top_route_6``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
 registers:
 
 .. list-table::
@@ -382,26 +443,26 @@ registers:
      - Port delays
      - Budget
    * - ``clk``
-     - ``u_claim_table.up_key_q[4][3]$_DFFE_PP_/CLK``
+     - ``u_claim_table.context_q[748]$_DFF_P_/CLK``
      - 390
      - 3.4 ns on the sample stream (``s_valid``, ``s_data`` in, ``s_ready`` out), 4.3 ns on the
        result stream (``m_ready`` in, ``m_valid``, ``m_data``, ``m_last`` out), 40% of the period
        on ``scan_in[42:0]`` and ``scan_out[42:0]``
    * - ``hclk``
-     - ``u_ahb_port.hrdata[1]$_DFFE_PN0P_/CLK``
+     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
      - 234
      - 9 ns on AHB-Lite (``hresetn`` included), 40% of the period on ``scan_in[43]`` and
        ``scan_out[43]``
    * - ``tck``
-     - ``u_tap.done$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[2]$_DFFE_PN0P_/CLK``
      - 8
      - 22 ns on ``tms``, ``tdi``, ``tdo`` and ``tdo_en``
 
-The arrivals at these registers were measured on the same database in a timer session for each
-corner, with that corner's libraries and sign-off extraction and the written ``func`` SDC, which
-brings the on-chip variation derates (0.95 early, 1.05 late). Times are from the rising edge at the
-block's clock pin. The mean lies midway between the early and the late arrival, as the reference
-register is chosen.
+The arrivals at these registers are those of ``fornax_feb_clock_arrivals.csv``, which
+``make handoff`` wrote on the released database: a timer session for each corner, with that
+corner's libraries and sign-off's extraction and the written ``func`` SDC, which brings the on-chip
+variation derates (0.95 early, 1.05 late). Times are from the rising edge at the block's clock pin.
+The mean lies midway between the early and the late arrival, as the reference register is chosen.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +473,20 @@ register is chosen.
      - ``hclk`` mean (ns)
      - ``tck`` mean (ns)
    * - slow, 1.08 V, 125 C
-     - 1.965, 2.172
-     - 2.069
-     - 0.202
-     - 0.531
+     - 2.529, 2.796
+     - 2.662
+     - 0.438
+     - 0.318
    * - typical, 1.20 V, 25 C
-     - 1.268, 1.401
-     - 1.334
-     - 0.132
-     - 0.335
+     - 1.617, 1.788
+     - 1.702
+     - 0.278
+     - 0.199
    * - fast, 1.32 V, -40 C
-     - 0.877, 0.970
-     - 0.924
-     - 0.091
-     - 0.225
+     - 1.106, 1.222
+     - 1.164
+     - 0.190
+     - 0.134
 
 The ``clk`` arrival is the requirement on the channelizer's and the demodulator's clocks. Counted
 from the rising edge of ``clk`` at the block's pin, the block takes ``s_valid`` and ``s_data`` as
@@ -437,8 +498,9 @@ clock-to-output delay and wiring, and a demodulator register clocked at the arri
 4.3 ns for wiring and setup. A register clocked away from the arrival moves its setup and hold
 margins by the difference, in opposite directions. The same holds for the bus master on ``hclk`` (9
 ns) and the test controller on ``tck`` (22 ns) against their arrivals, which are small because those
-trees are short. The figures change with every new clock tree and come again in the run record of
-each final database.
+trees are short. The figures change with every new clock tree. ``make handoff`` measures them again
+on every run, so the chip takes them from the ``fornax_feb_clock_arrivals.csv`` that comes with the
+database that it receives.
 
 Reset and test sequence
 -----------------------
@@ -511,8 +573,15 @@ those that the constraints time.
 For scan, ``test_mode`` is raised first and held through every shift and capture. It bypasses the
 ``rst_n`` synchronizer, so ``rst_n`` and ``hresetn`` both reach the flops directly and must stay
 high throughout, and it holds the TAP's requests into ``clk`` inactive. ``scan_en`` is high while
-the chains shift and low for each capture pulse. The memories' enables are held low while the chains
-shift. A memory BIST run needs the function mode (see `Memory BIST`_). After scan or memory BIST,
+the chains shift and low for each capture pulse. It is also the test enable of every clock gate,
+so while it is high every gate passes each rising edge and the flip-flops behind the gates shift
+like the others. With ``scan_en`` low, a gate passes the capture pulse only where its functional
+enable is high, and the flip-flops behind a closed gate keep their shifted values. A pattern
+generator must therefore model the gates from the netlist. The constraints of every mode hold
+``scan_en`` constant, so its change between shift and capture is not timed at sign-off. At the top
+the flow's own constraints bound its paths to one ``clk`` period (8.51 ns). The memories' enables
+are held low while the chains shift. A memory BIST run needs the function mode (see
+`Memory BIST`_). After scan or memory BIST,
 ``test_mode`` and ``scan_en`` are lowered and ``rst_n`` and ``hresetn`` pulsed before the function
 is used.
 
@@ -522,11 +591,13 @@ Scan chains
 The block has 44 chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, all of mux-D scan flops. Each
 lane has eight chains on ``clk``, which reach the top's ports directly, and the top has eleven
 chains on ``clk`` and one on ``hclk``. No chain crosses a clock domain. The TAP's 74 flops on
-``tck`` are on no chain, because the TAP controls the test. The lengths below were traced through
-the final DEFs of ``top_route_4`` as ``scripts/check_floorplan.py`` traces them, from each
-``scan_in`` bit through the scan inputs of the flops and any buffers to its ``scan_out`` bit, and
-that script's check of both levels passes on the same DEFs. Lane ``n`` owns bits ``8n+7`` to ``8n``,
-and its chain ``k`` is bit ``8n+k``.
+``tck`` are on no chain, because the TAP controls the test. The flops behind the clock gates are on
+the chains of their clock like the others, since ``scan_en`` opens every gate in shift. The lengths
+below were traced through the final DEFs of ``top_route_6`` as ``scripts/check_floorplan.py``
+traces them, from each ``scan_in`` bit through the scan inputs of the flops and any buffers to its
+``scan_out`` bit, and that script's check of both levels passes on the same DEFs. It follows each
+flop's clock back through the clock gates to the port. Lane ``n`` owns bits ``8n+7`` to ``8n``, and
+its chain ``k`` is bit ``8n+k``.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +613,7 @@ and its chain ``k`` is bit ``8n+k``.
    * - lane ``n`` chain 1
      - ``scan_in[8n+1]``, ``scan_out[8n+1]``
      - ``clk``
-     - 280
+     - 281
    * - lane ``n`` chain 2
      - ``scan_in[8n+2]``, ``scan_out[8n+2]``
      - ``clk``
@@ -550,11 +621,11 @@ and its chain ``k`` is bit ``8n+k``.
    * - lane ``n`` chain 3
      - ``scan_in[8n+3]``, ``scan_out[8n+3]``
      - ``clk``
-     - 280
+     - 281
    * - lane ``n`` chain 4
      - ``scan_in[8n+4]``, ``scan_out[8n+4]``
      - ``clk``
-     - 280
+     - 281
    * - lane ``n`` chain 5
      - ``scan_in[8n+5]``, ``scan_out[8n+5]``
      - ``clk``
@@ -562,7 +633,7 @@ and its chain ``k`` is bit ``8n+k``.
    * - lane ``n`` chain 6
      - ``scan_in[8n+6]``, ``scan_out[8n+6]``
      - ``clk``
-     - 280
+     - 281
    * - lane ``n`` chain 7
      - ``scan_in[8n+7]``, ``scan_out[8n+7]``
      - ``clk``
@@ -570,16 +641,23 @@ and its chain ``k`` is bit ``8n+k``.
    * - top, 32 to 42
      - ``scan_in[42:32]``, ``scan_out[42:32]``
      - ``clk``
-     - 364 each
+     - 365 on chains 34, 37, 40 and 42, 364 on the others
    * - top, 43
      - ``scan_in[43]``, ``scan_out[43]``
      - ``hclk``
      - 57
 
-A lane holds 2,243 scan flops and the top 4,061 (4,004 on ``clk``, 57 on ``hclk``), so the block
-has 13,033. All 44 chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift
-period, and 364 shifts load or unload every chain. The ports' budgets are 40% of the period from
-the reference registers of `Clocks at the ports`_, which is 20 ns at the shift period.
+A lane holds 2,247 scan flops and the top 4,065 (4,008 on ``clk``, 57 on ``hclk``), so the block
+has 13,053. Of them, 2,158 in each lane and 3,823 at the top stand behind a clock gate. All 44
+chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift period, and 365 shifts
+load or unload every chain. The ports' budgets are 40% of the period from the reference registers
+of `Clocks at the ports`_, which is 20 ns at the shift period.
+
+The scan shift simulation of the final netlists of ``top_route_6`` (``make check-scan-shift``)
+passes. With ``test_mode`` and ``scan_en`` high at the 50 ns shift period, each of the 44 chains
+passed 794 bits from ``scan_in`` to ``scan_out``, every bit leaving after the chain's traced
+length, so all 13,053 flops shifted, those behind the clock gates included. Every memory enable
+stayed low in all 795 samples.
 
 Memory BIST
 -----------
@@ -650,12 +728,13 @@ The March elements take 10 operations on each of the 512 words, so 5,120 core cy
 the controller waits 16 cycles each to stop the function, to switch the ring slots' BIST ports on,
 to drain the last compares, to switch them off and to take the lanes out of BIST mode, and then
 clears the function in one cycle, so the function is stopped for 5,201 cycles. The gate-level check
-(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_4``
+(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_6``
 agreed with both backgrounds, and ``s_ready`` was low from 9 to 5,210 core cycles after the
 MBIST_CTRL scan had ended in Run-Test/Idle. At 117.5 MHz that is 44.3 us from the end of the scan
 to the function's return. With an instruction scan and a 20-bit data scan for each status read at
-a 20 MHz TCK, the check read ``busy`` 26 times and ``done`` on the 27th read. The cycle count does
-not depend on the layout, and the time scales with the ``clk`` period.
+a 20 MHz TCK, the check read ``busy`` 26 times and ``done`` on the 27th read. In each run every one
+of the 16 memories saw 2,560 BIST writes and 2,560 reads over all its 512 words. The cycle count
+does not depend on the layout, and the time scales with the ``clk`` period.
 
 TAP instructions
 ----------------
@@ -711,14 +790,14 @@ The following are left to the chip:
   instruction that needs one, and its TAP alone does not make the chip compliant with IEEE 1149.1.
 * Pads, I/O cells and their ESD protection. The signal pins are plain Metal2 and Metal3 pins on
   the die edge.
-* Clock generation. ``clk``, ``hclk`` and ``tck`` come from outside, and the final netlists hold
-  no clock gate.
+* Clock generation. ``clk``, ``hclk`` and ``tck`` come from outside. The final netlists hold the
+  clock gates of `Clocks at the ports`_ but no clock source, divider or multiplexer.
 * Power switching and retention. The block is one power domain with one supply pair (VDD and VSS,
   the only special nets of its final DEF).
 * The supply from the pad ring to the ten taps, and the drop in the package and the pad ring.
 * Decoupling cells. The standard-cell rows of both levels are filled with ``sg13g2_fill_1`` to
   ``sg13g2_fill_8`` only (``FILL_CELLS`` in ``flow/fornax_feb/route.mk`` and
-  ``flow/feb_lane/route.mk``), and the final DEFs of ``top_route_4`` hold no decoupling cell.
+  ``flow/feb_lane/route.mk``), and the final DEFs of ``top_route_6`` hold no decoupling cell.
 * Density fill. The flow's fill stage copies the routed database without filling, and the stream
-  of ``top_route_4`` holds no shape on the kit's fill datatype (22) on any layer.
+  of ``top_route_6`` holds no shape on the kit's fill datatype (22) on any layer.
 * A seal ring. The stream holds no EdgeSeal shape (39/0).
