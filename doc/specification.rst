@@ -35,6 +35,9 @@ the claim-table size, which equals the number of concurrently tracked packets. I
 four lanes and the top come to 86,204 cells after synthesis (81,780 without buffers), the nearest
 to the planned 81,000, because the lane (16,314) and the top's own logic (20,948, of which the claim
 table is the largest part) both came out above the plan's estimates (``runs/cell_count_1.rst``).
+The clock gates of release 1.1 take out the feedback multiplexers of the registers behind them, and
+the same design comes to 76,654 cells after synthesis (73,453 without buffers): 15,800 in each lane
+and 13,454 in the top (``runs/top_route_6.rst``).
 
 Lane arithmetic
 ---------------
