@@ -30,7 +30,7 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci checks signoff drc-extra-top drc-extra-markers views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks signoff drc-extra-top drc-extra-markers drc-extra-areas views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
 all: gds-lane abstract-lane gds-top views-top images images-final
@@ -357,6 +357,13 @@ drc-extra-markers:
 	python3 $(ROOT)/scripts/drc_markers_in_memories.py $(BUILD)/signoff/fornax_feb.drc_extra/drc/back.lyrdb \
 	  --top-def $(TOP)/final/fornax_feb.def --lane-def $(LANE)/final/feb_lane.def \
 	  --memory-lef $(SRAM_DIR)/lef/$(LANE_SRAM).lef
+
+# each minimum-area marker of that run's extra rules (the metal area rules are in its deck extra5),
+# measured on the top's own stream: sign-off's copy of a placed lane keeps only part of the lane's
+# metal, and a piece that it cuts can read below the limit
+drc-extra-areas:
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/drc_marker_areas.py $(BUILD)/signoff/fornax_feb.drc_extra/drc/extra5.lyrdb \
+	  --gds $(TOP)/final/fornax_feb.gds
 
 # the landing checks that CI runs
 ci:
