@@ -19,16 +19,16 @@ fornax_feb,bench_preamble_cycles,53355
 fornax_feb,bench_preamble_up_cycles,43115
 fornax_feb,bench_symbol_cycles,5242
 fornax_feb,bench_window_cycles,5488
-fornax_feb,cell_area_um2,452983
+fornax_feb,cell_area_um2,457824
 fornax_feb,core_area_um2,9.41924e+06
 fornax_feb,die_area_um2,9.55596e+06
 fornax_feb,excepted_endpoints,3932
 fornax_feb,exceptions,20
-fornax_feb,hold_slack_ns,0.109396
+fornax_feb,hold_slack_ns,0.109558
 fornax_feb,max_delays_ns,58.51
 fornax_feb,period_ns,8.51
-fornax_feb,power_mw,74.0022
-fornax_feb,setup_slack_ns,0.367488
+fornax_feb,power_mw,74.0193
+fornax_feb,setup_slack_ns,0.52185
 fornax_feb,synth_cells,13446
 fornax_feb,timed_endpoints,41004
-fornax_feb,wire_length_um,4.14663e+06
+fornax_feb,wire_length_um,4.16452e+06
