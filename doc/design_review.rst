@@ -284,7 +284,8 @@ Release 1.0 (``runs/top_route_5.rst``) was read for its power: the power check's
 the specification and the README's figures. Its findings are P1 to P5. The clock gates that P1
 brought in change the clocking, so the gated design was read again, case by case, at placement and
 after the tree and on the release build; its findings are G1 to G6. The fixes and the runs that
-cover them are those of ``runs/top_route_6.rst``.
+cover them were found on ``runs/top_route_6.rst``, and G6's on ``runs/top_route_7.rst``; the figures
+below are those of release 1.1's build, ``runs/top_route_7.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -304,16 +305,16 @@ cover them are those of ``runs/top_route_6.rst``.
        each lane and 66 at the top, planned in the specification's section on clock gating with
        each group's enable and measured duty; sign-off goals of 19.0 mW for the lane and 100.0 mW
        for the top with its lanes.
-     - The power check of the whole runs and its goals: 15.81 mW for the lane and 74.00 mW
+     - The power check of the whole runs and its goals: 15.81 mW for the lane and 74.02 mW
        for the top (release 1.0: 25.11 and 133.96), with the before-and-after tables by group in
-       ``runs/top_route_6.rst``.
+       ``runs/top_route_6.rst`` and the top's figures of release 1.1 in ``runs/top_route_7.rst``.
    * - P2
      - The README's IR row states a derived 1.6% at the workload's power, not the specification's
        target.
      - minor
      - The README states the target, 2% per rail at 1.25 times the workload's power, with the
        figures at 1.25 times from the final database.
-     - ``make ir-em-report`` on the release database (``make handoff``): 0.552% VDD and 0.505% VSS
+     - ``make ir-em-report`` on the release database (``make handoff``): 0.557% VDD and 0.503% VSS
        at 1.25 times the workload's power, in the README.
    * - P3
      - The integration notes' clock arrivals per corner and the committed drop maps came from
@@ -322,7 +323,7 @@ cover them are those of ``runs/top_route_6.rst``.
      - ``make handoff`` writes the arrivals at each reference register per corner
        (``fornax_feb_clock_arrivals.csv``, one timer session a corner) and the drop maps, and
        both are taken from the released database.
-     - ``make handoff`` on the release build of ``runs/top_route_6.rst``; on ``top_route_5`` the
+     - ``make handoff`` on the release build of ``runs/top_route_7.rst``; on ``top_route_5`` the
        new file equalled the old table within 1 ps.
    * - P4
      - The lane measured 50.8% utilization routed against the specification's 52%, read as met.
@@ -334,7 +335,7 @@ cover them are those of ``runs/top_route_6.rst``.
      - The power row rests partly on the memories' typical-only Liberty without saying so.
      - minor
      - Every power figure gives the memories' part as an estimate.
-     - README and ``runs/top_route_6.rst``: memories 6.17 mW in each lane and 4.38 mW at
+     - README and ``runs/top_route_7.rst``: memories 6.17 mW in each lane and 4.38 mW at
        the top, from their typical Liberty.
    * - G1
      - At the top 3,778 of about 4,000 flip-flops hang behind gates, each gate with a tree of its
@@ -346,7 +347,7 @@ cover them are those of ``runs/top_route_6.rst``.
      - The gates take ``clk`` from a tap of their own at the H-tree's root, and a step after the
        tree (``flow/clock_balance.tcl``) brings every early branch to the latest branch's mean by
        delay cells at its root.
-     - ``make check-flat-clock``: 0.423 ns at slow over 13,016 sinks; sign-off's ``clocks``
+     - ``make check-flat-clock``: 0.410 ns at slow over 13,016 sinks; sign-off's ``clocks``
        group at the top.
    * - G2
      - In the lane nearly every leaf of the tree is gated, so the memories' clock buffers hang on
@@ -377,7 +378,7 @@ cover them are those of ``runs/top_route_6.rst``.
      - moderate
      - Enables come from registers or a few gates, and the flat timing check reports the worst
        gating setup and hold at every gate's enable pin and fails on a negative one.
-     - ``make check-flat-timing``: gating setup +0.579 ns and hold +0.174 ns; sign-off's
+     - ``make check-flat-timing``: gating setup +0.794 ns and hold +0.174 ns; sign-off's
        ``slack`` (gating included) at both levels.
    * - G6
      - In the capture mode ``test_mode`` bypasses the reset synchronizer, and the recovery path from
@@ -385,7 +386,9 @@ cover them are those of ``runs/top_route_6.rst``.
        that hold repair put after it, repair buffers to the lane's pin at 5.85 ns, and the lane's
        reset tree (2.55 ns): 0.133 ns over the 8.51 ns maximum delay at the slow corner.
      - moderate
-     - None in release 1.1: sign-off passes at both levels, which time the lane through its view,
-       and the flat check's miss stays open in ``signoff/pending``.
-     - ``make check-flat-timing``: fails setup in ``capture`` at slow by 0.133 ns (TNS -1.821 ns);
-       every other mode and corner passes.
+     - The top's flow constraints (``constraints/fornax_feb_flow.sdc``) bound ``rst_n`` into the
+       lanes' ``rst_n`` pins by the period less 1.5 ns, since each lane's timing view holds its
+       reset tree as a setup arc net of the lane's own clock latency, which the maximum delay's
+       ``-ignore_clock_latency`` then counted as margin.
+     - ``make check-flat-timing`` on the release build of ``runs/top_route_7.rst``: setup in
+       ``capture`` at slow +0.932 ns into the lanes (-0.133 ns on ``top_route_6``).
