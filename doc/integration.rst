@@ -4,7 +4,7 @@ Integration notes
 Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
 sees the ports of ``doc/interface.rst`` and the views listed below.
 
-The figures in these notes come from the final databases of ``runs/top_route_6.rst``, the layouts
+The figures in these notes come from the final databases of ``runs/top_route_7.rst``, the layouts
 of release 1.1. Release 1.1 adds clock gates to the lane and the top, and with them a smaller lane,
 a new outline of the block and a new clock tree, so none of the layout figures of release 1.0
 (``runs/top_route_5.rst``) holds for it. The clock arrivals at the reference registers per corner
@@ -67,7 +67,7 @@ The top's stream already holds the lanes, since the final stage merges the lane'
 ``scripts/handoff_gds.py`` reads both streams with KLayout and checks that the top places
 ``feb_lane`` four times and that every shape and instance of every cell of the lane's own GDS is in
 the top's copy. Where the top's ``feb_lane`` cell is empty, it merges the lane in and checks again.
-On the final databases of ``runs/top_route_6.rst`` the top's stream was taken as it stands. Its
+On the final databases of ``runs/top_route_7.rst`` the top's stream was taken as it stands. Its
 copies of 107 library cells (standard cells, vias and memory leaf cells) hold each shape twice,
 because the stream adds the lane's copy of a cell to the top's own, and ``RSC_IHPSG13_CDLYX1``
 carries the boundary boxes of both memories (189/4 and 235/4), which the kit's two memory streams
@@ -94,9 +94,9 @@ sessions of each mode give the same warnings, all from the lane's timing model: 
 outputs (such as ``est_ctx[104]``) have no timing arc in any corner's model, and in every mode but
 ``shift`` the model cannot tell that ``bist_check`` and ``bist_ren`` of a lane switch together.
 
-On the final databases of ``runs/top_route_6.rst`` every port budget of every mode resolved to one
+On the final databases of ``runs/top_route_7.rst`` every port budget of every mode resolved to one
 register for each clock, and the written SDC files of all four modes name the same registers
-(``runs/handoff_top_route_6.txt``):
+(``runs/handoff_top_route_7.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +111,11 @@ register for each clock, and the written SDC files of all four modes name the sa
      - 1,086
    * - ``fornax_feb``
      - ``clk``
-     - ``u_claim_table.context_q[748]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[739]$_DFF_P_/CLK``
      - 390
    * - ``fornax_feb``
      - ``hclk``
-     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[1]$_DFF_P_/CLK``
      - 234
    * - ``fornax_feb``
      - ``tck``
@@ -153,7 +153,7 @@ block uses every routing layer up to TopMetal2, and TopMetal2 belongs to it over
 (see `Supply`_).
 
 ``flow/floorplan.py`` gives each group of pins a stretch of one edge, planned by interface, and the
-placer puts the pins within it. The tables give the stretches written for ``top_route_6``
+placer puts the pins within it. The tables give the stretches written for ``top_route_7``
 (``build/fornax_feb/floorplan/pins.tcl``) and the places of the pins in that run's final DEF, in um
 from the die's lower left corner. The LEF abstract gives each pin's place. Signal pins lie on the
 die edge, on Metal2 (0.2 by 0.72 um) on the south edge and on Metal3 (0.72 by 0.2 um) on the west
@@ -285,7 +285,7 @@ group.
      - 2,253.60
      - 2,302.56
 
-``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_6``
+``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_7``
 all 323 signal pins are on their edge and in their stretch, ``clk`` is 29.6 um from the south-west
 corner, and the farthest chain port is 35 um in x from its chain's end (``scan_in[37]``).
 
@@ -299,7 +299,7 @@ the die edge to the nearest strap of its net, with a pin 5 um wide that covers t
 centre is given below, and the pad ring's supply lines must reach each of them. The north taps
 stand at the quarter points of the north edge and the south taps at its thirds, each VDD tap
 30 um west of the point and each VSS tap 30 um east of it. The north taps carry more than the south
-ones because they also feed the lanes. The centres come from the final DEF of ``top_route_6``. The
+ones because they also feed the lanes. The centres come from the final DEF of ``top_route_7``. The
 currents come from the flat analysis of the same final layouts, in the IR and EM reports that
 ``make handoff`` takes from the released database (``ir_em/taps.rpt``).
 
@@ -317,27 +317,27 @@ currents come from the flat analysis of the same final layouts, in the IR and EM
    * - ``VDD_north_2``
      - 2154.44, 2168.06
      - 15.87
-     - 19.83
+     - 19.84
    * - ``VDD_north_3``
      - 3246.66, 2168.06
      - 16.38
      - 20.47
    * - ``VDD_south_4``
      - 1426.29, 19.42
-     - 6.11
-     - 7.64
+     - 6.12
+     - 7.65
    * - ``VDD_south_5``
      - 2882.59, 19.42
      - 6.14
      - 7.67
    * - ``VSS_north_6``
      - 1122.22, 2160.56
-     - 17.93
+     - 17.94
      - 22.42
    * - ``VSS_north_7``
      - 2214.44, 2160.56
      - 16.53
-     - 20.66
+     - 20.67
    * - ``VSS_north_8``
      - 3306.66, 2160.56
      - 17.08
@@ -349,10 +349,10 @@ currents come from the flat analysis of the same final layouts, in the IR and EM
    * - ``VSS_south_10``
      - 2942.59, 11.92
      - 6.18
-     - 7.72
+     - 7.73
 
-Each rail carries 61.67 mA at the workload's power and 77.09 mA at 1.25 times it. The workload's
-power is sign-off's figure for the top with its four lanes, 74.00 mW at 1.20 V (typical corner),
+Each rail carries 61.68 mA at the workload's power and 77.10 mA at 1.25 times it. The workload's
+power is sign-off's figure for the top with its four lanes, 74.02 mW at 1.20 V (typical corner),
 in which each lane counts with the 15.81 mW of its own run. Of it, 29.05 mW is the memories'
 (6.17 mW in each lane and 4.38 mW at the top), which is an estimate, because it comes from the
 memories' typical-corner Liberty alone. The analysis spreads the memories' current evenly over
@@ -370,12 +370,12 @@ limit is shared between them as follows.
      - Drop counted
      - Share at the workload's power
      - Share at 1.25 times
-     - ``top_route_6`` at 1.25 times, VDD and VSS
+     - ``top_route_7`` at 1.25 times, VDD and VSS
    * - ``fornax_feb``
      - from the taps to its own cells and to the points where its vias land on a lane's TopMetal1
      - 1.0%
      - 1.25%
-     - 0.552%, 0.505%
+     - 0.557%, 0.503%
    * - ``feb_lane``
      - from those landings to the lane's own cells
      - 0.6%
@@ -385,14 +385,14 @@ limit is shared between them as follows.
      - from the taps
      - 1.6%
      - 2.0%
-     - 0.552%, 0.505%
+     - 0.557%, 0.503%
 
 The worst drop of both rails lies in the top's own grid, on Metal1 at the south edge of the channel
 band (x 1,825.68, y 854.28 um for VDD and x 1,759.44, y 850.50 um for VSS), so the block's drop is
 the top's share. The largest share inside a lane is that of ``u_lane0`` on VDD and of ``u_lane3``
-on VSS. The memories' loads give 23% of the worst VDD drop and 25% of the worst VSS bounce, so
-these figures are estimates as well. At the workload's power itself the block's drop is 0.442%
-(VDD) and 0.404% (VSS).
+on VSS. The memories' loads give 22% of the worst VDD drop and 25% of the worst VSS bounce, so
+these figures are estimates as well. At the workload's power itself the block's drop is 0.446%
+(VDD) and 0.403% (VSS).
 
 ``make ir-em-report`` gives the drop of each level, the maps of both rails (``ir_map_VDD.png``,
 ``ir_map_VSS.png``) and the tap currents from one flat solution of top and lanes, and
@@ -407,7 +407,7 @@ Inside the block, registers that hold their value in most cycles take their cloc
 gate (``doc/specification.rst``, clock gating). Each gate is the kit's latch-based
 ``sg13g2_slgcp_1`` behind the wrapper ``feb_clock_gate``, with ``scan_en`` on its test enable. It
 passes every rising edge that finds its enable or ``scan_en`` high. Traced through the final DEFs
-of ``top_route_6``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 66,
+of ``top_route_7``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 66,
 of which 64 are on ``clk`` over 3,783 of its 4,008 flip-flops and 2 on ``hclk`` over 40 of its 57.
 The TAP's ``tck`` domain has no gate. The clock tree runs through the gates, and a balance step
 after the tree (``flow/clock_balance.tcl``) brings each early branch to the latest one with delay
@@ -419,20 +419,21 @@ The gates need nothing from the chip but ``scan_en``, which is low in function (
 `Reset and test sequence`_).
 
 On the released database the gating check passes at all 178 gates in every mode at both corners.
-The least setup slack is +0.579 ns, at ``u_lane0/u_interp.u_cg_interp.u_cell`` in the capture mode
-at the slow corner, and the least hold slack +0.174 ns, at ``u_ahb_port.u_cg_wdata.u_cell`` at the
-fast corner in every mode. The flat timing check as a whole fails on this database, however. In the
-capture mode at the slow corner the recovery path from ``rst_n`` through the test-mode bypass of its
-synchronizer into the reset pins of ``u_lane0`` misses its bound of one ``clk`` period (8.51 ns)
-by 0.133 ns (TNS -1.821 ns). Every other mode and corner passes, and so does sign-off's timing of
-both levels, which times the lane through its timing model. Release 1.1 leaves this miss open
-(``signoff/pending``).
+The least setup slack is +0.794 ns, at ``u_claim_table.g_fields[1].u_cg_context.u_cell`` at the
+slow corner in every mode but ``shift``, and the least hold slack +0.174 ns, at
+``u_ahb_port.u_cg_wdata.u_cell`` at the fast corner in every mode. The flat timing check passes as
+a whole: setup +0.521 ns at the slow corner and hold +0.103 ns at the fast corner, in every mode.
+In the capture mode ``rst_n`` reaches the lanes' registers through the test-mode bypass of its
+synchronizer with +0.932 ns to spare against its bound of one ``clk`` period (8.51 ns). The first
+build of release 1.1 (``runs/top_route_6.rst``) missed that bound by 0.133 ns, since the lane's
+timing model holds its reset tree net of its own clock latency; the top's flow constraints now bound
+``rst_n`` into the lanes by the period less 1.5 ns.
 
 Port budgets are not counted from the clock pins. Each clock's budgets count from the arrival of
 its rising edge at one reference register, the top's own flip-flop whose arrival lies nearest the
 mean over the top's flip-flops of that clock at all three corners (``doc/specification.rst``, clock
 tree). The hand-off SDC names it as a plain ``-reference_pin``. On the final database of
-``top_route_6``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
+``top_route_7``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
 registers:
 
 .. list-table::
@@ -443,13 +444,13 @@ registers:
      - Port delays
      - Budget
    * - ``clk``
-     - ``u_claim_table.context_q[748]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[739]$_DFF_P_/CLK``
      - 390
      - 3.4 ns on the sample stream (``s_valid``, ``s_data`` in, ``s_ready`` out), 4.3 ns on the
        result stream (``m_ready`` in, ``m_valid``, ``m_data``, ``m_last`` out), 40% of the period
        on ``scan_in[42:0]`` and ``scan_out[42:0]``
    * - ``hclk``
-     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[1]$_DFF_P_/CLK``
      - 234
      - 9 ns on AHB-Lite (``hresetn`` included), 40% of the period on ``scan_in[43]`` and
        ``scan_out[43]``
@@ -473,19 +474,19 @@ The mean lies midway between the early and the late arrival, as the reference re
      - ``hclk`` mean (ns)
      - ``tck`` mean (ns)
    * - slow, 1.08 V, 125 C
-     - 2.529, 2.796
-     - 2.662
-     - 0.438
+     - 2.526, 2.792
+     - 2.659
+     - 0.439
      - 0.318
    * - typical, 1.20 V, 25 C
-     - 1.617, 1.788
-     - 1.702
-     - 0.278
-     - 0.199
+     - 1.611, 1.780
+     - 1.696
+     - 0.279
+     - 0.200
    * - fast, 1.32 V, -40 C
-     - 1.106, 1.222
-     - 1.164
-     - 0.190
+     - 1.099, 1.214
+     - 1.157
+     - 0.191
      - 0.134
 
 The ``clk`` arrival is the requirement on the channelizer's and the demodulator's clocks. Counted
@@ -593,7 +594,7 @@ lane has eight chains on ``clk``, which reach the top's ports directly, and the 
 chains on ``clk`` and one on ``hclk``. No chain crosses a clock domain. The TAP's 74 flops on
 ``tck`` are on no chain, because the TAP controls the test. The flops behind the clock gates are on
 the chains of their clock like the others, since ``scan_en`` opens every gate in shift. The lengths
-below were traced through the final DEFs of ``top_route_6`` as ``scripts/check_floorplan.py``
+below were traced through the final DEFs of ``top_route_7`` as ``scripts/check_floorplan.py``
 traces them, from each ``scan_in`` bit through the scan inputs of the flops and any buffers to its
 ``scan_out`` bit, and that script's check of both levels passes on the same DEFs. It follows each
 flop's clock back through the clock gates to the port. Lane ``n`` owns bits ``8n+7`` to ``8n``, and
@@ -653,7 +654,7 @@ chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift per
 load or unload every chain. The ports' budgets are 40% of the period from the reference registers
 of `Clocks at the ports`_, which is 20 ns at the shift period.
 
-The scan shift simulation of the final netlists of ``top_route_6`` (``make check-scan-shift``)
+The scan shift simulation of the final netlists of ``top_route_7`` (``make check-scan-shift``)
 passes. With ``test_mode`` and ``scan_en`` high at the 50 ns shift period, each of the 44 chains
 passed 794 bits from ``scan_in`` to ``scan_out``, every bit leaving after the chain's traced
 length, so all 13,053 flops shifted, those behind the clock gates included. Every memory enable
@@ -728,7 +729,7 @@ The March elements take 10 operations on each of the 512 words, so 5,120 core cy
 the controller waits 16 cycles each to stop the function, to switch the ring slots' BIST ports on,
 to drain the last compares, to switch them off and to take the lanes out of BIST mode, and then
 clears the function in one cycle, so the function is stopped for 5,201 cycles. The gate-level check
-(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_6``
+(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_7``
 agreed with both backgrounds, and ``s_ready`` was low from 9 to 5,210 core cycles after the
 MBIST_CTRL scan had ended in Run-Test/Idle. At 117.5 MHz that is 44.3 us from the end of the scan
 to the function's return. With an instruction scan and a 20-bit data scan for each status read at
@@ -797,7 +798,7 @@ The following are left to the chip:
 * The supply from the pad ring to the ten taps, and the drop in the package and the pad ring.
 * Decoupling cells. The standard-cell rows of both levels are filled with ``sg13g2_fill_1`` to
   ``sg13g2_fill_8`` only (``FILL_CELLS`` in ``flow/fornax_feb/route.mk`` and
-  ``flow/feb_lane/route.mk``), and the final DEFs of ``top_route_6`` hold no decoupling cell.
+  ``flow/feb_lane/route.mk``), and the final DEFs of ``top_route_7`` hold no decoupling cell.
 * Density fill. The flow's fill stage copies the routed database without filling, and the stream
-  of ``top_route_6`` holds no shape on the kit's fill datatype (22) on any layer.
+  of ``top_route_7`` holds no shape on the kit's fill datatype (22) on any layer.
 * A seal ring. The stream holds no EdgeSeal shape (39/0).
