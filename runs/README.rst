@@ -155,6 +155,26 @@ than sign-off. Sign-off's own figures are in the run records.
      - 17
      - 0
      - 5,364,700 (57%)
+   * - `top_route_7`_
+     - ``feb_lane``
+     - ``d2e8d5e2c94d``
+     - routed, ECO
+     - +0.796
+     - 0.000
+     - +0.119
+     - 2
+     - 0
+     - 540,287 (52%)
+   * - `top_route_7`_
+     - ``fornax_feb``
+     - ``b8740b242a44``
+     - routed, ECO, trunk stage
+     - +0.576
+     - 0.000
+     - +0.111
+     - 10
+     - 0
+     - 5,369,536 (57%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -166,6 +186,7 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_4: top_route_4.rst
 .. _top_route_5: top_route_5.rst
 .. _top_route_6: top_route_6.rst
+.. _top_route_7: top_route_7.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
@@ -174,7 +195,10 @@ register port's change after RTL freeze. ``top_route_5`` is the next, with the t
 neighbours routed again; its lane is that of ``top_route_4``, DEF for DEF. ``top_route_6`` is release 1.1, with the
 clock gates, the balance step after the tree, the lane sized at 52% and the top's outline that
 follows; its top's global routing ends with 17 tracks of overflow, which detailed routing resolves
-(0 violations).
+(0 violations). ``top_route_7`` is release 1.1 as built from a clean clone of
+``c394a67``: the top's flow constraints bound the reset into the lanes, its lane is that of
+``top_route_6``, DEF for DEF, and its top's global routing ends with 10 tracks of overflow, which
+detailed routing resolves (0 violations).
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.

@@ -12,7 +12,9 @@ levels on the same build, and ``make handoff`` wrote the views.
    :width: 700
 
 The lane's final layout is ``feb_lane_final.png`` and the placed layouts ``feb_lane_place.png`` and
-``fornax_feb_place.png``, all from this run. The drop maps of ``make handoff`` on this build are
+``fornax_feb_place.png``, all from this run (``top_route_7`` left them unchanged, byte for byte);
+``fornax_feb_final.png`` now shows the top of ``top_route_7``, and this run's picture of it stays in
+the repository's history. The drop maps of ``make handoff`` on this build are
 ``ir_map_VDD_top_route_6.png`` and ``ir_map_VSS_top_route_6.png``.
 
 What changed
