@@ -259,8 +259,11 @@ and the fix and the run that covers each are those of ``runs/top_route_4.rst``.
      - ``runs/top_route_5.rst``: on the ``top_route_5`` layout, three decks at a time and with six
        times the tool's time-out, every deck ended (17,341 s in all). Every extra rule passed, and
        the main rules marked 6,144 off-grid Metal1 pin shapes, all inside the kit's single-port
-       memories in the lanes (``make drc-extra-markers``). It stays open in ``signoff/pending``.
-       On the ``top_route_3`` layout the run had ended in ERROR (``runs/top_route_4.rst``).
+       memories in the lanes (``make drc-extra-markers``). On the ``top_route_3`` layout the run
+       had ended in ERROR (``runs/top_route_4.rst``). On release 1.1's layout (``top_route_7``,
+       ``runs/drc_extra_top_route_7.txt``) sign-off's DRC with the extra rules passed (862
+       rules, 11,010 s, four decks at a time), with each lane taken as checked by its own run; the
+       item is closed.
    * - R7
      - The CI dry run took 26 minutes against the 20 that CI aims at.
      - minor
