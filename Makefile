@@ -30,7 +30,7 @@ LANE_FLOORPLAN = --channel 100 --halo 10
 TOP_FLOORPLAN = --channel 40 --band 300 --halo 10
 RESULTS = orfs/results/ihp-sg13g2/$(1)/base
 
-.PHONY: ci checks signoff drc-extra-top drc-extra-markers drc-extra-areas views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
+.PHONY: ci checks count-entries signoff drc-extra-top drc-extra-markers drc-extra-areas views-top all synth-lane floorplan-lane place-lane check-lane equivalence-lane ci-flow abstract-lane synth-top \
   floorplan-top place-top images clean FORCE cts-lane grt-lane route-lane gds-lane cts-top grt-top \
   route-top gds-top images-final
 all: gds-lane abstract-lane gds-top views-top images images-final
@@ -320,6 +320,21 @@ include $(ROOT)/scripts/handoff.mk
 
 CHECKS = check-flat-timing check-flat-clock check-clock-slew check-flat-ir check-current-density check-tm2-spacing check-trunk \
   check-floorplan-final check-scan-shift check-reset check-mbist-gates
+
+# the claim table's size against the planned cell count: the top synthesized at each CLAIM_COUNTS
+# value (the parameter's default set in a copy of the RTL), and the lane's cells four times
+CLAIM_COUNTS ?= 8 12 16
+COUNT = $(BUILD)/count
+count-entries: $(foreach n,$(CLAIM_COUNTS),$(COUNT)/$(n)/cell_count.txt) $(LANE)/synth/feb_lane.v
+	$(PYTHON) $(ROOT)/scripts/count_table.py --lane $(LANE)/synth/cell_count.txt \
+	  $(foreach n,$(CLAIM_COUNTS),$(n)=$(COUNT)/$(n)/cell_count.txt) | tee $(COUNT)/table.txt
+
+$(COUNT)/%/cell_count.txt: $(LANE)/views/feb_lane.lef $(LANE)/views/feb_lane_slow.lib $(RTL)
+	rm -rf $(COUNT)/$*/rtl && mkdir -p $(COUNT)/$*/rtl && cp $(RTL) $(COUNT)/$*/rtl/
+	sed -i -E 's/^(  parameter int CLAIM_ENTRIES = )[0-9]+$$/\1$*/' $(COUNT)/$*/rtl/fornax_feb.sv
+	grep -q "^  parameter int CLAIM_ENTRIES = $*$$" $(COUNT)/$*/rtl/fornax_feb.sv
+	$(call synthesize,fornax_feb,$(addprefix $(COUNT)/$*/rtl/,$(notdir $(RTL))),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(COUNT)/$*/synth,feb_lane)
+	$(PYTHON) $(ROOT)/flow/cell_count.py $(COUNT)/$*/synth/fornax_feb.v fornax_feb > $@
 
 checks:
 	@failed=""; for check in $(CHECKS); do \

@@ -31,13 +31,14 @@ Units
 The top holds the ring writer, the four ring slots, the dispatcher and read crossbar, the claim
 table (the peak-claim disambiguator), the result packer, the AHB-Lite register port, the TAP and
 the memory BIST controller. ``CLAIM_ENTRIES`` (a parameter of ``fornax_feb``, accepted 8 to 32) sets
-the claim-table size, which equals the number of concurrently tracked packets. It is 8: with it the
-four lanes and the top come to 86,204 cells after synthesis (81,780 without buffers), the nearest
-to the planned 81,000, because the lane (16,314) and the top's own logic (20,948, of which the claim
-table is the largest part) both came out above the plan's estimates (``runs/cell_count_1.rst``).
-The clock gates of release 1.1 take out the feedback multiplexers of the registers behind them, and
-the same design comes to 76,654 cells after synthesis (73,453 without buffers): 15,800 in each lane
-and 13,454 in the top (``runs/top_route_6.rst``).
+the claim-table size, which equals the number of concurrently tracked packets. It is 13: the
+parameter is sized so that the four lanes and the top come nearest the planned 81,000 cells after
+synthesis. The first synthesis set 8 by that rule (86,204 cells at 8, 97,849 at 16,
+``runs/cell_count_1.rst``). The clock gates of release 1.1 took out the feedback multiplexers of
+the registers behind them, and the count on the gated RTL (``make count-entries``,
+``runs/cell_count_2.rst``) is 76,654 at 8, 80,218 at 12, 81,003 at 13, 81,518 at 14 and 83,285 at
+16 (73,453, 76,809, 77,555, 78,059 and 79,645 without buffers), with 15,800 cells in each lane and
+17,803 in the top at 13. Tags 13 to 31 of the five-bit tag field are out of range.
 
 Lane arithmetic
 ---------------
@@ -513,7 +514,8 @@ Top
 
 Not gated at the top: the dispatcher (its exact enable is its deepest path, and a shallow superset
 is open in most cycles, since the ring mostly holds windows waiting for a lane), the claim table's
-per-entry state and counts (swept every eight cycles), and control registers of fewer than 8 flops.
+per-entry state and counts (the sweep visits each entry once in 13 cycles), and control registers
+of fewer than 8 flops.
 
 The ring memories' enables are asserted only in a cycle that reads or writes: port A's only by a
 registered sample write or a BIST write, port B's only by a registered read of a burst to a lane or

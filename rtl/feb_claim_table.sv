@@ -1,5 +1,5 @@
 module feb_claim_table #(
-  parameter int CLAIM_ENTRIES = 8
+  parameter int CLAIM_ENTRIES = 13
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

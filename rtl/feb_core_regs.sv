@@ -1,5 +1,5 @@
 module feb_core_regs #(
-  parameter int CLAIM_ENTRIES = 8
+  parameter int CLAIM_ENTRIES = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module feb_ring_writer #(
-  parameter int CLAIM_ENTRIES = 8
+  parameter int CLAIM_ENTRIES = 13
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,5 +1,5 @@
 module fornax_feb #(
-  parameter int CLAIM_ENTRIES = 8
+  parameter int CLAIM_ENTRIES = 13
 ) (
   // core clock and reset
   input  logic        clk,
