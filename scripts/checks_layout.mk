@@ -14,8 +14,8 @@ LAYOUT_LANE_VIEWS ?= $(BUILD)/feb_lane/views
 LAYOUT_CHECKS ?= $(BUILD)/checks
 LAYOUT_THREADS ?= 2
 
-.PHONY: check-layout check-tm2-spacing check-trunk check-floorplan-final
-check-layout: check-tm2-spacing check-trunk check-floorplan-final
+.PHONY: check-layout check-tm2-spacing check-trunk check-floorplan-final check-claim-place
+check-layout: check-tm2-spacing check-trunk check-floorplan-final check-claim-place
 
 # the inputs are not prerequisites, so that a missing layout fails the check instead of starting a build
 check-tm2-spacing:
@@ -44,3 +44,15 @@ check-floorplan-final:
 	    --lef $(LAYOUT_LANE_VIEWS)/feb_lane.lef > $(LAYOUT_CHECKS)/floorplan_final_top.txt 2>&1; top=$$?; \
 	  cat $(LAYOUT_CHECKS)/floorplan_final_top.txt; \
 	  [ $$lane -eq 0 ] && [ $$top -eq 0 ]
+
+# the claim table's cells against its data flow on the top's placement, and a picture by unit
+LAYOUT_TOP_PLACE ?= $(BUILD)/fornax_feb/place
+RING_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+check-claim-place:
+	@mkdir -p $(LAYOUT_CHECKS)
+	@$(PYTHON) $(ROOT)/scripts/claim_place.py $(LAYOUT_TOP_PLACE)/fornax_feb.def $(LAYOUT_LANE_VIEWS)/feb_lane.lef \
+	  $(RING_LEF) > $(LAYOUT_CHECKS)/claim_place.txt 2>&1; status=$$?; \
+	  $${PYTHON_EXE:-python3} $(ROOT)/scripts/unit_map.py $(LAYOUT_TOP_PLACE)/fornax_feb.def \
+	    $(LAYOUT_CHECKS)/fornax_feb_units.png --lef $(LAYOUT_LANE_VIEWS)/feb_lane.lef $(RING_LEF) \
+	    >> $(LAYOUT_CHECKS)/claim_place.txt 2>&1 || status=1; \
+	  cat $(LAYOUT_CHECKS)/claim_place.txt; exit $$status
