@@ -293,7 +293,7 @@ class Entry:
 
 
 class ClaimTable:
-    def __init__(self, entries=16, claim_tol=1, track_tol=3):
+    def __init__(self, entries=13, claim_tol=1, track_tol=3):
         self.entries = [Entry() for _ in range(entries)]
         self.claim_tol = claim_tol
         self.track_tol = track_tol

@@ -68,7 +68,7 @@ class Ingest:
     windows: list
 
 
-def ingest(beats, entries=8):
+def ingest(beats, entries=13):
     counters = dict.fromkeys(COUNTERS, 0)
     events = []
     windows = []
@@ -167,7 +167,7 @@ class Run:
 
 
 class System:
-    def __init__(self, entries=8, claim_tol=1, track_tol=3, cand_max=4, lanes=None):
+    def __init__(self, entries=13, claim_tol=1, track_tol=3, cand_max=4, lanes=None):
         self.entries = entries
         self.claim_tol = claim_tol
         self.track_tol = track_tol
@@ -214,10 +214,10 @@ class System:
         return Run(counters, estimates, results)
 
 
-def order_variants(beats, count=16, span=12, seed=7):
+def order_variants(beats, entries=13, count=16, span=12, seed=7):
     """Window delays to compare against arrival order: lower tags first, higher tags first, and
     random delays of up to span windows."""
-    windows = ingest(beats).windows
+    windows = ingest(beats, entries).windows
     spread = span * WINDOW_BEATS
     variants = [
         [spread * window.tag // 32 for window in windows],

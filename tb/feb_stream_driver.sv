@@ -37,6 +37,13 @@ module feb_stream_driver (
   int parsed_windows;
   int parsed_free;
 
+  // fewest free entries over the stream: after beat fewest_free_at, until beat fewest_free_until
+  // frees one
+  int          fewest_free;
+  int          fewest_free_at;
+  int          fewest_free_until;
+  logic [31:0] parsed_high_tags;
+
   initial begin
     s_valid = 1'b0;
     s_data  = '0;
@@ -85,6 +92,7 @@ module feb_stream_driver (
     logic [39:0] beat;
     logic [1:0]  kind;
     logic [4:0]  tag;
+    int          free;
 
     parsed_drop_tag      = 0;
     parsed_drop_start    = 0;
@@ -98,6 +106,11 @@ module feb_stream_driver (
     window_open    = 0;
     window_samples = 0;
     long_counted   = 0;
+    free              = CLAIM_ENTRIES;
+    fewest_free       = CLAIM_ENTRIES;
+    fewest_free_at    = -1;
+    fewest_free_until = beat_count;
+    parsed_high_tags  = '0;
 
     for (int i = 0; i < beat_count; i++) begin
       beat = beats[i];
@@ -126,17 +139,28 @@ module feb_stream_driver (
       tag  = beat[36:32];
       if (int'(tag) >= CLAIM_ENTRIES) begin
         parsed_drop_tag++;
+        parsed_high_tags[tag] = 1'b1;
       end else if (kind == 2'd0) begin
         if (entry_state[tag] == 1) begin
           parsed_drop_start++;
         end else begin
           entry_state[tag] = 1;
           window_open      = 1;
+          free--;
+          if (free < fewest_free) begin
+            fewest_free       = free;
+            fewest_free_at    = i;
+            fewest_free_until = beat_count;
+          end
         end
       end else if (entry_state[tag] != 1) begin
         parsed_drop_inactive++;
       end else if (kind == 2'd3) begin
         entry_state[tag] = 2;
+        free++;
+        if (fewest_free_at >= 0 && fewest_free_until == beat_count && free == fewest_free + 1) begin
+          fewest_free_until = i;
+        end
       end else begin
         window_open = 1;
       end

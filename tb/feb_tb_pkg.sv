@@ -36,7 +36,7 @@ package feb_tb_pkg;
   localparam logic [31:0] ID_VALUE        = 32'h4645_4231;
   localparam logic [31:0] CLAIM_TOL_RESET = 32'h0000_0301;
   localparam logic [31:0] CAND_MAX_RESET  = 32'h0000_0004;
-  localparam int          CLAIM_ENTRIES   = 8;
+  localparam int          CLAIM_ENTRIES   = 13;
 
   // transfer outcome
   localparam int AHB_OKAY      = 0;

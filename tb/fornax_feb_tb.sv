@@ -730,6 +730,56 @@ module fornax_feb_tb;
     finish_traffic();
   endtask
 
+  // ENTRIES while the fewest entries are free, before the next release is taken. A header taken
+  // at the port may wait there for a ring slot before it is checked, so the read waits until 64
+  // samples behind it have been taken.
+  task automatic check_fewest_free();
+    logic [31:0] data;
+    wait_accepted(u_stream.fewest_free_at + 65);
+    repeat (20) @(posedge clk);
+    read_okay(REG_ENTRIES, data);
+    if (u_stream.accepted > u_stream.fewest_free_until) begin
+      fail($sformatf("ENTRIES read after beat %0d, which frees an entry", u_stream.fewest_free_until));
+    end else if (data !== ((32'(u_stream.fewest_free) << 16) | CLAIM_ENTRIES)) begin
+      fail($sformatf("ENTRIES with %0d entries in flight: expected 0x%08h, seen 0x%08h",
+                     CLAIM_ENTRIES - u_stream.fewest_free,
+                     (32'(u_stream.fewest_free) << 16) | CLAIM_ENTRIES, data));
+    end
+    $display("ENTRIES 0x%08h after beat %0d, with %0d of %0d entries in flight", data,
+             u_stream.fewest_free_at, CLAIM_ENTRIES - u_stream.fewest_free, CLAIM_ENTRIES);
+  endtask
+
+  // a second case after a core reset: every entry in flight and every tag above the table
+  task automatic test_full_table(input string name, input int gap, input int ready_mode, input int stall);
+    bit ok;
+    watchdog_ns = 8.0e6;
+    pulse_rst_n();
+    wait_core_ready();
+    expect_core_cleared();
+    load_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    if (u_stream.fewest_free != 0) begin
+      fail($sformatf("case %s: at most %0d of %0d entries in flight", name,
+                     CLAIM_ENTRIES - u_stream.fewest_free, CLAIM_ENTRIES));
+    end
+    if (u_stream.parsed_high_tags != ~((32'h1 << CLAIM_ENTRIES) - 1)) begin
+      fail($sformatf("case %s: headers on tags above the table 0x%08h", name, u_stream.parsed_high_tags));
+    end
+    if (gap_override >= 0) begin
+      gap = gap_override;
+    end
+    if (stall_override >= 0) begin
+      stall = stall_override;
+    end
+    $display("case %s: s_valid gaps %0d%%, m_ready pattern %0d with %0d%% stalls", name, gap,
+             ready_mode, stall);
+    start_traffic(gap, ready_mode, stall);
+    check_fewest_free();
+    finish_traffic();
+  endtask
+
   // the stream restarts from its first beat while the core is in reset
   task automatic restart_stream(input realtime release_at);
     u_stream.stop();
@@ -1382,11 +1432,12 @@ module fornax_feb_tb;
     return {beat0, beat1};
   endfunction
 
-  // one window of the candidate packet, sent once CAND_MAX holds the given value; with impulses
-  // its samples 0 and 256 are 0x7FFF + j0 and the rest zero, otherwise all samples are zero
-  localparam logic [4:0]  LIMIT_TAG = 5'd5;
+  // the highest entry, claimed while the other lanes are idle
+  localparam logic [4:0]  LIMIT_TAG = 5'(CLAIM_ENTRIES - 1);
   localparam logic [22:0] LIMIT_TS0 = 23'h00_2000;
 
+  // one window of the candidate packet, sent once CAND_MAX holds the given value; with impulses
+  // its samples 0 and 256 are 0x7FFF + j0 and the rest zero, otherwise all samples are zero
   task automatic candidate_window(input logic [1:0] kind, input int k, input logic [8:0] coarse,
                                   input bit impulses, input logic [31:0] cand_max,
                                   input logic [31:0] windows);
@@ -1830,6 +1881,27 @@ module fornax_feb_tb;
     end
   endtask
 
+  // a start header on every tag, each cutting the window before it short, then a header of each
+  // kind in turn on every tag from CLAIM_ENTRIES to 31
+  task automatic fill_table();
+    int count;
+    count = 0;
+    for (int tag = 0; tag < 32; tag++) begin
+      u_stream.beats[count] = {1'b1, tag < CLAIM_ENTRIES ? 2'd0 : 2'(tag - CLAIM_ENTRIES), 5'(tag),
+                               23'(1000 + 512 * tag), 9'(tag)};
+      count++;
+    end
+    u_stream.gap_percent = 0;
+    u_stream.send(0, count);
+    repeat (50) @(posedge clk);
+    expect_register(REG_ENTRIES, CLAIM_ENTRIES);
+    expect_register(REG_DROP_TAG, 32 - CLAIM_ENTRIES);
+    expect_register(REG_DROP_SHORT, CLAIM_ENTRIES);
+    expect_register(REG_DROP_START, 32'h0);
+    expect_register(REG_DROP_INACTIVE, 32'h0);
+    expect_register(REG_WINDOWS, 32'h0);
+  endtask
+
   task automatic test_mbist();
     logic [3:0]  previous;
     logic [19:0] status;
@@ -1840,8 +1912,12 @@ module fornax_feb_tb;
     watchdog_ns = 3.0e6;
     power_on(1);
 
+    // every entry taken, then freed by the clear after the first run
+    fill_table();
+
     // both data backgrounds
     bist_run(1'b0, run_cycles);
+    expect_register(REG_ENTRIES, (32'(CLAIM_ENTRIES) << 16) | CLAIM_ENTRIES);
     $display("memory BIST, solid background: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
              run_start_latency, last_run_time);
     bist_control(4'b0001, previous);
@@ -1985,7 +2061,10 @@ module fornax_feb_tb;
       "slot_order":    test_case("slot_order", 0, READY_RANDOM, 30);
       "malformed":     test_case("malformed", 10, READY_RANDOM, 30);
       "early_release": test_case("early_release", 5, READY_LONG, 20);
-      "missing_up":    test_case("missing_up", 10, READY_RANDOM, 30);
+      "missing_up": begin
+        test_case("missing_up", 10, READY_RANDOM, 30);
+        test_full_table("full_table", 10, READY_RANDOM, 30);
+      end
       "claim_expiry":  test_case("claim_expiry", 5, READY_RANDOM, 20);
       "resets":        test_resets();
       "regs":          test_regs();
