@@ -316,10 +316,11 @@ include $(ROOT)/scripts/checks_timing.mk
 include $(ROOT)/scripts/checks_power.mk
 include $(ROOT)/scripts/checks_layout.mk
 include $(ROOT)/scripts/checks_gate.mk
+include $(ROOT)/scripts/checks_survivors.mk
 include $(ROOT)/scripts/handoff.mk
 
 CHECKS = check-flat-timing check-flat-clock check-clock-slew check-flat-ir check-current-density check-tm2-spacing check-trunk \
-  check-floorplan-final check-claim-place check-scan-shift check-reset check-mbist-gates
+  check-floorplan-final check-claim-place check-scan-shift check-reset check-mbist-gates check-survivors
 
 # the claim table's size against the planned cell count: the top synthesized at each CLAIM_COUNTS
 # value (the parameter's default set in a copy of the RTL), and the lane's cells four times

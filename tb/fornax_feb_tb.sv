@@ -1902,6 +1902,51 @@ module fornax_feb_tb;
     expect_register(REG_WINDOWS, 32'h0);
   endtask
 
+  // BIST runs started while lane 0 transforms and lane 1 searches its spectrum, one TCK period
+  // apart, so that some start meets a local maximum in the search
+  task automatic bist_in_search();
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          cycles;
+    bit          ok;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      load_case(traffic_case, ok);
+      if (!ok) begin
+        return;
+      end
+      start_traffic(0, READY_ALWAYS, 0);
+      wait_accepted(1);
+      repeat (6330 + 6 * trial) @(negedge clk);
+      u_results.withdraw_allowed = 1;
+      bist_control(4'b0001, previous);
+      cycles = 0;
+      while (s_ready !== 1'b0 && cycles < 100) begin
+        @(negedge clk);
+        cycles++;
+      end
+      if (s_ready !== 1'b0) begin
+        fail("s_ready still high 100 cycles after a BIST start in a search");
+      end
+      u_stream.stop();
+      cycles = 0;
+      while (s_ready !== 1'b1 && cycles < 20000) begin
+        @(negedge clk);
+        cycles++;
+      end
+      bist_status(status);
+      if (s_ready !== 1'b1 || status !== 20'h00001) begin
+        fail($sformatf("BIST run in a search: s_ready %b, MBIST_STATUS 0x%05h, expected 1 and 0x00001",
+                       s_ready, status));
+      end
+      u_results.withdraw_allowed = 0;
+      bist_control(4'b0000, previous);
+      pulse_hresetn();
+      pulse_rst_n();
+      wait_core_ready();
+    end
+  endtask
+
   task automatic test_mbist();
     logic [3:0]  previous;
     logic [19:0] status;
@@ -2032,6 +2077,10 @@ module fornax_feb_tb;
     end
     u_results.withdraw_allowed = 0;
     bist_control(4'b0000, previous);
+    pulse_hresetn();
+    pulse_rst_n();
+    wait_core_ready();
+    bist_in_search();
 
     // the function after the required resets
     pulse_hresetn();
