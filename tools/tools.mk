@@ -71,15 +71,17 @@ bench-sim:
 	  second=$$?; [ $$first -eq 0 ] && [ $$second -eq 0 ]
 .PHONY: bench-sim
 
-# every bench run with the checkers of tb/checkers bound into each lane's window load and fit, from
-# reset values and from a random start; ASSERT_RTL points the runs at another copy of the RTL
+# every bench run with the checkers of tb/checkers bound into each lane (its clock gates and memory
+# read flags, window load, sequencer, butterfly, peak search, interpolation and fit), from reset
+# values and from a random start; ASSERT_RTL points the runs at another copy of the RTL
 ASSERT_RTL ?= rtl
 ASSERT_OUT ?= $(BUILD)/check_assertions
 ASSERT_THREADS ?= 3
 ASSERT_FILES = tb/checkers/feb_win_load_check.sv tb/checkers/feb_fit_check.sv \
-  tb/checkers/feb_checker_binds.sv
-# two checkers in each of the four lanes
-ASSERT_CHECKERS = 8
+  tb/checkers/feb_lane_gate_check.sv tb/checkers/feb_seq_check.sv tb/checkers/feb_search_check.sv \
+  tb/checkers/feb_interp_check.sv tb/checkers/feb_butterfly_check.sv tb/checkers/feb_checker_binds.sv
+# seven checkers in each of the four lanes
+ASSERT_CHECKERS = 28
 check_assertions = python3 $(TOOLS_DIR)/bench_sim.py designs/fornax_feb.json --jobs 1 \
   --threads $(ASSERT_THREADS) --rtl $(ASSERT_RTL) $(foreach file,$(ASSERT_FILES),--extra $(file)) \
   --checkers $(ASSERT_CHECKERS)
