@@ -161,8 +161,11 @@ packet's payload has left the air and ends the packet's claim on its tag.
 Header checks
 ~~~~~~~~~~~~~
 
-Each header is checked when it is accepted, in this order. A dropped header's samples are discarded
-without a further count.
+Headers are checked in the order they arrive, each against the rows below in this order. The port
+takes beats into a two-beat input buffer, and a header is checked when it leaves the buffer: at the
+earliest in the cycle after the port accepted it, and later while a header ahead of it waits for a
+ring slot, so ``ENTRIES`` and the drop counters follow a header a few cycles after its beat was
+accepted. A dropped header's samples are discarded without a further count.
 
 .. list-table::
    :header-rows: 1
