@@ -381,6 +381,14 @@ drc-extra-areas:
 	$${PYTHON_EXE:-python3} $(ROOT)/scripts/drc_marker_areas.py $(BUILD)/signoff/fornax_feb.drc_extra/drc/extra5.lyrdb \
 	  --gds $(TOP)/final/fornax_feb.gds
 
+# the decoupling capacitance of the decap cells in both final DEFs (doc/integration.rst, Supply)
+decap-report:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) $(ROOT)/scripts/decap_capacitance.py --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+	  --ngspice $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice --level feb_lane $(LANE)/final/feb_lane.def \
+	  --level fornax_feb $(TOP)/final/fornax_feb.def --copies feb_lane 4 | tee $(BUILD)/checks/decap.txt
+.PHONY: decap-report
+
 # the landing checks that CI runs
 ci:
 	bash $(ROOT)/scripts/ci_checks.sh

@@ -108,6 +108,15 @@ proc trunk_shift_points { paths line axis low high delta } {
       }
       lappend new_items [list $kind $value $old]
     }
+
+    # a segment on the line that runs past the range would turn diagonal
+    for { set at 1 } { $at < [llength $new_points] } { incr at } {
+      lassign [lindex $new_points [expr { $at - 1 }]] x0 y0
+      lassign [lindex $new_points $at] x1 y1
+      if { $x0 != $x1 && $y0 != $y1 } {
+        return {}
+      }
+    }
     lappend result [list $head $new_items $new_points]
   }
   return $result
