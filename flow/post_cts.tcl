@@ -186,6 +186,57 @@ foreach inst [$block getInsts] {
  to $sinks sinks, largest fanout $fanout"
 }
 
+# a clock port drives at most eight pins (Liberty's fanout limit), but the tree builder may hang
+# more leaves on the port itself: those leaves then share buffers of a level of their own, each at
+# the middle of its group
+proc split_port_net { block port } {
+  set bterm [$block findBTerm $port]
+  if { $bterm eq "NULL" } {
+    return
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set count [llength $loads]
+  if { $count <= 8 } {
+    return
+  }
+  set groups [expr { ($count + 7) / 8 }]
+  set size [expr { ($count + $groups - 1) / $groups }]
+  set loads [lsort -integer -index 0 $loads]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set name clkbuf_port_${port}_$group
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block clknet_port_${port}_$group]
+    $out setSigType CLOCK
+    [$buffer findITerm X] connect $out
+    foreach member $members {
+      [lindex $member 2] connect $out
+    }
+  }
+  puts "clock ports: $port drove $count pins, now $groups buffers of up to $size"
+}
+foreach port {hclk tck} {
+  split_port_net $block $port
+}
+global_connect
+
 # the constraints again on the built tree, with the test pins free so that the shift paths get
 # hold repair beside the function; the sign-off modes hold them by case analysis
 set ::clock_tree_built 1
