@@ -90,7 +90,7 @@ module feb_claim_table #(
   endfunction
 
   // entries; the fields that each entry loads under a clock gate of its own are packed vectors,
-  // so that they read as registers and not as a memory written under eight clocks
+  // so that they read as registers and not as a memory written under one clock per entry
   logic [1:0]   state_q      [CLAIM_ENTRIES];
   logic [2:0]   count_q      [CLAIM_ENTRIES];
   logic [CLAIM_ENTRIES-1:0][22:0]  ts0_q;
