@@ -4,12 +4,16 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/unit/ctrl}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE="rtl/feb_clock_gate.sv $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
 HERE=tests/unit/ctrl
 mkdir -p "$BUILD_DIR"
 cd "$ROOT"
 
+# the kit's cell models set a timescale, so the RTL is given the same
 for unit in feb_ahb_port feb_core_regs feb_tap feb_mbist; do
-  verilator --lint-only -Wall $HERE/lint.vlt --top-module $unit rtl/$unit.sv rtl/feb_sync.sv rtl/feb_reset_sync.sv \
+  verilator --lint-only -Wall --timescale 1ns/1ps $HERE/lint.vlt --top-module $unit rtl/$unit.sv rtl/feb_sync.sv \
+    rtl/feb_reset_sync.sv $GATE \
     > "$BUILD_DIR/lint_$unit.log" 2>&1 || { cat "$BUILD_DIR/lint_$unit.log"; exit 1; }
 done
 echo "lint clean"
@@ -35,11 +39,11 @@ check() {
   fi
 }
 
-build tb_ahb_regs rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_core_regs.sv rtl/feb_ahb_port.sv
+build tb_ahb_regs rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_core_regs.sv rtl/feb_ahb_port.sv $GATE
 build tb_tap rtl/feb_sync.sv rtl/feb_tap.sv
 build tb_mbist "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  rtl/feb_sram_1p.sv rtl/feb_sram_2p.sv rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_mbist.sv \
+  rtl/feb_sram_1p.sv rtl/feb_sram_2p.sv rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_mbist.sv $GATE \
   $HERE/tb_lane_bist_stub.sv
 
 status=0

@@ -65,6 +65,7 @@ module tb_ahb_regs;
     .hclk      (hclk),
     .hresetn   (hresetn),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -102,6 +103,7 @@ module tb_ahb_regs;
   ) u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .reg_req           (core_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -44,6 +44,7 @@ module tb_mbist;
   feb_mbist u_mbist (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .bist_req          (bist_req),
     .bist_background   (bist_background),
     .bist_ack          (bist_ack),

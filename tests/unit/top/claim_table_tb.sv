@@ -6,6 +6,7 @@ module claim_table_tb;
 
   logic                     clk = 1'b0;
   logic                     rst_n = 1'b0;
+  logic                     scan_en = 1'b0;
   logic                     func_stop = 1'b0;
   logic                     func_clear = 1'b0;
   logic [3:0]               cfg_claim_tol = 4'd1;

@@ -6,6 +6,7 @@ module ring_writer_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic func_stop = 1'b0;
   logic func_clear = 1'b0;
 
