@@ -56,6 +56,8 @@ step top-coverage signoff run signoff/fornax_feb.toml -j $source_cores --only co
 # the bench's checkers bound inside the lanes, for the mutants that no port shows
 step assertions make --no-print-directory check-assertions ASSERT_THREADS=$source_cores \
   ASSERT_OUT=build/ci/assertions &
+# the units' own benches, one script after another
+step unit-benches bash -c 'for unit in ctrl lane top; do BUILD_DIR=build/ci/unit/$unit bash tests/unit/$unit/run.sh || exit 1; done' &
 # mutants of the whole RTL, lanes included, through the top's bench
 step top-mutants signoff run signoff/fornax_feb.toml -j $mutant_cores --only mutants \
   --out build/ci/fornax_feb.mutants &
@@ -90,7 +92,7 @@ step top-mutants signoff run signoff/fornax_feb.toml -j $mutant_cores --only mut
 wait
 
 # summary, in this order with any step not listed last; a step that left no verdict fails
-steps=(model designs lane-bench top-bench lane-coverage top-coverage assertions top-mutants lane-place
+steps=(model designs lane-bench top-bench lane-coverage top-coverage assertions unit-benches top-mutants lane-place
   lane-checks lane-equivalence lane-floorplan top-place top-floorplan power-sources lane-early top-early)
 for result in build/ci/results/*; do
   [ -f "$result" ] || continue
