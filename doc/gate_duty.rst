@@ -215,6 +215,60 @@
      - 0
      - 0.00
    * - ``fornax_feb``
+     - ``u_claim_table.g_fields[10].u_cg_context``
+     - 1
+     - 102
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[10].u_cg_keys``
+     - 1
+     - 18
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[10].u_cg_ts0``
+     - 1
+     - 23
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[11].u_cg_context``
+     - 1
+     - 102
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[11].u_cg_keys``
+     - 1
+     - 18
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[11].u_cg_ts0``
+     - 1
+     - 23
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[12].u_cg_context``
+     - 1
+     - 102
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[12].u_cg_keys``
+     - 1
+     - 18
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[12].u_cg_ts0``
+     - 1
+     - 23
+     - 0
+     - 0.00
+   * - ``fornax_feb``
      - ``u_claim_table.g_fields[1].u_cg_context``
      - 1
      - 102
@@ -341,6 +395,42 @@
      - 0
      - 0.00
    * - ``fornax_feb``
+     - ``u_claim_table.g_fields[8].u_cg_context``
+     - 1
+     - 102
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[8].u_cg_keys``
+     - 1
+     - 18
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[8].u_cg_ts0``
+     - 1
+     - 23
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[9].u_cg_context``
+     - 1
+     - 102
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[9].u_cg_keys``
+     - 1
+     - 18
+     - 0
+     - 0.00
+   * - ``fornax_feb``
+     - ``u_claim_table.g_fields[9].u_cg_ts0``
+     - 1
+     - 23
+     - 0
+     - 0.00
+   * - ``fornax_feb``
      - ``u_claim_table.g_request[0].u_cg_request``
      - 1
      - 48
@@ -391,7 +481,7 @@
    * - ``fornax_feb``
      - ``u_claim_table.u_cg_select``
      - 1
-     - 35
+     - 40
      - 0
      - 0.25
    * - ``fornax_feb``
