@@ -175,6 +175,26 @@ than sign-off. Sign-off's own figures are in the run records.
      - 10
      - 0
      - 5,369,536 (57%)
+   * - `top_route_8`_
+     - ``feb_lane``
+     - ``3482936e55e4``
+     - routed, ECO
+     - +0.783
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 540,250 (52%)
+   * - `top_route_8`_
+     - ``fornax_feb``
+     - ``498bd79b0693``
+     - routed, ECO, trunk stage
+     - +0.438
+     - 0.000
+     - +0.107
+     - 2
+     - 0
+     - 5,455,549 (58%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -187,6 +207,7 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_5: top_route_5.rst
 .. _top_route_6: top_route_6.rst
 .. _top_route_7: top_route_7.rst
+.. _top_route_8: top_route_8.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
@@ -198,9 +219,15 @@ follows; its top's global routing ends with 17 tracks of overflow, which detaile
 (0 violations). ``top_route_7`` is release 1.1 as built from a clean clone of
 ``c394a67``: the top's flow constraints bound the reset into the lanes, its lane is that of
 ``top_route_6``, DEF for DEF, and its top's global routing ends with 10 tracks of overflow, which
-detailed routing resolves (0 violations).
+detailed routing resolves (0 violations). ``top_route_8`` is release 1.2 as built from a clean
+clone of ``64b6168``: 13 claim entries and decap cells in both levels' fill; the lane's Inputs hash
+changed with comments of the RTL and its routing with the fill, and the top's global routing ends
+with 2 tracks of overflow, which detailed routing resolves (0 violations). Area leaves out the
+decap cells, as it leaves out the fill.
 
-`cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts.
+`cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts, and
+`cell_count_2 <cell_count_2.rst>`_ how it was set again on the gated RTL. `decap_1 <decap_1.rst>`_
+records the decap cells' trial in the fill.
 `ci_checks_1 <ci_checks_1.rst>`_ records the flow's checks on inputs made bad on purpose.
 
 Cell counts

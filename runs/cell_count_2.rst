@@ -59,4 +59,4 @@ stays five bits wide; tags 13 to 31 are out of range and counted in ``DROP_TAG``
 
 Synthesis's own estimate of the clock at 13 entries leaves 0.06 ns (at 8: 0.03 ns), on the claim
 table's overlap select (``u_claim_table.est_pend_q`` to ``sel_overlap_q``). Layout figures are in
-the release's run record.
+the release's run record, ``top_route_8.rst``.

@@ -20,8 +20,8 @@ Runs
 ----
 
 Two builds tried the setting. The first was release 1.1 (commit ``2a12c3e``, 8 claim entries)
-rebuilt with the new ``FILL_CELLS`` in a clone of its own, four threads. The second is the build of
-release 1.2 (13 claim entries), whose sign-off runs are in its own record.
+rebuilt with the new ``FILL_CELLS`` in a clone of its own, four threads. The second is release 1.2
+(13 claim entries, ``top_route_8``).
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,13 @@ release 1.2 (13 claim entries), whose sign-off runs are in its own record.
      - pass, 590 rules (main; the extra rules run apart at the top), 0 markers, 1,981 s
      - pass: 340,313 instances compared, 0 faults at the lanes' edge
      - 0 violations
-   * - ``feb_lane``, release 1.2 build
-     - pass, 862 rules, 0 markers (``signoff run ... --only`` of the layout groups)
+   * - ``feb_lane``, release 1.2 (``top_route_8``)
+     - pass, 862 rules, 0 markers (the whole run)
+     - pass
+     - 0 violations
+   * - ``fornax_feb``, release 1.2 (``top_route_8``)
+     - pass, main rules in the whole run; 862 rules in ``make drc-extra-top``, 0 markers but the
+       three minimum-area pieces inside the lanes that release 1.1 also showed
      - pass
      - 0 violations
 
