@@ -395,3 +395,54 @@ below are those of release 1.1's build, ``runs/top_route_7.rst``.
        ``-ignore_clock_latency`` then counted as margin.
      - ``make check-flat-timing`` on the release build of ``runs/top_route_7.rst``: setup in
        ``capture`` at slow +0.932 ns into the lanes (-0.133 ns on ``top_route_6``).
+
+Release review (release 1.2)
+----------------------------
+
+Release 1.1 (``runs/top_route_7.rst``) was read against the specification's sizing rule, its route
+settings and its RTL's comments. Its findings are Q1 to Q3; the figures below are those of release
+1.2's build, ``runs/top_route_8.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The specification set ``CLAIM_ENTRIES`` to 8 because the first synthesis brought the four
+       lanes and the top nearest the planned 81,000 cells at that value. The clock gates of
+       release 1.1 took out the feedback multiplexers, and the same design came to 76,654 cells,
+       5.4% under the plan, so the rule no longer gave 8, and the bank tracked fewer packets at
+       once than the rule allows.
+     - moderate
+     - ``make count-entries`` synthesizes the top at each size and adds four lanes: 80,218 cells
+       at 12, 81,003 at 13, 81,518 at 14. ``CLAIM_ENTRIES`` is 13, and the specification states the
+       value, the rule and the counts. The bench and the model take 13, with a case that holds all
+       13 entries at once.
+     - ``runs/cell_count_2.rst``; ``test=missing_up`` (the ``full_table`` case: all 13 entries in
+       flight, peaks shared across lanes, a header on every tag 13 to 31 counted in ``DROP_TAG``,
+       ``ENTRIES`` after reset, when full and after the releases); ``test=regs`` (claims on tag 12
+       with the other lanes quiet, under the claim table's latency assertions); ``test=mbist``
+       (``ENTRIES`` after the clear of a BIST run); the units' benches at 13; the release build
+       and its sign-off in ``runs/top_route_8.rst``.
+   * - Q2
+     - Both levels' route settings left the kit's decap cells out of the fill, with a comment that
+       they break Metal1 spacing that no run record showed, so the block had no decoupling of its
+       own.
+     - moderate
+     - The fill takes ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of four sites or
+       more; the integration notes give each level's decoupling from the cells' CDL and the kit's
+       models, since neither their Liberty nor their LEF states one.
+     - ``runs/decap_1.rst``: sign-off's DRC (main and extra rules) and LVS pass at the lane and
+       at the top with the cells in; the release build's sign-off runs and the top's extra-rules
+       DRC in ``runs/top_route_8.rst``; ``make decap-report``: 15.29 nF in the block.
+   * - Q3
+     - ``rtl/feb_clock_gate.sv`` opened with a paragraph that retold the cell's behaviour.
+     - minor
+     - One comment beside the instance keeps the fact a reader would not expect: ``scan_en``
+       opens the gate, so that every flop behind it shifts.
+     - The file as it stands (commit ``b821746``).

@@ -4,10 +4,13 @@ Integration notes
 Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
 sees the ports of ``doc/interface.rst`` and the views listed below.
 
-The figures in these notes come from the final databases of ``runs/top_route_7.rst``, the layouts
-of release 1.1. Release 1.1 adds clock gates to the lane and the top, and with them a smaller lane,
+The figures in these notes come from the final databases of ``runs/top_route_8.rst``, the layouts
+of release 1.2. Release 1.2 keeps release 1.1's outline, floorplan, pins and supply taps, and
+changes the top's logic (13 claim entries), its placement and clock tree, and both levels' fill
+(decap cells), so the figures of release 1.1 (``runs/top_route_7.rst``) that depend on them are
+replaced here. Release 1.1 added clock gates to the lane and the top, and with them a smaller lane,
 a new outline of the block and a new clock tree, so none of the layout figures of release 1.0
-(``runs/top_route_5.rst``) holds for it. The clock arrivals at the reference registers per corner
+(``runs/top_route_5.rst``) holds. The clock arrivals at the reference registers per corner
 and the drop maps are those that ``make handoff`` wrote on the released database.
 
 Views
@@ -67,7 +70,7 @@ The top's stream already holds the lanes, since the final stage merges the lane'
 ``scripts/handoff_gds.py`` reads both streams with KLayout and checks that the top places
 ``feb_lane`` four times and that every shape and instance of every cell of the lane's own GDS is in
 the top's copy. Where the top's ``feb_lane`` cell is empty, it merges the lane in and checks again.
-On the final databases of ``runs/top_route_7.rst`` the top's stream was taken as it stands. Its
+On the final databases of ``runs/top_route_8.rst`` the top's stream was taken as it stands. Its
 copies of 107 library cells (standard cells, vias and memory leaf cells) hold each shape twice,
 because the stream adds the lane's copy of a cell to the top's own, and ``RSC_IHPSG13_CDLYX1``
 carries the boundary boxes of both memories (189/4 and 235/4), which the kit's two memory streams
@@ -94,9 +97,9 @@ sessions of each mode give the same warnings, all from the lane's timing model: 
 outputs (such as ``est_ctx[104]``) have no timing arc in any corner's model, and in every mode but
 ``shift`` the model cannot tell that ``bist_check`` and ``bist_ren`` of a lane switch together.
 
-On the final databases of ``runs/top_route_7.rst`` every port budget of every mode resolved to one
+On the final databases of ``runs/top_route_8.rst`` every port budget of every mode resolved to one
 register for each clock, and the written SDC files of all four modes name the same registers
-(``runs/handoff_top_route_7.txt``):
+(``runs/handoff_top_route_8.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +114,15 @@ register for each clock, and the written SDC files of all four modes name the sa
      - 1,086
    * - ``fornax_feb``
      - ``clk``
-     - ``u_claim_table.context_q[739]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[1231]$_DFF_P_/CLK``
      - 390
    * - ``fornax_feb``
      - ``hclk``
-     - ``u_ahb_port.reg_wdata[1]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[9]$_DFF_P_/CLK``
      - 234
    * - ``fornax_feb``
      - ``tck``
-     - ``u_tap.dr_shift[2]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``
      - 8
 
 The register changes with every new clock tree, so the SDC files belong to the database that they
@@ -153,7 +156,7 @@ block uses every routing layer up to TopMetal2, and TopMetal2 belongs to it over
 (see `Supply`_).
 
 ``flow/floorplan.py`` gives each group of pins a stretch of one edge, planned by interface, and the
-placer puts the pins within it. The tables give the stretches written for ``top_route_7``
+placer puts the pins within it. The tables give the stretches written for ``top_route_8``
 (``build/fornax_feb/floorplan/pins.tcl``) and the places of the pins in that run's final DEF, in um
 from the die's lower left corner. The LEF abstract gives each pin's place. Signal pins lie on the
 die edge, on Metal2 (0.2 by 0.72 um) on the south edge and on Metal3 (0.72 by 0.2 um) on the west
@@ -192,7 +195,7 @@ and east edges. The north edge has no signal pins, and the supply taps are given
        ``hwdata[31:0]``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``scan_in[43]``,
        ``scan_out[43]``
      - x 2,208.61 to 2,463.04
-     - x 2,209.44 to 2,461.92 (``hclk`` 2,244.00, ``hresetn`` 2,288.16)
+     - x 2,209.44 to 2,462.88 (``hclk`` 2,215.20, ``hresetn`` 2,249.76)
    * - south, top's ``clk`` chains
      - ``scan_in[42:32]``, ``scan_out[42:32]``
      - x 70.08 to 4,298.88, then moved to the chain's end
@@ -249,45 +252,42 @@ group.
      - ``scan_in`` at x
      - ``scan_out`` at x
    * - 32
-     - 1,579.68
-     - 1,433.28
+     - 1,612.80
+     - 1,329.60
    * - 33
-     - 1,356.48
-     - 1,377.60
+     - 1,300.80
+     - 1,332.96
    * - 34
-     - 1,373.76
-     - 2,004.48
+     - 1,653.12
+     - 1,832.64
    * - 35
-     - 2,019.84
-     - 2,184.96
+     - 2,082.24
+     - 2,183.52
    * - 36
-     - 2,260.32
-     - 2,284.32
+     - 2,128.80
+     - 1,923.36
    * - 37
-     - 2,208.48
-     - 2,352.48
+     - 1,976.64
+     - 2,307.36
    * - 38
-     - 2,525.28
-     - 2,860.32
+     - 2,559.36
+     - 3,215.04
    * - 39
-     - 2,982.24
-     - 3,023.52
+     - 3,224.16
+     - 3,137.28
    * - 40
-     - 3,165.60
-     - 3,335.04
+     - 3,252.00
+     - 3,437.76
    * - 41
-     - 3,310.56
-     - 3,564.96
+     - 3,336.00
+     - 3,679.20
    * - 42
-     - 3,414.24
-     - 3,552.96
-   * - 43 (``hclk``)
-     - 2,253.60
-     - 2,302.56
+     - 3,387.84
+     - 3,719.52
 
-``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_7``
+``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_8``
 all 323 signal pins are on their edge and in their stretch, ``clk`` is 29.6 um from the south-west
-corner, and the farthest chain port is 35 um in x from its chain's end (``scan_in[37]``).
+corner, and the farthest chain port is 57 um in x from its chain's end (``scan_in[43]``).
 
 Supply
 ------
@@ -299,7 +299,7 @@ the die edge to the nearest strap of its net, with a pin 5 um wide that covers t
 centre is given below, and the pad ring's supply lines must reach each of them. The north taps
 stand at the quarter points of the north edge and the south taps at its thirds, each VDD tap
 30 um west of the point and each VSS tap 30 um east of it. The north taps carry more than the south
-ones because they also feed the lanes. The centres come from the final DEF of ``top_route_7``. The
+ones because they also feed the lanes. The centres come from the final DEF of ``top_route_8``. The
 currents come from the flat analysis of the same final layouts, in the IR and EM reports that
 ``make handoff`` takes from the released database (``ir_em/taps.rpt``).
 
@@ -312,51 +312,51 @@ currents come from the flat analysis of the same final layouts, in the IR and EM
      - Current at 1.25 times the power (mA)
    * - ``VDD_north_1``
      - 1062.22, 2168.06
-     - 17.18
-     - 21.47
+     - 17.33
+     - 21.67
    * - ``VDD_north_2``
      - 2154.44, 2168.06
-     - 15.87
-     - 19.84
+     - 16.01
+     - 20.01
    * - ``VDD_north_3``
      - 3246.66, 2168.06
-     - 16.38
-     - 20.47
+     - 16.52
+     - 20.65
    * - ``VDD_south_4``
      - 1426.29, 19.42
-     - 6.12
-     - 7.65
+     - 6.29
+     - 7.87
    * - ``VDD_south_5``
      - 2882.59, 19.42
-     - 6.14
-     - 7.67
+     - 6.29
+     - 7.87
    * - ``VSS_north_6``
      - 1122.22, 2160.56
-     - 17.94
-     - 22.42
+     - 18.10
+     - 22.63
    * - ``VSS_north_7``
      - 2214.44, 2160.56
-     - 16.53
-     - 20.67
+     - 16.69
+     - 20.86
    * - ``VSS_north_8``
      - 3306.66, 2160.56
-     - 17.08
-     - 21.35
+     - 17.23
+     - 21.54
    * - ``VSS_south_9``
      - 1486.29, 11.92
-     - 3.95
-     - 4.94
+     - 4.08
+     - 5.10
    * - ``VSS_south_10``
      - 2942.59, 11.92
-     - 6.18
-     - 7.73
+     - 6.35
+     - 7.94
 
-Each rail carries 61.68 mA at the workload's power and 77.10 mA at 1.25 times it. The workload's
-power is sign-off's figure for the top with its four lanes, 74.02 mW at 1.20 V (typical corner),
-in which each lane counts with the 15.81 mW of its own run. Of it, 29.05 mW is the memories'
-(6.17 mW in each lane and 4.38 mW at the top), which is an estimate, because it comes from the
+Each rail carries 62.45 mA at the workload's power and 78.06 mA at 1.25 times it. The workload's
+power is sign-off's figure for the top with its four lanes, 74.94 mW at 1.20 V (typical corner),
+in which each lane counts with the 15.83 mW of its own run. Of it, 29.05 mW is the memories'
+(6.17 mW in each lane and 4.39 mW at the top), which is an estimate, because it comes from the
 memories' typical-corner Liberty alone. The analysis spreads the memories' current evenly over
-their pins, and it makes 38% to 41% of each tap's current, so the tap currents are estimates too.
+their pins, and it makes 37% to 40% of each tap's current, so the tap currents are estimates too.
 
 The specification's static drop limit of 2% per rail at 1.25 times the sustained workload's power is
 counted from the taps, so it assumes that the ten taps are fed without further drop. The drop in the
@@ -370,12 +370,12 @@ limit is shared between them as follows.
      - Drop counted
      - Share at the workload's power
      - Share at 1.25 times
-     - ``top_route_7`` at 1.25 times, VDD and VSS
+     - ``top_route_8`` at 1.25 times, VDD and VSS
    * - ``fornax_feb``
      - from the taps to its own cells and to the points where its vias land on a lane's TopMetal1
      - 1.0%
      - 1.25%
-     - 0.557%, 0.503%
+     - 0.579%, 0.499%
    * - ``feb_lane``
      - from those landings to the lane's own cells
      - 0.6%
@@ -385,20 +385,61 @@ limit is shared between them as follows.
      - from the taps
      - 1.6%
      - 2.0%
-     - 0.557%, 0.503%
+     - 0.579%, 0.499%
 
-The worst drop of both rails lies in the top's own grid, on Metal1 at the south edge of the channel
-band (x 1,825.68, y 854.28 um for VDD and x 1,759.44, y 850.50 um for VSS), so the block's drop is
-the top's share. The largest share inside a lane is that of ``u_lane0`` on VDD and of ``u_lane3``
-on VSS. The memories' loads give 22% of the worst VDD drop and 25% of the worst VSS bounce, so
-these figures are estimates as well. At the workload's power itself the block's drop is 0.446%
-(VDD) and 0.403% (VSS).
+The worst drop of both rails lies in the top's own grid, on Metal1 (x 2,035.20, y 642.60 um for
+VDD, in the channel between ring slots 1 and 2, and x 1,746.96, y 880.74 um for VSS, at the south
+edge of the channel band), so the block's drop is the top's share. The largest share inside a lane
+is that of ``u_lane0`` on both rails. The memories' loads give 20% of the worst VDD drop and 25% of
+the worst VSS bounce, so these figures are estimates as well. At the workload's power itself the
+block's drop is 0.463% (VDD) and 0.399% (VSS). Sign-off's own analysis of the top reads 0.76% for
+VDD at the same place, against 0.477% for the flat analysis of the top alone; in that 301 um
+channel the VDD rails reach the grid through one via stack and the VSS rails through three. The
+difference is larger than ``make check-flat-ir`` allows (0.15%) and is open in ``signoff/pending``;
+on sign-off's figure, scaled to 1.25 times the power, the top's share would be 0.95%, within its
+1.25%.
 
 ``make ir-em-report`` gives the drop of each level, the maps of both rails (``ir_map_VDD.png``,
 ``ir_map_VSS.png``) and the tap currents from one flat solution of top and lanes, and
 ``make check-flat-ir`` judges the block's 1.6% at the workload's power. ``make handoff`` runs
 ``make ir-em-report`` first and takes its folder whole as ``ir_em/``, so the drop figures, maps and
 tap currents above are those of the released database.
+
+Decoupling
+~~~~~~~~~~
+
+Both levels fill their standard-cell rows with the kit's decap cells wherever a gap is four sites
+or wider (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and with ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` elsewhere (``runs/decap_1.rst``). Neither the kit's Liberty nor its LEF states a
+capacitance for these cells; ``make decap-report`` simulates each as the kit's CDL netlist gives it,
+with the kit's typical MOS models at 1.2 V: 35.46 fF for ``sg13g2_decap_8`` and 17.92 fF for
+``sg13g2_decap_4``. The final DEFs of ``top_route_8`` hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Decoupling
+   * - ``feb_lane``, each of four
+     - 33,527
+     - 2,965
+     - 1,242 pF
+   * - ``fornax_feb``, its own rows
+     - 287,197
+     - 7,716
+     - 10,323 pF
+   * - the block
+     - 
+     - 
+     - 15.29 nF
+
+Most of the top's share sits in the rows south of the ring, where the top has little logic; the
+lanes' share sits among their cells. The cells add leakage that the Liberty states (27.7 uW per lane
+and 236 uW in the top's rows at the typical corner), and no switching. The figure is a small-signal
+one from typical models: it leaves out the gate resistance and the grid between a decap cell and the
+cells it serves, and the chip's own decoupling at the pads and in the package comes on top.
 
 Clocks at the ports
 -------------------
@@ -407,8 +448,8 @@ Inside the block, registers that hold their value in most cycles take their cloc
 gate (``doc/specification.rst``, clock gating). Each gate is the kit's latch-based
 ``sg13g2_slgcp_1`` behind the wrapper ``feb_clock_gate``, with ``scan_en`` on its test enable. It
 passes every rising edge that finds its enable or ``scan_en`` high. Traced through the final DEFs
-of ``top_route_7``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 66,
-of which 64 are on ``clk`` over 3,783 of its 4,008 flip-flops and 2 on ``hclk`` over 40 of its 57.
+of ``top_route_8``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 81,
+of which 79 are on ``clk`` over 4,503 of its 4,763 flip-flops and 2 on ``hclk`` over 40 of its 57.
 The TAP's ``tck`` domain has no gate. The clock tree runs through the gates, and a balance step
 after the tree (``flow/clock_balance.tcl``) brings each early branch to the latest one with delay
 cells at its root. A gated flip-flop therefore counts in the skew and in the choice of a reference
@@ -433,7 +474,7 @@ Port budgets are not counted from the clock pins. Each clock's budgets count fro
 its rising edge at one reference register, the top's own flip-flop whose arrival lies nearest the
 mean over the top's flip-flops of that clock at all three corners (``doc/specification.rst``, clock
 tree). The hand-off SDC names it as a plain ``-reference_pin``. On the final database of
-``top_route_7``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
+``top_route_8``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
 registers:
 
 .. list-table::
@@ -444,18 +485,18 @@ registers:
      - Port delays
      - Budget
    * - ``clk``
-     - ``u_claim_table.context_q[739]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[1231]$_DFF_P_/CLK``
      - 390
      - 3.4 ns on the sample stream (``s_valid``, ``s_data`` in, ``s_ready`` out), 4.3 ns on the
        result stream (``m_ready`` in, ``m_valid``, ``m_data``, ``m_last`` out), 40% of the period
        on ``scan_in[42:0]`` and ``scan_out[42:0]``
    * - ``hclk``
-     - ``u_ahb_port.reg_wdata[1]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[9]$_DFF_P_/CLK``
      - 234
      - 9 ns on AHB-Lite (``hresetn`` included), 40% of the period on ``scan_in[43]`` and
        ``scan_out[43]``
    * - ``tck``
-     - ``u_tap.dr_shift[2]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``
      - 8
      - 22 ns on ``tms``, ``tdi``, ``tdo`` and ``tdo_en``
 
@@ -474,20 +515,20 @@ The mean lies midway between the early and the late arrival, as the reference re
      - ``hclk`` mean (ns)
      - ``tck`` mean (ns)
    * - slow, 1.08 V, 125 C
-     - 2.526, 2.792
-     - 2.659
-     - 0.439
-     - 0.318
+     - 2.528, 2.794
+     - 2.661
+     - 0.450
+     - 0.326
    * - typical, 1.20 V, 25 C
-     - 1.611, 1.780
-     - 1.696
-     - 0.279
-     - 0.200
+     - 1.616, 1.786
+     - 1.701
+     - 0.287
+     - 0.204
    * - fast, 1.32 V, -40 C
-     - 1.099, 1.214
-     - 1.157
-     - 0.191
-     - 0.134
+     - 1.108, 1.225
+     - 1.166
+     - 0.196
+     - 0.137
 
 The ``clk`` arrival is the requirement on the channelizer's and the demodulator's clocks. Counted
 from the rising edge of ``clk`` at the block's pin, the block takes ``s_valid`` and ``s_data`` as
@@ -594,7 +635,7 @@ lane has eight chains on ``clk``, which reach the top's ports directly, and the 
 chains on ``clk`` and one on ``hclk``. No chain crosses a clock domain. The TAP's 74 flops on
 ``tck`` are on no chain, because the TAP controls the test. The flops behind the clock gates are on
 the chains of their clock like the others, since ``scan_en`` opens every gate in shift. The lengths
-below were traced through the final DEFs of ``top_route_7`` as ``scripts/check_floorplan.py``
+below were traced through the final DEFs of ``top_route_8`` as ``scripts/check_floorplan.py``
 traces them, from each ``scan_in`` bit through the scan inputs of the flops and any buffers to its
 ``scan_out`` bit, and that script's check of both levels passes on the same DEFs. It follows each
 flop's clock back through the clock gates to the port. Lane ``n`` owns bits ``8n+7`` to ``8n``, and
@@ -642,23 +683,23 @@ its chain ``k`` is bit ``8n+k``.
    * - top, 32 to 42
      - ``scan_in[42:32]``, ``scan_out[42:32]``
      - ``clk``
-     - 365 on chains 34, 37, 40 and 42, 364 on the others
+     - 433
    * - top, 43
      - ``scan_in[43]``, ``scan_out[43]``
      - ``hclk``
      - 57
 
-A lane holds 2,247 scan flops and the top 4,065 (4,008 on ``clk``, 57 on ``hclk``), so the block
-has 13,053. Of them, 2,158 in each lane and 3,823 at the top stand behind a clock gate. All 44
-chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift period, and 365 shifts
+A lane holds 2,247 scan flops and the top 4,820 (4,763 on ``clk``, 57 on ``hclk``), so the block
+has 13,808. Of them, 2,158 in each lane and 4,543 at the top stand behind a clock gate. All 44
+chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift period, and 433 shifts
 load or unload every chain. The ports' budgets are 40% of the period from the reference registers
 of `Clocks at the ports`_, which is 20 ns at the shift period.
 
-The scan shift simulation of the final netlists of ``top_route_7`` (``make check-scan-shift``)
+The scan shift simulation of the final netlists of ``top_route_8`` (``make check-scan-shift``)
 passes. With ``test_mode`` and ``scan_en`` high at the 50 ns shift period, each of the 44 chains
-passed 794 bits from ``scan_in`` to ``scan_out``, every bit leaving after the chain's traced
-length, so all 13,053 flops shifted, those behind the clock gates included. Every memory enable
-stayed low in all 795 samples.
+passed 930 bits from ``scan_in`` to ``scan_out``, every bit leaving after the chain's traced
+length, so all 13,808 flops shifted, those behind the clock gates included. Every memory enable
+stayed low in all 931 samples.
 
 Memory BIST
 -----------
@@ -729,7 +770,7 @@ The March elements take 10 operations on each of the 512 words, so 5,120 core cy
 the controller waits 16 cycles each to stop the function, to switch the ring slots' BIST ports on,
 to drain the last compares, to switch them off and to take the lanes out of BIST mode, and then
 clears the function in one cycle, so the function is stopped for 5,201 cycles. The gate-level check
-(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_7``
+(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_8``
 agreed with both backgrounds, and ``s_ready`` was low from 9 to 5,210 core cycles after the
 MBIST_CTRL scan had ended in Run-Test/Idle. At 117.5 MHz that is 44.3 us from the end of the scan
 to the function's return. With an instruction scan and a 20-bit data scan for each status read at
@@ -796,9 +837,6 @@ The following are left to the chip:
 * Power switching and retention. The block is one power domain with one supply pair (VDD and VSS,
   the only special nets of its final DEF).
 * The supply from the pad ring to the ten taps, and the drop in the package and the pad ring.
-* Decoupling cells. The standard-cell rows of both levels are filled with ``sg13g2_fill_1`` to
-  ``sg13g2_fill_8`` only (``FILL_CELLS`` in ``flow/fornax_feb/route.mk`` and
-  ``flow/feb_lane/route.mk``), and the final DEFs of ``top_route_7`` hold no decoupling cell.
 * Density fill. The flow's fill stage copies the routed database without filling, and the stream
-  of ``top_route_7`` holds no shape on the kit's fill datatype (22) on any layer.
+  of ``top_route_8`` holds no shape on the kit's fill datatype (22) on any layer.
 * A seal ring. The stream holds no EdgeSeal shape (39/0).
