@@ -155,11 +155,9 @@ The lane's whole run ended in SIGNOFF PASS (28 checks) and the top's in SIGNOFF 
 with both power goals met (excerpts ``signoff_feb_lane_11.txt`` and ``signoff_fornax_feb_11.txt``).
 In the top's run, ``electrical`` now passes on ``tck``; on the first 13-entry layout, before the
 port's buffer level, it failed with a fanout of 10 at the port in every mode and corner.
-``signoff run --release`` passed at the lane (29 checks, ``signoff_feb_lane_release_8.txt``). At
-the top it started at 19:18 on four cores beside the other runs, and when this record was written it
-had passed every check that had ended (17, among them ``bench``, ``coverage``, ``drc``, ``lvs``,
-``slack``, ``electrical`` and ``power``), with ``mutants``, ``gatesim``, ``routing``, ``clocks``,
-``ir`` and the rest still running; its verdict is not recorded here.
+``signoff run --release`` passed at the lane (29 checks, ``signoff_feb_lane_release_8.txt``) and
+at the top (30 checks, ``signoff_fornax_feb_release_8.txt``), each on four cores beside the other
+runs.
 
 ``make checks`` (excerpt ``checks_top_route_8.txt``):
 
@@ -209,8 +207,9 @@ three minimum-area pieces of Metal3 and Metal4 (M3.d, M4.d) inside lanes 1 to 3 
 and ``make drc-extra-areas`` measures each at 0.1449 um2 against 0.144 um2 in the top's stream
 (PASS). The decks ran in under a third of release 1.1's time (its latch-up deck ``extra4`` took
 1,260 s against 10,336 s); the cause was not looked into.
-The same run on the release build itself (``make drc-extra-top`` in the clean clone, from 19:44) had
-not ended when this record was written.
+The same target on the release build itself, in the clean clone from 19:44 to 21:22, passed too
+(5,829 s), with the release's own lane run as the lanes' check and the same three markers in
+``extra5`` only.
 
 What stays open
 ---------------
