@@ -69,9 +69,9 @@ set_output_delay {*}$bus_clock -max [expr {0.4 * $hclk_period}] [get_ports "scan
 set_output_delay {*}$bus_clock -min 0.0 [get_ports "scan_out\[$last_chain\]"]
 
 # asynchronous resets
-# rst_n is asserted at any time and released through the core reset synchronizer (or, with
-# test_mode high, straight to the registers), so its paths are bounded to one clk period in
-# place of a recovery check against a clock it does not follow
+# rst_n is asserted at any time and reaches only the core reset synchronizer, which releases it
+# (with test_mode high the registers take it straight), so its paths are bounded to one clk
+# period in place of a recovery check against a clock it does not follow
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
@@ -88,7 +88,7 @@ set_false_path -hold -from [get_ports trst_n]
 set_max_delay -ignore_clock_latency [expr {min($clk_period, $hclk_period)}] -from [get_clocks hclk] -to [get_clocks clk]
 # hclk to clk is asynchronous
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# register acknowledges, held read data and the core-in-reset flag from clk into hclk, bounded
+# register acknowledges, held read data and the core's ready flag from clk into hclk, bounded
 # as above
 set_max_delay -ignore_clock_latency [expr {min($clk_period, $hclk_period)}] -from [get_clocks clk] -to [get_clocks hclk]
 # clk to hclk is asynchronous
@@ -98,7 +98,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency [expr {min($clk_period, $tck_period)}] -from [get_clocks tck] -to [get_clocks clk]
 # tck to clk is asynchronous
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# bist acknowledge and the result held stable with it from clk into tck, bounded as above
+# bist acknowledge, run and refusal flags, and the result held stable with the acknowledge, from
+# clk into tck, bounded as above
 set_max_delay -ignore_clock_latency [expr {min($clk_period, $tck_period)}] -from [get_clocks clk] -to [get_clocks tck]
 # clk to tck is asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

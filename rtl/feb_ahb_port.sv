@@ -1,7 +1,6 @@
 module feb_ahb_port (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        hsel,
   input  logic [31:0] haddr,
@@ -21,6 +20,7 @@ module feb_ahb_port (
   output logic [5:0]  reg_addr,
   output logic [31:0] reg_wdata,
   input  logic        reg_ack,
+  input  logic        reg_ready,
   input  logic [31:0] reg_rdata
 );
 
@@ -39,8 +39,10 @@ module feb_ahb_port (
     CORE_CHECK
   } state_t;
 
+  logic        core_ready;
   logic        core_in_reset;
   logic        ack_seen;
+  logic [1:0]  check_count;
   state_t      state;
   state_t      state_next;
   logic        accept;
@@ -50,15 +52,17 @@ module feb_ahb_port (
   logic        is_core;
   logic        unused_inputs;
 
-  // set at once by the core reset, cleared two hclk cycles after it ends
-  feb_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  // The core's own view of its reset: reg_ready is high once the core has seen the request low
+  // after its reset, so that it serves the next request, and a core reset clears it at once. Its
+  // synchronizer has no reset, so that hresetn alone leaves it as it is.
+  feb_sync u_ready_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (1'b0),
-    .q     (core_in_reset)
+    .rst_n (1'b1),
+    .d     (reg_ready),
+    .q     (core_ready)
   );
+
+  assign core_in_reset = !core_ready;
 
   // resets high so that a request waits for the core to drop an old acknowledge
   feb_sync #(
@@ -107,11 +111,12 @@ module feb_ahb_port (
           state_next = CORE_CHECK;
         end
       end
-      // the read data was taken in the cycle before; a core reset that met it ends in error
+      // The read data was taken in the cycle before. A core reset that met it shows through the
+      // synchronizer within three edges and ends the transfer in error.
       CORE_CHECK: begin
         if (core_in_reset) begin
           state_next = ERROR_FIRST;
-        end else begin
+        end else if (check_count == 2'd2) begin
           state_next = IDLE;
         end
       end
@@ -133,11 +138,22 @@ module feb_ahb_port (
     end
   end
 
-  // request, raised only after the previous acknowledge is seen low
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      check_count <= '0;
+    end else if (state == CORE_CHECK) begin
+      check_count <= check_count + 2'd1;
+    end else begin
+      check_count <= '0;
+    end
+  end
+
+  // Request, raised only after the previous acknowledge is seen low, and held through the check,
+  // so that a core reset in the meantime leaves the core unready until the port has seen it.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       reg_req <= 1'b0;
-    end else if (state_next != CORE_HANDSHAKE) begin
+    end else if (state_next != CORE_HANDSHAKE && state_next != CORE_CHECK) begin
       reg_req <= 1'b0;
     end else if (!ack_seen) begin
       reg_req <= 1'b1;
@@ -203,12 +219,25 @@ module feb_ahb_port (
   a_first_cycle_served: assert property (@(posedge hclk) disable iff (!hresetn)
     $rose(hresetn) && accept && !is_local |=> !hreadyout);
 
+`ifndef SYNTHESIS
+  // hclk edges since hresetn, so that no assertion compares with a value from before the reset
+  logic a_edges;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      a_edges <= 1'b0;
+    end else begin
+      a_edges <= 1'b1;
+    end
+  end
+
   // handshake rules
   a_request_after_ack_low: assert property (@(posedge hclk) disable iff (!hresetn)
-    $rose(reg_req) |-> !$past(ack_seen));
+    a_edges && $rose(reg_req) |-> !$past(ack_seen) && $past(core_ready));
   a_request_held: assert property (@(posedge hclk) disable iff (!hresetn)
-    $fell(reg_req) |-> $past(ack_seen) || $past(core_in_reset));
+    a_edges && $fell(reg_req) |-> $past(ack_seen) || $past(core_in_reset));
   a_request_data_stable: assert property (@(posedge hclk) disable iff (!hresetn)
-    reg_req && $past(reg_req) |-> $stable(reg_addr) && $stable(reg_write) && $stable(reg_wdata));
+    a_edges && reg_req && $past(reg_req) |-> $stable(reg_addr) && $stable(reg_write) && $stable(reg_wdata));
+`endif
 
 endmodule

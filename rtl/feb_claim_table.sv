@@ -56,7 +56,6 @@ module feb_claim_table #(
   localparam logic [22:0] DOWN_START = 23'd4096;
   localparam logic [22:0] DOWN_LENGTH = 23'd1024;
   localparam logic [22:0] OVERLAP_LEAD = 23'd511;
-  localparam logic [22:0] SWEEP_AGE = 23'h10_0000;
 
   // cdist(x, y) <= tolerance, given diff = (x - y) mod 512
   function automatic logic near(input logic [8:0] diff, input logic [3:0] tolerance);
@@ -437,37 +436,23 @@ module feb_claim_table #(
   assign push_valid = ret_final_q;
   assign push_estimate = ret_result_q;
 
-  // expiry sweep, one entry a cycle
-  logic [4:0]  sweep_q;
+  // expiry sweep: every entry's claims are compared with the newest header in every cycle, since
+  // headers may advance the timestamp by almost 2^21 each, back to back; no such step passes over
+  // the clearing range, which is 6 x 2^20 wide
   logic [22:0] newest_q;
-  logic [22:0] sweep_ts0;
-  logic [22:0] up_age;
-  logic [22:0] down_age;
-  logic        up_expired;
-  logic        down_expired;
+  logic [CLAIM_ENTRIES-1:0] up_expired;
+  logic [CLAIM_ENTRIES-1:0] down_expired;
 
+  // a section is over for good once it ended at least 2^20 samples before the newest header; an
+  // age of 7 x 2^20 or more (modulo 2^23) is a section that ends within 2^20 samples ahead
   always_comb begin
-    sweep_ts0 = '0;
     for (int entry = 0; entry < CLAIM_ENTRIES; entry++) begin
-      if (5'(entry) == sweep_q) begin
-        sweep_ts0 = ts0_q[entry];
-      end
-    end
-  end
-
-  // a section is over for good once it ended 2^20 samples before the newest header
-  assign up_age = newest_q - sweep_ts0 - (UP_START + UP_LENGTH);
-  assign down_age = newest_q - sweep_ts0 - (DOWN_START + DOWN_LENGTH);
-  assign up_expired = !up_age[22] && up_age >= SWEEP_AGE;
-  assign down_expired = !down_age[22] && down_age >= SWEEP_AGE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_q <= '0;
-    end else if (sweep_q == 5'(CLAIM_ENTRIES - 1)) begin
-      sweep_q <= '0;
-    end else begin
-      sweep_q <= sweep_q + 5'd1;
+      logic [22:0] up_age;
+      logic [22:0] down_age;
+      up_age = newest_q - ts0_q[entry] - (UP_START + UP_LENGTH);
+      down_age = newest_q - ts0_q[entry] - (DOWN_START + DOWN_LENGTH);
+      up_expired[entry] = up_age[22:20] != 3'd0 && up_age[22:20] != 3'd7;
+      down_expired[entry] = down_age[22:20] != 3'd0 && down_age[22:20] != 3'd7;
     end
   end
 
@@ -496,7 +481,6 @@ module feb_claim_table #(
   logic [CLAIM_ENTRIES-1:0] returned;
   logic [CLAIM_ENTRIES-1:0] dropped;
   logic [CLAIM_ENTRIES-1:0] claimed;
-  logic [CLAIM_ENTRIES-1:0] swept;
 
   always_comb begin
     for (int entry = 0; entry < CLAIM_ENTRIES; entry++) begin
@@ -506,7 +490,6 @@ module feb_claim_table #(
       returned[entry] = ret_valid_q && ret_tag_q == 5'(entry);
       dropped[entry] = short_drop && short_tag == 5'(entry);
       claimed[entry] = claim_write && sel_tag_q == 5'(entry);
-      swept[entry] = sweep_q == 5'(entry);
     end
   end
 
@@ -541,7 +524,7 @@ module feb_claim_table #(
           up_valid_q[entry] <= 1'b0;
         end else if (claimed[entry] && !sel_down_q) begin
           up_valid_q[entry] <= 1'b1;
-        end else if (swept[entry] && up_expired) begin
+        end else if (up_expired[entry]) begin
           up_valid_q[entry] <= 1'b0;
         end
 
@@ -549,7 +532,7 @@ module feb_claim_table #(
           down_valid_q[entry] <= 1'b0;
         end else if (claimed[entry] && sel_down_q) begin
           down_valid_q[entry] <= 1'b1;
-        end else if (swept[entry] && down_expired) begin
+        end else if (down_expired[entry]) begin
           down_valid_q[entry] <= 1'b0;
         end
       end
@@ -658,6 +641,18 @@ module feb_claim_table #(
       count_q[entry] != 3'd7);
   end
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic others;
 
@@ -666,13 +661,13 @@ module feb_claim_table #(
     // a lone request is answered four cycles after it leaves the lane's pin register, and the lane's
     // own input register brings that to six
     claim_latency : assert property (@(posedge clk) disable iff (!rst_n || func_stop || func_clear)
-      $past(clm_req[lane], 4) && $past(!others && (pend_op_q[lane] || !est_pend_q[lane]), 3)
+      a_edges >= 3'd4 && $past(clm_req[lane], 4) && $past(!others && (pend_op_q[lane] || !est_pend_q[lane]), 3)
         && !$past(func_stop, 1) && !$past(func_stop, 2) && !$past(func_stop, 3) && !$past(func_stop, 4)
         |-> clm_ack[lane] || $past(clm_ack[lane], 1) || $past(clm_ack[lane], 2) || $past(clm_ack[lane], 3));
 
     // with every lane asking, round robin adds at most three cycles
     claim_latency_shared : assert property (@(posedge clk) disable iff (!rst_n || func_stop || func_clear)
-      $past(clm_req[lane] && clm_op[lane], 7)
+      a_edges >= 3'd7 && $past(clm_req[lane] && clm_op[lane], 7)
         && !$past(func_stop, 1) && !$past(func_stop, 2) && !$past(func_stop, 3) && !$past(func_stop, 4)
         && !$past(func_stop, 5) && !$past(func_stop, 6) && !$past(func_stop, 7)
         |-> clm_ack[lane] || $past(clm_ack[lane], 1) || $past(clm_ack[lane], 2) || $past(clm_ack[lane], 3)
@@ -685,8 +680,9 @@ module feb_claim_table #(
       est_valid[lane] |-> !est_pend_q[lane]);
 
     return_held : assert property (@(posedge clk) disable iff (!rst_n || func_stop || func_clear)
-      est_pend_q[lane] |-> $stable(est_tag[lane]) && $stable(est_ctx[lane]) && $stable(est_final[lane])
+      a_edges >= 3'd1 && est_pend_q[lane] |-> $stable(est_tag[lane]) && $stable(est_ctx[lane]) && $stable(est_final[lane])
         && $stable(est_result[lane]) && $stable(est_cycles[lane]));
   end
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module feb_core_regs #(
   input  logic [5:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
+  output logic        reg_ready,
   output logic [31:0] reg_rdata,
   output logic [3:0]  cfg_claim_tol,
   output logic [3:0]  cfg_track_tol,
@@ -71,6 +72,9 @@ module feb_core_regs #(
   end
 
   assign serve = req_armed && req_seen && !reg_ack;
+
+  // the register port raises a request only while this shows the core ready to serve it
+  assign reg_ready = req_armed;
 
   // read mux
   always_comb begin
@@ -206,12 +210,25 @@ module feb_core_regs #(
     end
   end
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   // handshake rules
   a_ack_on_request: assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(reg_ack) |-> $past(req_seen) && $past(req_armed));
+    a_edges >= 3'd1 && $rose(reg_ack) |-> $past(req_seen) && $past(req_armed));
   a_ack_held: assert property (@(posedge clk) disable iff (!rst_n)
-    $fell(reg_ack) |-> !$past(req_seen));
+    a_edges >= 3'd1 && $fell(reg_ack) |-> !$past(req_seen));
   a_rdata_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    reg_ack && $past(reg_ack) |-> $stable(reg_rdata));
+    a_edges >= 3'd1 && reg_ack && $past(reg_ack) |-> $stable(reg_rdata));
+`endif
 
 endmodule

@@ -374,9 +374,22 @@ module feb_fft_seq (
   assign write_pin = write_bank1_q ? (bank1_men && bank1_wen) : (bank0_men && bank0_wen);
   assign written_address = write_bank1_q ? bank1_address : bank0_address;
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   a_butterfly_loop: assert property (@(posedge clk) disable iff (!rst_n || clear)
-    $past(b_read, 6) && !$past(clear, 1) && !$past(clear, 2) && !$past(clear, 3) && !$past(clear, 4) && !$past(clear, 5)
+    a_edges >= 3'd6 && $past(b_read, 6) && !$past(clear, 1) && !$past(clear, 2) && !$past(clear, 3) && !$past(clear, 4) && !$past(clear, 5)
     |-> write_pin && written_address == $past(read_pin_address, 6));
+`endif
 
   a_bank_port: assert property (@(posedge clk) disable iff (!rst_n)
     !(read0 && write0) && !(read1 && write1));

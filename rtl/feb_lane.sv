@@ -590,12 +590,25 @@ module feb_lane (
   assign bank0_access = bank0_men || mem_bist_men;
   assign bank1_access = bank1_men || mem_bist_men;
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   a_window_bist_switch: assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(mem_bist_en) |-> !window_access && !$past(window_access));
+    a_edges >= 3'd1 && $changed(mem_bist_en) |-> !window_access && !$past(window_access));
   a_bank0_bist_switch: assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(mem_bist_en) |-> !bank0_access && !$past(bank0_access));
+    a_edges >= 3'd1 && $changed(mem_bist_en) |-> !bank0_access && !$past(bank0_access));
   a_bank1_bist_switch: assert property (@(posedge clk) disable iff (!rst_n)
-    $changed(mem_bist_en) |-> !bank1_access && !$past(bank1_access));
+    a_edges >= 3'd1 && $changed(mem_bist_en) |-> !bank1_access && !$past(bank1_access));
+`endif
 
   // assertion state of the claim and result handshakes at the pins
   logic       claim_open_q;

@@ -5,6 +5,8 @@ module feb_mbist (
   input  logic         bist_req,
   input  logic         bist_background,
   output logic         bist_ack,
+  output logic         bist_run,
+  output logic         bist_refused,
   output logic [15:0]  bist_result,
   output logic         func_stop,
   output logic         func_clear,
@@ -100,6 +102,20 @@ module feb_mbist (
     end
   end
 
+  // A request seen high before it was seen low since the reset is refused, and the TAP reports it
+  // lost. The refusal waits two cycles, until the synchronizer holds a sample taken after the reset.
+  logic [1:0] req_settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_settle <= '0;
+      bist_refused <= 1'b0;
+    end else begin
+      req_settle <= {req_settle[0], 1'b1};
+      bist_refused <= req_settle[1] && req_seen && !req_armed;
+    end
+  end
+
   // March C- element order
   // 0 up (w0), 1 up (r0, w1), 2 up (r1, w0), 3 down (r0, w1), 4 down (r1, w0), 5 up (r0)
   assign two_ops = element != 3'd0 && element != LAST_ELEMENT;
@@ -167,6 +183,7 @@ module feb_mbist (
       lane_bist_mode <= 1'b0;
       lane_bist_clear <= 1'b0;
       bist_ack <= 1'b0;
+      bist_run <= 1'b0;
       element <= '0;
       second_op <= 1'b0;
       address <= '0;
@@ -183,6 +200,7 @@ module feb_mbist (
         IDLE: begin
           if (start) begin
             state <= STOP;
+            bist_run <= 1'b1;
             wait_count <= WAIT_CYCLES;
             background <= bist_background;
             func_stop <= 1'b1;
@@ -252,9 +270,13 @@ module feb_mbist (
           if (!req_seen) begin
             state <= IDLE;
             bist_ack <= 1'b0;
+            bist_run <= 1'b0;
           end
         end
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          bist_run <= 1'b0;
+        end
       endcase
     end
   end
@@ -334,14 +356,26 @@ module feb_mbist (
   // enable rule: no access in the cycle before, at and after a BIST enable change
   assign any_enable = write_op || read_op;
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   a_ring_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-    ring_bist_en != $past(ring_bist_en) |-> !any_enable && !$past(any_enable));
+    a_edges >= 3'd1 && ring_bist_en != $past(ring_bist_en) |-> !any_enable && !$past(any_enable));
   a_ring_quiet_after: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(ring_bist_en) != $past(ring_bist_en, 2) |-> !any_enable);
+    a_edges >= 3'd2 && $past(ring_bist_en) != $past(ring_bist_en, 2) |-> !any_enable);
   a_mode_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-    lane_bist_mode != $past(lane_bist_mode) |-> !any_enable && !$past(any_enable));
+    a_edges >= 3'd1 && lane_bist_mode != $past(lane_bist_mode) |-> !any_enable && !$past(any_enable));
   a_mode_quiet_after: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(lane_bist_mode) != $past(lane_bist_mode, 2) |-> !any_enable);
+    a_edges >= 3'd2 && $past(lane_bist_mode) != $past(lane_bist_mode, 2) |-> !any_enable);
   a_access_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
     any_enable |-> ring_bist_en && lane_bist_mode && func_stop);
   a_stopped_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
@@ -349,10 +383,11 @@ module feb_mbist (
 
   // handshake rules
   a_ack_on_request: assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(bist_ack) |-> $past(req_armed));
+    a_edges >= 3'd1 && $rose(bist_ack) |-> $past(req_armed));
   a_ack_held: assert property (@(posedge clk) disable iff (!rst_n)
-    $fell(bist_ack) |-> !$past(req_seen));
+    a_edges >= 3'd1 && $fell(bist_ack) |-> !$past(req_seen));
   a_result_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    bist_ack && $past(bist_ack) |-> $stable(bist_result));
+    a_edges >= 3'd1 && bist_ack && $past(bist_ack) |-> $stable(bist_result));
+`endif
 
 endmodule

@@ -120,7 +120,20 @@ module feb_result_packer (
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     push_valid |-> count_q != 4'(DEPTH));
 
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   beat_held : assert property (@(posedge clk) disable iff (!rst_n || func_stop || func_clear)
-    m_valid && !m_ready |=> m_valid && $stable(m_data) && $stable(m_last));
+    m_valid && !m_ready |=> a_edges == 3'd0 || (m_valid && $stable(m_data) && $stable(m_last)));
+`endif
 
 endmodule

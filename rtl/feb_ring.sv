@@ -265,13 +265,25 @@ module feb_ring (
   end
 
   // checks
+`ifndef SYNTHESIS
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_check
     logic access;
 
     assign access = wr_men_q[slot] | rd_men_q[slot] | ring_bist_wr_men | ring_bist_rd_men;
 
     bist_enable_quiet : assert property (@(posedge clk) disable iff (!rst_n)
-      $changed(ring_bist_en) |-> !access && !$past(access));
+      a_edges >= 3'd1 && $changed(ring_bist_en) |-> !access && !$past(access));
 
     stop_quiet : assert property (@(posedge clk) disable iff (!rst_n)
       func_stop |=> !wr_men_q[slot] && !rd_men_q[slot]);
@@ -295,5 +307,6 @@ module feb_ring (
       end
     end
   end
+`endif
 
 endmodule

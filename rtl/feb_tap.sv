@@ -4,12 +4,13 @@ module feb_tap (
   input  logic        tms,
   input  logic        tdi,
   input  logic        test_mode,
-  input  logic        rst_n,
   output logic        tdo,
   output logic        tdo_en,
   output logic        bist_req,
   output logic        bist_background,
   input  logic        bist_ack,
+  input  logic        bist_run,
+  input  logic        bist_refused,
   input  logic [15:0] bist_result
 );
 
@@ -50,13 +51,16 @@ module feb_tap (
   logic        select_status;
   logic        select_bypass;
   logic        ack_seen;
-  logic        core_in_reset;
+  logic        run_seen;
+  logic        refused_seen;
   logic        bist_req_next;
   logic        run_start;
   logic        busy;
   logic        done;
   logic        lost;
   logic        result_taken;
+  logic        started;
+  logic [1:0]  confirm;
   logic [15:0] fail_mask;
   logic [19:0] status;
 
@@ -129,7 +133,8 @@ module feb_tap (
     end
   end
 
-  assign status = {fail_mask, lost, busy, |fail_mask, done};
+  // the result shows with done
+  assign status = {fail_mask & {16{done}}, lost, busy, |fail_mask && done, done};
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -171,7 +176,10 @@ module feb_tap (
     end
   end
 
-  // acknowledge crossing; resets high so that a request waits for an old acknowledge to fall
+  // The core's handshake and status cross on their own, and the TAP follows the core's view of its
+  // reset through them: bist_run is high from the start of a run until the request is seen low
+  // after it, and bist_refused while a request is held that rose before the core saw it low after
+  // its reset. Each resets high, so that a request waits until the core shows all three low.
   feb_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
@@ -181,25 +189,32 @@ module feb_tap (
     .q     (ack_seen)
   );
 
-  // set at once by the core reset, cleared two tck cycles after it ends
   feb_sync #(
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_run_sync (
     .clk   (tck),
-    .rst_n (rst_n),
-    .d     (1'b0),
-    .q     (core_in_reset)
+    .rst_n (trst_n),
+    .d     (bist_run),
+    .q     (run_seen)
   );
 
-  // the request rises only with the handshake idle and stays up until the core answers
-  // or the run is lost
+  feb_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_refused_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (bist_refused),
+    .q     (refused_seen)
+  );
+
+  // the request rises only with the handshake idle and stays up until the run is done or lost
   always_comb begin
     if (test_mode) begin
       bist_req_next = 1'b0;
     end else if (bist_req) begin
-      bist_req_next = ctrl[0] || (busy && !result_taken && !lost);
+      bist_req_next = ctrl[0] || (busy && !lost);
     end else begin
-      bist_req_next = ctrl[0] && !ack_seen && !busy;
+      bist_req_next = ctrl[0] && !ack_seen && !run_seen && !refused_seen && !busy;
     end
   end
 
@@ -217,46 +232,74 @@ module feb_tap (
     end
   end
 
-  // run status; the result is taken one cycle before done rises, so that a core reset
-  // meeting the capture marks the run lost instead
+  // Run status. The run is lost when the core refuses the request, or when its run flag or its
+  // acknowledge falls before the result is confirmed; a core reset clears both at once. The
+  // result is taken when the acknowledge is seen, and done rises three tck edges later if the
+  // acknowledge is still seen, since a core reset just before the capture shows by then.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
       lost <= 1'b0;
       result_taken <= 1'b0;
+      started <= 1'b0;
+      confirm <= '0;
       fail_mask <= '0;
     end else if (run_start) begin
       busy <= 1'b1;
       done <= 1'b0;
       lost <= 1'b0;
       result_taken <= 1'b0;
+      started <= 1'b0;
+      confirm <= '0;
       fail_mask <= '0;
     end else if (busy) begin
-      if (core_in_reset) begin
-        lost <= 1'b1;
+      if (!lost) begin
+        if (run_seen) begin
+          started <= 1'b1;
+        end
+        if (refused_seen || (started && !run_seen) || (result_taken && !ack_seen)) begin
+          lost <= 1'b1;
+        end else if (ack_seen && !result_taken) begin
+          result_taken <= 1'b1;
+          fail_mask <= bist_result;
+        end else if (result_taken) begin
+          confirm <= confirm + 2'd1;
+          if (confirm == 2'd2) begin
+            done <= 1'b1;
+            busy <= 1'b0;
+          end
+        end
       end
-      if (!lost && !core_in_reset && ack_seen && !result_taken) begin
-        result_taken <= 1'b1;
-        fail_mask <= bist_result;
-      end
-      if (result_taken && !lost && !core_in_reset) begin
-        done <= 1'b1;
-        busy <= 1'b0;
-      end else if (!bist_req) begin
+      if (!bist_req) begin
         busy <= 1'b0;
       end
     end
   end
 
+`ifndef SYNTHESIS
+  // tck edges since trst_n, so that no assertion compares with a value from before the reset
+  logic a_edges;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      a_edges <= 1'b0;
+    end else begin
+      a_edges <= 1'b1;
+    end
+  end
+
   // handshake rules
   a_request_after_ack_low: assert property (@(posedge tck) disable iff (!trst_n)
-    $rose(bist_req) |-> !$past(ack_seen));
+    a_edges && $rose(bist_req) |-> !$past(ack_seen) && !$past(run_seen) && !$past(refused_seen));
   a_request_held: assert property (@(posedge tck) disable iff (!trst_n)
-    $fell(bist_req) |-> $past(!busy || result_taken || lost || test_mode));
+    a_edges && $fell(bist_req) |-> $past(!busy || lost || test_mode));
   a_background_stable: assert property (@(posedge tck) disable iff (!trst_n)
-    bist_req && $past(bist_req) |-> $stable(bist_background));
+    a_edges && bist_req && $past(bist_req) |-> $stable(bist_background));
   a_done_not_lost: assert property (@(posedge tck) disable iff (!trst_n)
     !(done && lost));
+  a_done_not_busy: assert property (@(posedge tck) disable iff (!trst_n)
+    !(done && busy));
+`endif
 
 endmodule

@@ -146,6 +146,7 @@ module fornax_feb #(
   logic [5:0]   reg_addr;
   logic [31:0]  reg_wdata;
   logic         reg_ack;
+  logic         reg_ready;
   logic [31:0]  reg_rdata;
   logic [3:0]   cfg_claim_tol;
   logic [3:0]   cfg_track_tol;
@@ -155,6 +156,8 @@ module fornax_feb #(
   logic        bist_req;
   logic        bist_background;
   logic        bist_ack;
+  logic        bist_run;
+  logic        bist_refused;
   logic [15:0] bist_result;
   logic        lane_bist_mode;
   logic        lane_bist_men;
@@ -575,7 +578,6 @@ module fornax_feb #(
   feb_ahb_port u_ahb_port (
     .hclk      (hclk),
     .hresetn   (hresetn),
-    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -595,6 +597,7 @@ module fornax_feb #(
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
+    .reg_ready (reg_ready),
     .reg_rdata (reg_rdata)
   );
 
@@ -609,6 +612,7 @@ module fornax_feb #(
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_ack           (reg_ack),
+    .reg_ready         (reg_ready),
     .reg_rdata         (reg_rdata),
     .cfg_claim_tol     (cfg_claim_tol),
     .cfg_track_tol     (cfg_track_tol),
@@ -631,12 +635,13 @@ module fornax_feb #(
     .tms             (tms),
     .tdi             (tdi),
     .test_mode       (test_mode),
-    .rst_n           (rst_n),
     .tdo             (tdo),
     .tdo_en          (tdo_en),
     .bist_req        (bist_req),
     .bist_background (bist_background),
     .bist_ack        (bist_ack),
+    .bist_run        (bist_run),
+    .bist_refused    (bist_refused),
     .bist_result     (bist_result)
   );
 
@@ -647,6 +652,8 @@ module fornax_feb #(
     .bist_req          (bist_req),
     .bist_background   (bist_background),
     .bist_ack          (bist_ack),
+    .bist_run          (bist_run),
+    .bist_refused      (bist_refused),
     .bist_result       (bist_result),
     .func_stop         (func_stop),
     .func_clear        (func_clear),

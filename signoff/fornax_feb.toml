@@ -57,8 +57,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # clock crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_port.reg_req", "u_core_regs.reg_ack", "u_tap.bist_req", "u_mbist.bist_ack"]
-reason = "four-phase requests and acknowledges of the register port (hclk and clk) and of the memory bist (tck and clk), each through a two-flop synchronizer"
+from = ["u_ahb_port.reg_req", "u_core_regs.reg_ack", "u_core_regs.req_armed", "u_tap.bist_req", "u_mbist.bist_ack", "u_mbist.bist_run", "u_mbist.bist_refused"]
+reason = "four-phase requests and acknowledges of the register port (hclk and clk) and of the memory bist (tck and clk), with the core's ready, run and refusal flags that the port and the tap follow in place of the core reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,8 +86,9 @@ reason = "the bist result is held stable with the acknowledge; the tap loads it 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset_sync.*"]
 modes = ["func", "mbist"]
-reason = "asserted at any time and released through the core's two-flop reset synchronizer; it also sets the core-in-reset flags of the register port and the tap"
+reason = "asserted at any time and released through the core's two-flop reset synchronizer, which is all that it reaches; the register port and the tap see the core's reset only through the core's synchronized flags"
 
 [[crossing]]
 scheme = "other"

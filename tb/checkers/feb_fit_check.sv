@@ -14,14 +14,25 @@ module feb_fit_check (
 
   initial $display("CHECKER %m");
 
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   // down first belongs to the first fitted down-chirp
   a_down_first_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    !context_load && down_mask_q != 2'd0 |=> $stable(down_first_q))
+    !context_load && down_mask_q != 2'd0 |=> a_edges == 3'd0 || $stable(down_first_q))
     else $error("ASSERT feb_fit_check: down_first_q changed to %h with down mask %b at %m",
       $sampled(down_first_q), $past(down_mask_q));
 
   a_head_loaded_at_finish: assert property (@(posedge clk) disable iff (!rst_n)
-    !final_finish |=> $stable(head_q))
+    !final_finish |=> a_edges == 3'd0 || $stable(head_q))
     else $error("ASSERT feb_fit_check: head_q changed to %h outside the final fit at %m",
       $sampled(head_q));
 

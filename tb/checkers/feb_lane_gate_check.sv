@@ -52,6 +52,17 @@ module feb_lane_gate_check (
     context_gate |-> context_pending_q || context_request)
     else $error("ASSERT feb_lane_gate_check: context gate open with no context read pending at %m");
 
+  // clk edges since the reset, so that no assertion compares with a value from before it
+  logic [2:0] a_edges;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_edges <= '0;
+    end else if (a_edges != 3'd7) begin
+      a_edges <= a_edges + 3'd1;
+    end
+  end
+
   // window memory reads as the macro sees them
   logic window_read;
   logic window_function_read;
@@ -60,7 +71,7 @@ module feb_lane_gate_check (
   assign window_read = window_bist_en ? (window_bist_men && window_bist_ren) : (window_men && window_ren);
 
   a_window_data_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    window_data_gate |-> $past(window_read))
+    a_edges >= 3'd1 && window_data_gate |-> $past(window_read))
     else $error("ASSERT feb_lane_gate_check: window data gate open without a read in the cycle before at %m");
 
   // the function reads the window memory only for the 512 samples of a dechirp
