@@ -563,8 +563,9 @@ running. They may rise in any order.
      - At any time. A two-flop synchronizer in ``clk`` releases the core on the second rising
        ``clk`` edge after the pin rises.
      - Clears the ring, dispatcher, lanes, claim table, result FIFO, counters and core registers,
-       with ``s_ready`` and ``m_valid`` low. A pending core register access ends with ERROR. A BIST
-       run in progress is lost, and a finished run's result is kept.
+       with ``s_ready`` and ``m_valid`` low. A pending core register access that the core has not
+       acknowledged ends with ERROR. A BIST run in progress is lost, and a finished run's result is
+       kept.
    * - ``hresetn``
      - 4 ``hclk`` periods, ``hclk`` running
      - Synchronously by the bus, at or after a rising ``hclk`` edge and at most 9 ns after it. A
@@ -574,15 +575,18 @@ running. They may rise in any order.
    * - ``trst_n``
      - 50 ns
      - With TMS high or TCK stopped. The controller moves on the first TCK edge after it rises.
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected and ``tdo_en`` low, and lowers the BIST
-       run request. A run in progress finishes in the core and its result is dropped.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and ``tdo_en`` low, clears MBIST_CTRL
+       and MBIST_STATUS, and lowers the BIST run request. A run in progress finishes in the core and
+       its result is dropped.
 
-A core register access ends with ERROR until two ``hclk`` edges after ``rst_n`` rises, also when it
-is the first transfer after ``hresetn`` rises together with ``rst_n``. The registers of the ``hclk``
-domain (``ID``, ``CORE_STATUS``) answer from the first transfer after ``hresetn`` rises.
+After ``rst_n`` rises, core register accesses end with ERROR for a few ``clk`` and ``hclk`` cycles
+(the interface's section Resets gives the edges), and ``CORE_STATUS[0]`` reads 1 until they are
+served. The registers of the ``hclk`` domain (``ID``, ``CORE_STATUS``) answer from
+the first transfer after ``hresetn`` rises.
 
 The test controls select the mode. Both are low in function, and the clock periods below (ns) are
-those that the constraints time.
+those that the constraints time. Each clock may run slower than its period here, because the
+crossings need no ratio between the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -707,9 +711,10 @@ Memory BIST
 The memory BIST controller runs March C- on all 16 memories at once at the core clock rate, and the
 TAP starts it and reads its result. A run needs the function mode (``test_mode`` and ``scan_en``
 low), ``clk`` running and ``rst_n`` released, because a run starts only once the core has seen the
-run request low since its own reset ended. A request written while the core is in reset is marked
-``lost`` and starts no run until it has been lowered. The run stops the function, so ``s_ready``
-and ``m_valid`` fall and the windows and estimates in the block are discarded.
+run request low since its own reset ended. A request raised while the core is in reset starts no
+run until it has been lowered. It reads ``busy`` until the core leaves reset, then ``busy`` and
+``lost``. The run stops the function, so ``s_ready`` and ``m_valid`` fall and the windows and
+estimates in the block are discarded. Core registers keep their values.
 
 1. Reset the TAP, with ``trst_n`` or five TCK cycles with TMS high. IDCODE is then selected, and it
    reads 0x1FEB_0001.
@@ -718,11 +723,12 @@ and ``m_valid`` fall and the windows and estimates in the block are discarded.
    (0 solid, 1 checkerboard), and bits 3:2 zero. Update-DR writes it, and the request follows on
    the next rising TCK edge. The core starts the run when the synchronized request arrives.
 4. Shift 1001 into the instruction register to select MBIST_STATUS, and read its 20 bits with a
-   Capture-DR and Shift-DR until ``done`` is set. ``busy`` alone (0x00004) is read while the run
-   goes on.
+   Capture-DR and Shift-DR until ``done`` or ``lost`` is set. ``busy`` alone (0x00004) is read while
+   the run goes on.
 5. Check the result. A pass reads 0x00001.
 6. Select MBIST_CTRL again and write it with bit 0 clear. The request must be lowered before the
-   next run, and the result stays readable in MBIST_STATUS until the next run starts.
+   next run, and the result stays readable in MBIST_STATUS until the next run starts. Clearing bit
+   0 during a run does not stop the run, and its result is reported.
 7. Repeat from step 2 with the other data background if both are wanted.
 8. Pulse ``rst_n`` and ``hresetn`` before the function is used.
 
@@ -734,19 +740,20 @@ and ``m_valid`` fall and the windows and estimates in the block are discarded.
      - Meaning
    * - 0
      - done
-     - The run finished and the result was taken. It stays set until the next run starts or
-       ``trst_n`` is asserted.
+     - The run finished, three TCK edges after the TAP took its result. It stays set until the next
+       run starts or ``trst_n`` is asserted.
    * - 1
      - fail
      - OR of the memory fail flags.
    * - 2
      - busy
-     - From the start of a run until its result arrives. After a lost run it stays until the
-       request is lowered.
+     - From the rise of the run request until ``done``. After a lost run it stays until
+       MBIST_CTRL[0] is cleared.
    * - 3
      - lost
-     - The core was reset during the run (or the request rose while it was in reset). A lost run
-       never reads as done, and its result is not valid.
+     - The core was reset during the run, or refused a request that rose while it was in reset. It
+       stays until the next run starts or ``trst_n`` is asserted. A core reset that meets the
+       return of a run's result leaves the run either lost or done, never both.
    * - 7:4
      - fail flags 0 to 3
      - Ring slots 0 to 3 (``u_ring.u_slot0`` to ``u_slot3``).
@@ -763,8 +770,10 @@ and ``m_valid`` fall and the windows and estimates in the block are discarded.
      - fail flags 13 to 15
      - ``u_lane3``, in the same order.
 
-A fail flag is set when any compare in that memory failed during the run. It is cleared when the
-next run starts.
+A fail flag is set when any compare in that memory failed during the run. ``fail`` and the fail
+flags read zero unless ``done`` is set, and MBIST_STATUS never reads ``done`` with ``busy`` or
+``lost``. MBIST_STATUS reads zero after ``trst_n``, and the flags are cleared when the next run
+starts.
 
 The March elements take 10 operations on each of the 512 words, so 5,120 core cycles. Around them
 the controller waits 16 cycles each to stop the function, to switch the ring slots' BIST ports on,
@@ -801,8 +810,9 @@ handed off as ``fornax_feb_tap_instructions.csv``.
    * - 1000
      - MBIST_CTRL
      - 4
-     - [0] run request. [1] data background, 0 solid, 1 checkerboard. [3:2] zero. Capture loads
-       the current value, and Update-DR writes it.
+     - [0] run request. [1] data background, 0 solid, 1 checkerboard. [3:2] read zero. Capture
+       loads the current value, and Update-DR writes it. Test-Logic-Reset, entered by ``trst_n`` or
+       by TMS, clears it.
    * - 1001
      - MBIST_STATUS
      - 20

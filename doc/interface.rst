@@ -128,7 +128,8 @@ tells the two beat kinds apart.
      - Packet tag, which is the claim-table entry index.
    * - 31:9
      - timestamp
-     - Sample time of the window's first sample, modulo 2^23.
+     - Sample time of the window's first sample, modulo 2^23. For a release, the sample time at
+       which it is sent.
    * - 8:0
      - coarse bin
      - The preamble detector's peak bin for this window.
@@ -183,7 +184,8 @@ accepted. A dropped header's samples are discarded without a further count.
      - dropped
      - ``DROP_START``
    * - start on a release-pending tag
-     - held: ``s_ready`` stays low until the entry is freed, then it is accepted
+     - held: the port takes the start and at most one more beat, then ``s_ready`` stays low until
+       the entry is freed, and the start is accepted then
      - 
    * - up-chirp, down-chirp or release on an active tag
      - accepted
@@ -207,7 +209,8 @@ Flow control
 
 ``s_ready`` may fall in any cycle. It is low while the core is in reset, while all four ring slots
 hold windows and a header is waiting, while a start waits for its release-pending entry, and from a
-memory BIST start until the function has been cleared after the run.
+memory BIST start until the function has been cleared after the run. Outside these cases it is low
+for at most one cycle at a time.
 
 Result stream
 -------------
@@ -262,17 +265,22 @@ gives none.
      - 
      - Zero.
 
-The result FIFO holds eight estimates. While it is full, lanes wait to return their windows.
+The result FIFO holds eight estimates. While it is full, a lane waits to return a window that gives
+an estimate, and other windows return.
 
 Registers
 ---------
 
 The block decodes ``haddr[7:2]`` while ``hsel`` is high. Only 32-bit accesses (``hsize`` = 2) are
 served. An access of another size, or to an address not in the table, ends with an ERROR response.
-A write to a read-only register is ignored and ends OKAY. Registers marked core live in the ``clk``
-domain and are reached through a request and acknowledge handshake, which adds wait states (about
-two ``clk`` and three ``hclk`` cycles each way). While the core is in reset, every access to a core
-register ends with an ERROR response and changes nothing.
+A write to a read-only register is ignored and ends OKAY. Bits outside the fields read as zero, and
+writes to them are ignored. Registers marked core live in the ``clk`` domain and are reached through
+a four-phase request and acknowledge handshake, which adds wait states. Each edge of the request
+reaches the core in about two ``clk`` cycles and each edge of the acknowledge returns in about three
+``hclk`` cycles, and after the acknowledge the port waits three ``hclk`` cycles more before it ends
+the transfer, so that a core reset that met the access shows. While the port sees the core not
+ready (``CORE_STATUS[0]`` high), every access to a core register ends with an ERROR response and
+changes nothing. `Resets`_ gives when that is.
 
 .. list-table::
    :header-rows: 1
@@ -295,20 +303,23 @@ register ends with an ERROR response and changes nothing.
      - RO
      - hclk
      - 
-     - [0] core in reset.
+     - [0] core in reset: 1 while the port sees the core not ready, and a core register access
+       then ends with ERROR (see `Resets`_).
    * - 0x08
      - ``CLAIM_TOL``
      - RW
      - core
      - 0x0000_0301
-     - [3:0] claim tolerance in bins (a candidate within it of another packet's claim is rejected).
+     - [3:0] claim tolerance in bins (a candidate ``c`` is rejected when another packet holds a
+       claim whose prediction is at most the claim tolerance from ``c``, measured as ``cdist``).
        [11:8] tracking tolerance in bins.
    * - 0x0C
      - ``CAND_MAX``
      - RW
      - core
      - 0x0000_0004
-     - [2:0] candidates tried per window, 1 to 4. 0 and values above 4 act as 4.
+     - [2:0] candidates tried per window, 1 to 4. 0 and values above 4 act as 4. Reads back as
+       written.
    * - 0x10
      - ``ENTRIES``
      - RO
@@ -382,15 +393,17 @@ Accesses that meet
    * - Start on a tag whose release is pending
      - The start waits at the input with ``s_ready`` low until the entry is freed.
    * - AHB access to a core register during a core reset
-     - ERROR response, no change. An access whose handshake is cut by a core reset also ends with
-       ERROR. A write that the core has already acknowledged has taken effect.
+     - ERROR response, no change. An access that the reset meets before the core has acknowledged
+       it also ends with ERROR. An access that the reset meets after the core has acknowledged it
+       may end either way, and a read that ends OKAY returns the value from before the reset. A
+       write that the core has acknowledged has taken effect.
    * - AHB reset during a core register access
      - The access is abandoned. A write reaches the core completely or not at all.
    * - Memory BIST start during traffic
      - The function is stopped: ``s_ready`` and ``m_valid`` fall (a result beat on offer is
        withdrawn), windows being written or processed are lost, and estimates not yet delivered are
-       discarded. After the run the ring, lanes, claim table and
-       result FIFO are cleared, then ``s_ready`` may rise again.
+       discarded. After the run the ring, lanes, claim table and result FIFO are cleared, then
+       ``s_ready`` may rise again. Core registers keep their values through a run.
    * - Register write while a lane uses the setting
      - The setting is read by each claim or window as it starts, so the order is free.
 
@@ -416,12 +429,13 @@ the falling edge of TCK.
      - 32 bits, 0x1FEB_0001 (version 1, part 0xFEB0, manufacturer field zero, bit 0 one).
    * - 1000
      - MBIST_CTRL
-     - 4 bits. [0] run request. [1] data background: 0 solid, 1 checkerboard. [3:2] zero. Capture
-       loads the current value, Update-DR writes it.
+     - 4 bits. [0] run request. [1] data background: 0 solid, 1 checkerboard. [3:2] read zero.
+       Capture loads the current value, Update-DR writes it. Test-Logic-Reset, entered by ``trst_n``
+       or by TMS, clears MBIST_CTRL.
    * - 1001
      - MBIST_STATUS
      - 20 bits, captured, read only. [0] done. [1] fail. [2] busy. [3] lost. [19:4] fail flag per
-       memory.
+       memory. [1] and [19:4] read zero unless done is set.
    * - 1111 and every other code
      - BYPASS
      - 1 bit, captures 0.
@@ -429,13 +443,22 @@ the falling edge of TCK.
 The instruction register and MBIST_CTRL are written on the rising TCK edge that leaves Update-IR or
 Update-DR. The run request to the core is a register of its own, which follows MBIST_CTRL[0] on the
 next rising TCK edge, so it rises about one and a half TCK periods after the falling edge in
-Update-DR. A run starts when the run request rises, and only if the core has seen the request low
-since its own reset ended. A request that rises while the core is in reset therefore starts no run
-until it has been lowered; the TAP marks it ``lost``. ``busy`` is high from then until the result arrives. ``done`` rises with the result and
-stays until the next run starts. ``fail`` is the OR of the memory flags. ``lost`` rises when the core
-is reset during a run; such a run never reads as done. The request must be lowered before the next
-run. Memory flags 0 to 3 are the ring slots 0 to 3, and flag ``4 + 3n + m`` is lane ``n``'s memory
-``m`` (0 window, 1 bank 0, 2 bank 1).
+Update-DR. It rises only once the core has ended its previous handshake, so a request written while
+an earlier run still finishes in the core (after ``trst_n``) rises once that run has ended. A run
+starts when the run request rises, and only if the core has seen the request low since its own reset
+ended. ``busy`` rises with the request. The TAP takes the result when it sees the core's
+acknowledge, and three TCK edges later ``done`` rises and ``busy`` falls. ``done`` stays until the
+next run starts. ``fail`` is the OR of the memory flags.
+
+A request that rises while the core is in reset starts no run until it has been lowered. It reads
+``busy`` until the core leaves reset, then ``busy`` and ``lost``. ``lost`` also rises when the core
+is reset during a run, and a core reset that meets the return of a run's result leaves the run
+either lost or done, never both. ``lost`` stays until the next run starts, and ``busy`` stays with
+it until MBIST_CTRL[0] is cleared. MBIST_STATUS never reads ``done`` together with ``lost`` or
+``busy``. The request is held until the run is done or lost, so clearing MBIST_CTRL[0] during a run
+does not stop the run, and its result is reported. The request must be lowered before the next run.
+Memory flags 0 to 3 are the ring slots 0 to 3, and flag ``4 + 3n + m`` is lane ``n``'s memory ``m``
+(0 window, 1 bank 0, 2 bank 1).
 
 Resets
 ------
@@ -448,9 +471,14 @@ completes as it would at any later time. The TAP flops take ``trst_n`` directly,
 moves on the first TCK edge after it rises.
 
 ``rst_n`` is released through a two-flop synchronizer in ``clk``, so the core leaves reset on the
-second rising ``clk`` edge after the pin rises. Until then ``s_ready`` and ``m_valid`` stay low. A
-core register access ends with ERROR until two ``hclk`` edges after ``rst_n`` rises, also when it
-is the first transfer after ``hresetn`` rises together with ``rst_n``.
+second rising ``clk`` edge after the pin rises (the third if the synchronizer's first flop resolves
+late). Until then ``s_ready`` and ``m_valid`` stay low. The core is ready for register accesses
+after the fifth rising ``clk`` edge after ``rst_n`` rises (the sixth with a late first flop).
+Counting rising ``hclk`` edges after that ``clk`` edge, a core register access whose address phase
+is sampled at the first or second ends with ERROR, one at the third may end either way, and from
+the fourth an access is served. This holds also for the first transfer after ``hresetn`` rises
+together with ``rst_n``. After ``rst_n`` falls, the port sees the core not ready two or three
+``hclk`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -461,16 +489,17 @@ is the first transfer after ``hresetn`` rises together with ``rst_n``.
    * - ``rst_n``
      - 4 ``clk`` periods, with ``clk`` running
      - Clears the ring, dispatcher, lanes, claim table, result FIFO, counters and core registers.
-       ``s_ready`` and ``m_valid`` are low. A pending core register access ends with ERROR. A
-       memory BIST run in progress is lost (``lost`` set, ``busy`` stays until the request is
-       lowered). The BIST result of a finished run is kept.
+       ``s_ready`` and ``m_valid`` are low. A pending core register access ends as given under
+       `Accesses that meet`_. A memory BIST run in progress is lost (``lost`` set, ``busy`` stays
+       until MBIST_CTRL[0] is cleared). The BIST result of a finished run is kept.
    * - ``hresetn``
      - 4 ``hclk`` periods, with ``hclk`` running
      - Clears the AHB slave. ``hreadyout`` is high and ``hresp`` OKAY. A pending core register
        access is abandoned. Core registers keep their values.
    * - ``trst_n``
      - 50 ns
-     - TAP in Test-Logic-Reset, instruction IDCODE, ``tdo_en`` low. A BIST run request is lowered;
-       a run in progress finishes in the core and its result is dropped.
+     - TAP in Test-Logic-Reset, instruction IDCODE, ``tdo_en`` low. Clears MBIST_CTRL and
+       MBIST_STATUS, which reads zero. The BIST run request is lowered, and a run in progress
+       finishes in the core and its result is dropped.
 
 After scan or memory BIST, ``rst_n`` and ``hresetn`` must be pulsed before the function is used.

@@ -207,19 +207,20 @@ down-chirp tone by ``-d`` bins.
 
 * Tracking: if ``A`` holds a claim of kind ``K``, ``cdist(c, predicted)`` must be at most the
   tracking tolerance; otherwise ``cdist(c, h)`` must be.
-* Conflict: the request is rejected if any other entry ``E`` that is active or release-pending
-  holds a claim of kind ``K`` whose prediction lies within the claim tolerance of ``c``, and
-  the window overlaps ``E``'s preamble section of kind ``K``. The up-chirp section starts at
-  ``ts0`` and is 4096 samples long, the down-chirp section starts at ``ts0 + 4096`` and is 1024
-  long. With ``d`` the signed 23-bit value of ``t - start``, the window overlaps when
-  ``-512 < d < length``.
+* Conflict: the request is rejected if any other entry ``E`` that is active or release-pending holds
+  a claim of kind ``K`` whose prediction is at most the claim tolerance from ``c`` (``cdist``), and
+  the window overlaps ``E``'s preamble section of kind ``K``. The up-chirp section starts at ``ts0``
+  and is 4096 samples long, the down-chirp section starts at ``ts0 + 4096`` and is 1024 long. With
+  ``d`` the signed 23-bit value of ``t - start``, the window overlaps when ``-512 < d < length``.
 * A request that passes both is granted, and the claim of kind ``K`` of ``A`` becomes ``(c, t)``.
 
 Requests from the four lanes are served one per cycle, round robin, and a grant written in one cycle
-is seen by the request compared in the next. A background sweep visits one entry per cycle and
-clears a claim whose section ended at least 2^20 samples before the newest accepted header's
-timestamp, so that no claim lives until the 23-bit timestamp wraps. Accepted headers' timestamps
-must advance by less than 2^21 between two headers.
+is seen by the request compared in the next. In every cycle the claims of every entry are compared
+with the newest accepted header's timestamp (of a start, window or release header). A claim's age
+is that timestamp less the end of the claim's section, modulo 2^23, and a claim whose age lies from
+2^20 to 7 x 2^20 - 1 is cleared. Accepted headers' timestamps must advance by less than 2^21
+between two headers, so no step passes over that range, and no claim lives until the 23-bit
+timestamp wraps, however close the headers are.
 
 A context read returns the context with ``ts0``. A context return writes the context fields, and
 decrements the window count; it never changes the entry's state. A release-pending entry with a
@@ -365,20 +366,31 @@ Clocks, resets and crossings
      - 50 ns
      - TAP controller and its registers
 
-The three clocks are asynchronous to each other. ``rst_n`` is asserted asynchronously and released
-through a two-flop synchronizer, which ``test_mode`` bypasses. ``hresetn`` is asserted
-asynchronously and released on a rising ``hclk`` edge by the bus, as AHB-Lite gives it, and is
-timed as an ``hclk`` input, so the register port's flops take it directly and serve a transfer in
-the first ``hclk`` cycle after it rises. The TAP flops take ``trst_n`` directly, so the controller
-moves on the first TCK edge after ``trst_n`` rises.
+The three clocks are asynchronous to each other. Each may run slower than its period in the table,
+because the crossings below need no ratio between the clocks. ``rst_n`` is asserted asynchronously
+and released through a two-flop synchronizer, which ``test_mode`` bypasses. ``hresetn`` is asserted
+asynchronously and released on a rising ``hclk`` edge by the bus, as AHB-Lite gives it, and is timed
+as an ``hclk`` input, so the register port's flops take it directly and serve a transfer in the
+first ``hclk`` cycle after it rises. The TAP flops take ``trst_n`` directly, so the controller moves
+on the first TCK edge after ``trst_n`` rises.
 
 Register accesses from ``hclk`` to core registers use a four-phase request and acknowledge with the
 address, data and direction held in registers that are loaded, never reset. The core side acts on a
-request only after it has seen the request low since its own reset. A flag that is set at once by
-the core reset and released through a synchronizer in ``hclk`` makes every core register access end
-with ERROR while the core is in reset. The BIST request from ``tck`` to ``clk`` is a four-phase
-level handshake under the same rule, and the result returns with the acknowledge, held stable. The
-BIST settings are captured in ``clk`` when a run starts.
+request only after it has seen the request low since its own reset, and shows that it has with a
+ready flag, which the core reset clears at once. The flag reaches ``hclk`` through a two-flop
+synchronizer without reset, so ``hresetn`` alone leaves it as it is. The register port raises a
+request only while it sees the core ready, and ends every core register access with ERROR while it
+does not. After the acknowledge it holds the request for three ``hclk`` cycles, within which a core
+reset that met the access shows through the synchronizer, and only then ends the transfer OKAY. The
+register port has no input from ``rst_n``.
+
+The BIST request from ``tck`` to ``clk`` is a four-phase level handshake under the same rule, and
+the result returns with the acknowledge, held stable. The core also returns a run flag, high from
+the start of a run until it sees the request low after it, and a refusal flag, high while it holds a
+request that rose before it had seen the request low since its reset. The three flags reach ``tck``
+through two-flop synchronizers that ``trst_n`` sets, and the TAP raises a request only while it sees
+all three low. The TAP has no input from ``rst_n``, so its ``lost`` and ``done`` follow what the
+core did. The BIST settings are captured in ``clk`` when a run starts.
 
 Synchronizers (``feb_sync``), reset synchronizers (``feb_reset_sync``) and the SRAMs
 (``feb_sram_1p``, ``feb_sram_2p``) are instantiated only through their wrapper modules, and so is
@@ -514,8 +526,8 @@ Top
 
 Not gated at the top: the dispatcher (its exact enable is its deepest path, and a shallow superset
 is open in most cycles, since the ring mostly holds windows waiting for a lane), the claim table's
-per-entry state and counts (the sweep visits each entry once in 13 cycles), and control registers
-of fewer than 8 flops.
+per-entry state, counts and claim flags (the expiry compares every entry with the newest timestamp
+in every cycle), and control registers of fewer than 8 flops.
 
 The ring memories' enables are asserted only in a cycle that reads or writes: port A's only by a
 registered sample write or a BIST write, port B's only by a registered read of a burst to a lane or
