@@ -270,6 +270,7 @@ PENDING = "release-pending"
 
 SECTIONS = {CLAIM_UP: (0, 4096), CLAIM_DOWN: (4096, 1024)}
 SWEEP_AGE = 1 << 20
+SWEEP_LIMIT = 7 << 20
 
 
 def cdist(x, y):
@@ -360,7 +361,7 @@ class ClaimTable:
             claims = list(entry.claims)
             for kind, (offset, length) in SECTIONS.items():
                 end = entry.ts0 + offset + length
-                if claims[kind] is not None and signed(newest - end, 23) >= SWEEP_AGE:
+                if claims[kind] is not None and SWEEP_AGE <= (newest - end) & TS_MASK < SWEEP_LIMIT:
                     claims[kind] = None
             entry.claims = tuple(claims)
 

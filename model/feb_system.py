@@ -4,9 +4,9 @@ The model applies the header checks of the sample stream beat by beat, then runs
 window through the lane arithmetic and the claim table, one window at a time. It gives the
 counters and the estimates that the top must produce for a stream, but no cycle timing: the
 ring slots, dispatch to lanes, back-pressure, the four-lane round robin of the claim port, the
-result FIFO and the one-entry-per-cycle expiry sweep are not modelled. A window is processed as
-if it were finished at once, in arrival order unless a schedule says otherwise, and the sweep
-visits every entry before each event.
+result FIFO and the idle time between beats are not modelled. A window is processed as if it were
+finished at once, in arrival order unless a schedule says otherwise, and the expiry sweep checks
+every entry before each event instead of in every cycle.
 
 Because the lanes run in parallel, windows of different packets may claim in another order in
 the hardware. ``run`` therefore takes a schedule that delays windows, and ``order_variants``
@@ -134,18 +134,20 @@ def ingest(beats, entries=13):
     return Ingest(events, counters, windows)
 
 
-def schedule(events, delays=None):
+def schedule(events, delays=None, pauses=()):
     """Processing order of the events: each complete window moved later by its delay (beats),
-    kept in order within its tag and before the next start on that tag."""
+    kept in order within its tag, before the next start on that tag and before the next pause
+    of the stream."""
     keys = []
     for index, event in enumerate(events):
         key = event.position
         if event.kind == "complete" and delays is not None:
-            limit = next((later.position for later in events[index + 1:]
-                          if later.kind == "start" and later.tag == event.tag), None)
+            limits = [later.position for later in events[index + 1:]
+                      if later.kind == "start" and later.tag == event.tag][:1]
+            limits += [pause for pause in pauses if pause > event.position][:1]
             key = event.position + delays[event.window.number]
-            if limit is not None:
-                key = min(key, limit - 0.5)
+            if limits:
+                key = min([key] + [limit - 0.5 for limit in limits])
         keys.append((key, index))
 
     order = [index for _, index in sorted(keys)]
@@ -180,7 +182,7 @@ class System:
             self.lanes[key] = analyse_window(window.samples, window.kind)
         return self.lanes[key]
 
-    def run(self, beats, delays=None):
+    def run(self, beats, delays=None, pauses=()):
         front = ingest(beats, self.entries)
         table = ClaimTable(self.entries, self.claim_tol, self.track_tol)
         counters = dict(front.counters)
@@ -188,7 +190,7 @@ class System:
         results = []
         newest = None
 
-        for index in schedule(front.events, delays):
+        for index in schedule(front.events, delays, pauses):
             event = front.events[index]
             if event.kind in ("start", "open", "release"):
                 newest = event.ts

@@ -30,6 +30,7 @@ class Case:
     checks: list = field(default_factory=list)
     mutants: list = field(default_factory=list)
     notes: list = field(default_factory=list)
+    pauses: list = field(default_factory=list)
 
     def window(self, packet, k, kind=None, ts=None, coarse=None, samples=SYMBOL, tag=None):
         ts = packet.window_ts(k) if ts is None else ts
@@ -42,6 +43,12 @@ class Case:
 
     def release(self, tag, ts):
         self.beats.append(header_beat(KIND_RELEASE, tag, ts, 0))
+
+    def header(self, kind, tag, ts, coarse=0):
+        self.beats.append(header_beat(kind, tag, ts, coarse))
+
+    def pause(self):
+        self.pauses.append(len(self.beats))
 
     def stray(self, count, ts):
         for i, q in self.scene.samples(ts)[:count]:
@@ -447,6 +454,96 @@ def claim_expiry():
     return case
 
 
+def one_entry_sweep(self, newest):
+    index = getattr(self, "sweep_index", 0)
+    saved = self.entries
+    self.entries = [saved[index]]
+    with mock.patch.object(feb_model, "SWEEP_LIMIT", 4 << 20):
+        SWEEP(self, newest)
+    self.entries = saved
+    self.sweep_index = (index + 1) % len(saved)
+
+
+SWEEP = ClaimTable.sweep
+
+
+def claim_burst():
+    case = Case("claim_burst", "Stale claims after a burst of empty starts", Scene([], noise=100, seed=21))
+    base = 300000
+    e = packet(case, "E", tag=0, ts0=base, freq=60.0, delay=20)
+    f = packet(case, "F", tag=6, ts0=base + (1 << 23) + 100, freq=60.0, delay=120)
+    case.window(e, 0)
+    case.window(e, 8)
+    case.pause()
+    h0 = base + 4096 + (1 << 20) - 1
+    case.header(KIND_START, 1, h0)
+    case.pause()
+    step = (1 << 21) - 1
+    for tag, ts in ((2, h0 + step), (3, h0 + 2 * step), (4, h0 + 3 * step), (5, base + (1 << 23) + 50)):
+        case.header(KIND_START, tag, ts)
+    for k in (0, 8, 9):
+        case.window(f, k)
+    last = f.window_ts(9) + SYMBOL
+    for tag in range(1, 7):
+        case.release(tag, last + tag)
+    case.release(0, last + 7)
+    case.checks = [masks("F", 0, 0x01, 3), counted(DROP_SHORT=5, WINDOWS=5, ESTIMATES=1)]
+    case.mutants = [("no expiry sweep", [(ClaimTable, "sweep", no_sweep)], {}),
+                    ("one entry swept at each event, at ages from 2^20 to 2^22 - 1",
+                     [(ClaimTable, "sweep", one_entry_sweep)], {})]
+    case.notes = [
+        "E (tag 0) sends its start window and its first down-chirp window only, and stays active. "
+        "After a pause, a start header without samples on tag 1 takes the timestamp to 2^20 - 1 "
+        "samples past the end of E's up-chirp section, and after another pause four such headers on "
+        "tags 2 to 5 follow back to back, stepping by 2^21 - 1 and then to 50 samples past E's start "
+        "modulo 2^23. From the first of the four, E's claims are over 2^20 samples old, and the last "
+        "takes the timestamp past E's start again. F (tag 6) starts 100 samples after E's start modulo 2^23, with its tones where "
+        "E's claims predict them, so its windows are granted only because the sweep has cleared "
+        "them: up mask 0x01 and down mask 3. Every start without samples counts in DROP_SHORT.",
+    ]
+    return case
+
+
+def claim_burst_spread():
+    case = Case("claim_burst_spread", "The burst of claim_burst over four stale packets",
+                Scene([], noise=100, seed=22))
+    base = 400000
+    stale = [packet(case, f"E{number}", tag=tag, ts0=base + 64 * number, freq=60.0 + 100 * number, delay=20)
+             for number, tag in enumerate((0, 3, 6, 9))]
+    late = [packet(case, f"F{number}", tag=tag, ts0=item.ts0 + (1 << 23) + 100, freq=item.freq, delay=120)
+            for number, (tag, item) in enumerate(zip((8, 10, 11, 12), stale))]
+    for k in (0, 8):
+        for item in stale:
+            case.window(item, k)
+    case.pause()
+    h0 = base + 4096 + (1 << 20) - 1
+    case.header(KIND_START, 1, h0)
+    case.pause()
+    step = (1 << 21) - 1
+    for tag, ts in ((2, h0 + step), (4, h0 + 2 * step), (5, h0 + 3 * step), (7, base + (1 << 23) + 50)):
+        case.header(KIND_START, tag, ts)
+    for k in (0, 8, 9):
+        for item in late:
+            case.window(item, k)
+    last = late[-1].window_ts(9) + SYMBOL
+    for number, tag in enumerate((1, 2, 4, 5, 7, 8, 10, 11, 12, 0, 3, 6, 9)):
+        case.release(tag, last + number)
+    case.checks = [masks(f"F{number}", 0, 0x01, 3) for number in range(4)]
+    case.checks.append(counted(DROP_SHORT=5, WINDOWS=20, ESTIMATES=4))
+    case.mutants = [("no expiry sweep", [(ClaimTable, "sweep", no_sweep)], {}),
+                    ("one entry swept at each event, at ages from 2^20 to 2^22 - 1",
+                     [(ClaimTable, "sweep", one_entry_sweep)], {})]
+    case.notes = [
+        "E0 to E3 on tags 0, 3, 6 and 9 each send a start window and a first down-chirp window, and "
+        "the empty starts of claim_burst follow on tags 1, 2, 4, 5 and 7. F0 to F3 on tags 8, 10, 11 "
+        "and 12 each start 100 samples after their E modulo 2^23, where its claims predict their "
+        "tones. The stale claims lie in entries three apart, so that every one of them must be "
+        "cleared within the few cycles in which the burst passes, whatever entry a sweep would visit "
+        "first.",
+    ]
+    return case
+
+
 def first_entries_only(self, tag, kind, ts, coarse, cand):
     saved = self.entries
     self.entries = saved[:8] + [Entry() for _ in saved[8:]]
@@ -502,7 +599,7 @@ def full_table():
 
 
 BUILDERS = [workload, collide_down, strong_late, half_bin, slot_order, malformed, early_release,
-            missing_up, claim_expiry, full_table]
+            missing_up, claim_expiry, claim_burst, claim_burst_spread, full_table]
 
 
 # files
@@ -528,7 +625,7 @@ def check_case(case, system=None):
     run = system.run(case.beats)
     reference = outcome(run)
     for number, delays in enumerate(order_variants(case.beats, ENTRIES)):
-        other = outcome(system.run(case.beats, delays))
+        other = outcome(system.run(case.beats, delays, case.pauses))
         assert other == reference, f"{case.name}: outcome changes with claim order {number}"
     for check in case.checks:
         check(case, run)
@@ -554,6 +651,16 @@ def write_case(case, run):
     write_lines(folder / "expected.hex", expected)
     meta = [len(case.beats), len(run.estimates)] + [run.counters[name] for name in COUNTERS]
     write_lines(folder / "meta.hex", [f"{value:08x}" for value in meta])
+    pauses = folder / "pauses.hex"
+    if case.pauses:
+        write_lines(pauses, [f"{index:08x}{returned_before(case, index):08x}" for index in case.pauses])
+    elif pauses.exists():
+        pauses.unlink()
+
+
+def returned_before(case, index):
+    return sum(1 for event in ingest(case.beats, ENTRIES).events
+               if event.kind == "complete" and event.position < index)
 
 
 def pair(value):
@@ -606,12 +713,15 @@ def write_readme(done):
         ["stream.hex", "One 40-bit stream beat a line (10 hex digits), in stream order."],
         ["expected.hex", "One estimate a line (32 hex digits): beat 0 then beat 1. Match on tag and ts0."],
         ["meta.hex", "Beats, estimates, then DROP_TAG to ESTIMATES after the stream (8 hex digits)."],
+        ["pauses.hex", "Pauses of the stream: beat number, then WINDOWS before it (8 hex digits each)."],
     ])
     lines += paragraph(
         "The counters in ``meta.hex`` follow the order of the register map: ``DROP_TAG``, "
         "``DROP_START``, ``DROP_INACTIVE``, ``DROP_SHORT``, ``DROP_LONG``, ``WINDOWS`` and "
         f"``ESTIMATES``. Every case runs with ``CLAIM_ENTRIES`` = {ENTRIES} and the register defaults "
-        "(``CLAIM_TOL`` = 0x301, ``CAND_MAX`` = 4).")
+        "(``CLAIM_TOL`` = 0x301, ``CAND_MAX`` = 4). At a pause the testbench stops the stream before "
+        "the beat given, waits until ``WINDOWS`` reaches the count given, and then leaves the stream "
+        "idle for 500 cycles.")
     lines += paragraph(
         "The outcome of every case is the same for any order in which windows of different packets "
         "claim, within a reordering of up to twelve windows. The generator checks this by running the "

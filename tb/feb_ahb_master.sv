@@ -30,6 +30,7 @@ module feb_ahb_master (
   logic [31:0] result_rdata   [DEPTH];
   int          result_status  [DEPTH];
   int          result_waits   [DEPTH];
+  realtime     result_sampled [DEPTH];
   int          request_count = 0;
 
   bit busy = 0;
@@ -38,6 +39,7 @@ module feb_ahb_master (
   int address_count = 0;
   int transfer_count = 0;
   realtime address_time = 0;
+  realtime sampled_time = 0;
 
   initial begin
     drive_idle();
@@ -120,9 +122,10 @@ module feb_ahb_master (
 
     reset_seen = 0;
     for (int i = 0; i < request_count; i++) begin
-      result_status[i] = AHB_ABANDONED;
-      result_waits[i]  = 0;
-      result_rdata[i]  = 'x;
+      result_status[i]  = AHB_ABANDONED;
+      result_waits[i]   = 0;
+      result_rdata[i]   = 'x;
+      result_sampled[i] = 0;
     end
     next_address  = 0;
     data_phase    = -1;
@@ -200,6 +203,7 @@ module feb_ahb_master (
         end
         if (next_address < request_count) begin
           data_phase = next_address;
+          result_sampled[next_address] = $realtime;
           next_address++;
         end else begin
           data_phase = -1;
@@ -222,9 +226,10 @@ module feb_ahb_master (
     acquire();
     add(1'b1, write, addr, size, wdata);
     execute();
-    rdata  = result_rdata[0];
-    status = result_status[0];
-    waits  = result_waits[0];
+    rdata        = result_rdata[0];
+    status       = result_status[0];
+    waits        = result_waits[0];
+    sampled_time = result_sampled[0];
   endtask
 
   task automatic read(input logic [31:0] addr, output logic [31:0] data, output int status);

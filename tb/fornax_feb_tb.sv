@@ -6,6 +6,9 @@ module fornax_feb_tb;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD  = 50.0;
+  localparam real CLK_START   = 3.0;
+  localparam real HCLK_START  = 7.0;
+  localparam real TCK_START   = 13.0;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -34,7 +37,7 @@ module fornax_feb_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    #3;
+    #(CLK_START);
     forever begin
       clk = 1'b1;
       #(clk_period / 2.0);
@@ -44,7 +47,7 @@ module fornax_feb_tb;
   end
 
   initial begin
-    #7;
+    #(HCLK_START);
     forever begin
       hclk = 1'b1;
       #(HCLK_PERIOD / 2.0);
@@ -54,7 +57,7 @@ module fornax_feb_tb;
   end
 
   initial begin
-    #13;
+    #(TCK_START);
     forever begin
       tck = tck_enable;
       #(TCK_PERIOD / 2.0);
@@ -298,6 +301,95 @@ module fornax_feb_tb;
     fail("CORE_STATUS still shows the core in reset after 40 reads");
   endtask
 
+  // the register port's view of the core after rst_n rises
+  localparam int CORE_ERROR  = 0;
+  localparam int CORE_EITHER = 1;
+  localparam int CORE_SERVED = 2;
+
+  realtime core_fall_time    = 0;
+  realtime core_release_time = 0;
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+  end
+
+  function automatic realtime edge_after(input realtime after, input real start, input real period);
+    return start + ($floor((after - start) / period) + 1.0) * period;
+  endfunction
+
+  // the core is ready after the fifth rising clk edge after rst_n rises (the sixth if the reset
+  // synchronizer resolves late); an access sampled on the first or second hclk edge after that
+  // ends with ERROR, and one from the fourth is served
+  function automatic int core_access_outcome(input realtime sampled);
+    realtime first_edge;
+    realtime error_until;
+    realtime served_from;
+    if (core_fall_time > core_release_time || sampled < core_release_time) begin
+      return CORE_ERROR;
+    end
+    first_edge  = edge_after(core_release_time, CLK_START, clk_period);
+    error_until = edge_after(first_edge + 4.0 * clk_period, HCLK_START, HCLK_PERIOD) + HCLK_PERIOD;
+    served_from = edge_after(first_edge + 5.0 * clk_period, HCLK_START, HCLK_PERIOD) + 3.0 * HCLK_PERIOD;
+    if (sampled < error_until + 0.01) begin
+      return CORE_ERROR;
+    end
+    if (sampled > served_from - 0.01) begin
+      return CORE_SERVED;
+    end
+    return CORE_EITHER;
+  endfunction
+
+  function automatic bit outcome_allows(input int outcome, input int status);
+    case (outcome)
+      CORE_ERROR:  return status == AHB_ERROR;
+      CORE_SERVED: return status == AHB_OKAY;
+      default:     return status == AHB_ERROR || status == AHB_OKAY;
+    endcase
+  endfunction
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      CORE_ERROR:  return "ERROR";
+      CORE_SERVED: return "OKAY";
+      default:     return "OKAY or ERROR";
+    endcase
+  endfunction
+
+  // core register reads from the first free hclk cycle after rst_n rises until one is served;
+  // each ends as the port's view of the core allows and a served read returns the reset value
+  task automatic reads_after_core_reset(input logic [31:0] addr, input logic [31:0] reset_value,
+                                        input string when);
+    logic [31:0] data;
+    int          status;
+    int          waits;
+    int          outcome;
+    int          refused;
+
+    refused = 0;
+    for (int i = 0; i < 20; i++) begin
+      u_ahb.access(1'b0, addr, 3'd2, 32'h0, data, status, waits);
+      outcome = core_access_outcome(u_ahb.sampled_time);
+      if (!outcome_allows(outcome, status)) begin
+        fail($sformatf("read of %s taken %0.1f ns after rst_n rose (%s): expected %s, seen %s",
+                       register_name(addr), u_ahb.sampled_time - core_release_time, when,
+                       outcome_name(outcome), status_name(status)));
+      end
+      if (status == AHB_OKAY) begin
+        if (data !== reset_value) begin
+          fail($sformatf("read of %s after rst_n (%s): 0x%08h, expected 0x%08h", register_name(addr), when,
+                         data, reset_value));
+        end
+        return;
+      end
+      refused++;
+    end
+    fail($sformatf("read of %s after rst_n (%s): still ERROR after %0d reads", register_name(addr), when, refused));
+  endtask
+
   // resets at their minimum lengths
   task automatic pulse_rst_n();
     rst_n = 1'b0;
@@ -499,8 +591,13 @@ module fornax_feb_tb;
   endtask
 
   // case files
+  localparam int MAX_PAUSES   = 8;
+  localparam int PAUSE_CYCLES = 500;
+
   logic [31:0] meta [9];
   bit          parse_agrees;
+  logic [63:0] pauses [MAX_PAUSES];
+  int          pause_count;
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -543,6 +640,17 @@ module fornax_feb_tb;
     end
     u_stream.load({directory, "/stream.hex"}, meta[META_BEATS]);
     u_results.load({directory, "/expected.hex"}, meta[META_ESTIMATES]);
+    // all ones marks the end, since a two-state simulator reads no X
+    pause_count = 0;
+    if (file_exists({directory, "/pauses.hex"})) begin
+      for (int i = 0; i < MAX_PAUSES; i++) begin
+        pauses[i] = '1;
+      end
+      $readmemh({directory, "/pauses.hex"}, pauses);
+      while (pause_count < MAX_PAUSES && pauses[pause_count] !== '1) begin
+        pause_count++;
+      end
+    end
 
     // the bench's own reading of the header checks, against the model's
     parsed = '{u_stream.parsed_drop_tag, u_stream.parsed_drop_start, u_stream.parsed_drop_inactive,
@@ -749,6 +857,54 @@ module fornax_feb_tb;
              u_stream.fewest_free_at, CLAIM_ENTRIES - u_stream.fewest_free, CLAIM_ENTRIES);
   endtask
 
+  // a case whose stream pauses: before each pause beat, the stream stops until WINDOWS has
+  // reached the given count, then stays idle for PAUSE_CYCLES
+  task automatic send_with_pauses();
+    logic [31:0] returned;
+    int          first;
+
+    first = 0;
+    for (int i = 0; i < pause_count; i++) begin
+      u_stream.send(first, int'(pauses[i][63:32]));
+      returned = 0;
+      for (int poll = 0; poll < 40 && returned != pauses[i][31:0]; poll++) begin
+        repeat (500) @(posedge clk);
+        read_okay(REG_WINDOWS, returned);
+      end
+      if (returned != pauses[i][31:0]) begin
+        fail($sformatf("pause before beat %0d: WINDOWS is %0d, expected %0d", pauses[i][63:32], returned,
+                       pauses[i][31:0]));
+      end
+      repeat (PAUSE_CYCLES) @(posedge clk);
+      first = int'(pauses[i][63:32]);
+    end
+    u_stream.send(first, u_stream.beat_count);
+  endtask
+
+  // a second case after a core reset, sent with its pauses and no gaps between beats
+  task automatic test_paused_case(input string name, input int ready_mode, input int stall);
+    bit ok;
+    watchdog_ns = $realtime + 2.0e6;
+    pulse_rst_n();
+    wait_core_ready();
+    expect_core_cleared();
+    load_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    if (pause_count == 0) begin
+      fail($sformatf("case %s: no pauses.hex", name));
+    end
+    $display("case %s: %0d pauses, no s_valid gaps, m_ready pattern %0d with %0d%% stalls", name, pause_count,
+             ready_mode, stall);
+    u_results.new_epoch();
+    u_stream.gap_percent    = 0;
+    u_results.ready_mode    = ready_mode;
+    u_results.stall_percent = stall;
+    send_with_pauses();
+    finish_traffic();
+  endtask
+
   // a second case after a core reset: every entry in flight and every tag above the table
   task automatic test_full_table(input string name, input int gap, input int ready_mode, input int stall);
     bit ok;
@@ -807,15 +963,20 @@ module fornax_feb_tb;
   endtask
 
   // hresetn released on a rising hclk edge, then a write and read-back of ID and of CAND_MAX whose
-  // first address phase lies in the given hclk cycle after the release (1 or 2). ID is not behind
-  // the core reset and ignores the write. CAND_MAX ends each access with the status given, and a read
-  // that is served returns read_value. CAND_MAX above 4 acts as 4, so traffic runs on unchanged.
+  // first address phase lies in the given hclk cycle after the release (1 to 3). ID is not behind
+  // the core reset and ignores the write. CAND_MAX ends each access as the port's view of the core
+  // allows, and a read that is served returns the value written, or previous where the write ended
+  // with ERROR. CAND_MAX above 4 acts as 4, so traffic runs on unchanged.
   task automatic release_then_transfers(input realtime earliest, input int cycle, input bit core_first,
-                                        input logic [31:0] value, input int write_status,
-                                        input int read_status, input logic [31:0] read_value,
+                                        input logic [31:0] value, input logic [31:0] previous,
                                         input string when);
     int          core_index;
     int          local_index;
+    int          write_outcome;
+    int          read_outcome;
+    int          write_status;
+    int          read_status;
+    logic [31:0] read_value;
     realtime     released;
     realtime     sampled;
     string       where;
@@ -850,12 +1011,16 @@ module fornax_feb_tb;
                      ID_VALUE, status_name(u_ahb.result_status[local_index]),
                      status_name(u_ahb.result_status[local_index + 1]), u_ahb.result_rdata[local_index + 1]));
     end
-    if (u_ahb.result_status[core_index] != write_status || u_ahb.result_status[core_index + 1] != read_status ||
+    write_outcome = core_access_outcome(u_ahb.result_sampled[core_index]);
+    read_outcome  = core_access_outcome(u_ahb.result_sampled[core_index + 1]);
+    write_status  = u_ahb.result_status[core_index];
+    read_status   = u_ahb.result_status[core_index + 1];
+    read_value    = write_status == AHB_OKAY ? value : previous;
+    if (!outcome_allows(write_outcome, write_status) || !outcome_allows(read_outcome, read_status) ||
         (read_status == AHB_OKAY && u_ahb.result_rdata[core_index + 1] !== read_value)) begin
-      fail($sformatf("write and read of CAND_MAX %s: expected %s, %s 0x%08h, seen %s, %s 0x%08h", where,
-                     status_name(write_status), status_name(read_status), read_value,
-                     status_name(u_ahb.result_status[core_index]),
-                     status_name(u_ahb.result_status[core_index + 1]), u_ahb.result_rdata[core_index + 1]));
+      fail($sformatf("write and read of CAND_MAX %s: expected %s, %s (0x%08h), seen %s, %s 0x%08h", where,
+                     outcome_name(write_outcome), outcome_name(read_outcome), read_value,
+                     status_name(write_status), status_name(read_status), u_ahb.result_rdata[core_index + 1]));
     end
     first_name = core_first ? "CAND_MAX" : "ID";
     $display("write and read-back %s (%s first): ID %s %s, CAND_MAX %s %s", where, first_name,
@@ -866,35 +1031,27 @@ module fornax_feb_tb;
 
   // hresetn alone at its minimum length, asserted just after a rising hclk edge
   task automatic hresetn_then_transfers(input int cycle, input bit core_first, input logic [31:0] value,
-                                        input bit core_ready, input string when);
-    int status;
-    status = core_ready ? AHB_OKAY : AHB_ERROR;
+                                        input string when);
     @(posedge hclk);
     #(HRESETN_DELAY);
     hresetn = 1'b0;
-    release_then_transfers($realtime + 4.0 * HCLK_PERIOD, cycle, core_first, value, status, status, value,
-                           when);
+    release_then_transfers($realtime + 4.0 * HCLK_PERIOD, cycle, core_first, value, value, when);
   endtask
 
-  // rst_n and hresetn released together: a core register access taken on the first or second hclk
-  // edge after the release ends with ERROR; the read behind a refused write is taken on the third
-  // and returns the reset value
+  // rst_n and hresetn released together, the transfers from the given hclk cycle after the release
   task automatic both_then_transfers(input int cycle, input logic [31:0] value);
     realtime release_at;
-    bit      refused;
     @(posedge hclk);
     #(HRESETN_DELAY);
     rst_n      = 1'b0;
     hresetn    = 1'b0;
     release_at = $realtime + 4.0 * HCLK_PERIOD;
-    refused    = cycle <= 2;
     fork
       begin
         #(release_at - $realtime);
         rst_n = 1'b1;
       end
-      release_then_transfers(release_at, cycle, 1'b1, value, refused ? AHB_ERROR : AHB_OKAY, AHB_OKAY,
-                             refused ? CAND_MAX_RESET : value, "with rst_n released together");
+      release_then_transfers(release_at, cycle, 1'b1, value, CAND_MAX_RESET, "with rst_n released together");
     join
     wait_core_ready();
   endtask
@@ -925,7 +1082,8 @@ module fornax_feb_tb;
              status_name(status));
   endtask
 
-  // reset sweeps over one core register transfer
+  // reset sweeps over one core register transfer, each point followed by accesses from the first
+  // free hclk cycle after the reset
   task automatic sweep_ahb(input bit hreset, input bit write);
     logic [31:0] data;
     logic [31:0] value;
@@ -938,6 +1096,8 @@ module fornax_feb_tb;
     logic [31:0] target;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    realtime     released;
+    realtime     first_sampled;
 
     target    = write ? REG_CLAIM_TOL : REG_CAND_MAX;
     old_value = write ? 32'h0000_0A05 : 32'h0000_0002;
@@ -964,7 +1124,7 @@ module fornax_feb_tb;
           end
         end
       join
-      repeat (2) @(posedge hclk);
+      released = $realtime;
 
       if (hreset) begin
         // abandoned or complete, never half written, never written later
@@ -978,8 +1138,16 @@ module fornax_feb_tb;
         end
         if (!write) begin
           expect_register(REG_CLAIM_TOL, 32'h0000_0A05);
+          first_sampled = u_ahb.sampled_time;
         end
         read_okay(target, value);
+        if (write) begin
+          first_sampled = u_ahb.sampled_time;
+        end
+        if (first_sampled > released + HCLK_PERIOD) begin
+          fail($sformatf("hresetn at %0.2f ns: the first access after it was taken %0.1f ns after the release",
+                         offset, first_sampled - released));
+        end
         if (value !== old_value && value !== new_value) begin
           fail($sformatf("hresetn at %0.2f ns into a write of %s: 0x%08h, neither 0x%08h nor 0x%08h",
                          offset, register_name(target), value, old_value, new_value));
@@ -1008,6 +1176,8 @@ module fornax_feb_tb;
           fail($sformatf("rst_n at %0.2f ns into a read of CAND_MAX: OKAY with 0x%08h, expected 0x%08h",
                          offset, data, old_value));
         end
+        reads_after_core_reset(target, write ? CLAIM_TOL_RESET : CAND_MAX_RESET,
+                               $sformatf("rst_n at %0.2f ns into a %s", offset, transfer_name(write)));
         wait_core_ready();
         expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
         expect_register(REG_CAND_MAX, CAND_MAX_RESET);
@@ -1021,9 +1191,124 @@ module fornax_feb_tb;
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
-  // reset sweeps over the BIST request as it crosses into clk, in clk periods from the rise of the
-  // request, which follows MBIST_CTRL one rising TCK edge after the edge that leaves Update-DR
-  task automatic sweep_bist_request(input bit test_reset, input int first, input int last);
+  // rst_n released at its minimum length in every clk period across the rise of the BIST request,
+  // counted in clk periods from that rise, which follows MBIST_CTRL one rising TCK edge after the
+  // edge that leaves Update-DR. A core that left reset before the request rose runs it and reads
+  // done; a request that rose during the core's reset starts no run and reads lost. The request
+  // reaches the core through two flops, so from REQUEST_RUN_LEAD clk periods before the rise to
+  // REQUEST_LOST_LAG after it either may happen, but the status must follow what the core did.
+  localparam int REQUEST_RUN_LEAD = 2;
+  localparam int REQUEST_LOST_LAG = 3;
+
+  task automatic sweep_bist_request(input int first, input int last);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          count;
+    int          cycles;
+    realtime     request_rise;
+    realtime     delay;
+    real         lead;
+    bit          ran;
+    bit          done;
+    int          runs;
+    string       when;
+    string       outcome;
+
+    runs    = 0;
+    outcome = "";
+    for (int point = first; point <= last; point++) begin
+      count = u_tap.exit1_dr_count;
+      fork
+        bist_control(4'b0001, previous);
+        begin
+          wait (u_tap.exit1_dr_count != count);
+          request_rise = $realtime + 3.0 * TCK_PERIOD;
+          delay        = 3.0 * TCK_PERIOD + (point - 4) * clk_period;
+          if (delay < 0) begin
+            fail($sformatf("rst_n sweep point %0d lies before Exit1-DR", point));
+            delay = 0;
+          end
+          #(delay);
+          pulse_rst_n();
+        end
+      join
+      wait_core_ready();
+
+      // the core leaves reset on the second rising clk edge after rst_n rises
+      lead = (request_rise - edge_after(core_release_time, CLK_START, clk_period) - clk_period) / clk_period;
+      when = $sformatf("rst_n released %0d clk periods from the BIST request (core out of reset %0.2f periods before it)",
+                       point, lead);
+      $display("%s", when);
+      ran = 0;
+      repeat (300) begin
+        if (s_ready !== 1'b1) begin
+          ran = 1;
+          break;
+        end
+        @(negedge clk);
+      end
+      if (!ran && lead > REQUEST_RUN_LEAD) begin
+        fail($sformatf("%s: no run started", when));
+      end
+      if (ran && lead < -REQUEST_LOST_LAG) begin
+        fail($sformatf("%s: a run started", when));
+      end
+
+      if (ran) begin
+        // busy alone until done, then the result with the request high and after it falls
+        runs++;
+        wait_s_ready(1'b1, 20000, cycles);
+        if (cycles < 0) begin
+          fail($sformatf("%s: s_ready low for 20000 cycles", when));
+        end
+        done = 0;
+        for (int poll = 0; poll < 20 && !done; poll++) begin
+          bist_status(status);
+          if (status[0] === 1'b1) begin
+            done = 1;
+          end else if (status !== 20'h00004) begin
+            fail($sformatf("%s: MBIST_STATUS 0x%05h after the run, expected busy 0x00004 or done 0x00001", when, status));
+            break;
+          end
+        end
+        if (status !== 20'h00001) begin
+          fail($sformatf("%s: MBIST_STATUS 0x%05h after the run that the core ran, expected done 0x00001",
+                         when, status));
+        end
+        bist_control(4'b0000, previous);
+        bist_status(status);
+        if (status !== 20'h00001) begin
+          fail($sformatf("%s: MBIST_STATUS 0x%05h after the request fell, expected done 0x00001", when, status));
+        end
+        expect_no_run(300, $sformatf("after the run, %s", when));
+      end else begin
+        // busy and lost until the request falls, then lost alone
+        bist_status(status);
+        if (status !== 20'h0000C) begin
+          fail($sformatf("%s: no run, MBIST_STATUS 0x%05h, expected busy and lost 0x0000c", when, status));
+        end
+        bist_control(4'b0000, previous);
+        for (int poll = 0; poll < 6; poll++) begin
+          bist_status(status);
+          if (status[2] === 1'b0) begin
+            break;
+          end
+        end
+        if (status !== 20'h00008) begin
+          fail($sformatf("%s: no run, MBIST_STATUS 0x%05h after the request fell, expected lost 0x00008",
+                         when, status));
+        end
+        expect_no_run(300, $sformatf("after the request fell, %s", when));
+      end
+      outcome = {outcome, ran ? "R" : "-"};
+    end
+    $display("rst_n released from %0d to %0d clk periods from the BIST request: %0d runs (%s)", first, last,
+             runs, outcome);
+  endtask
+
+  // trst_n swept over the BIST request as it crosses into clk, in clk periods from the rise of the
+  // request to the fall of trst_n
+  task automatic sweep_bist_request_trst(input int first, input int last);
     logic [3:0]  previous;
     logic [19:0] status;
     int          count;
@@ -1043,18 +1328,11 @@ module fornax_feb_tb;
         begin
           wait (u_tap.exit1_dr_count != count);
           #(75.0 + 1.5 * TCK_PERIOD + offset);
-          if (test_reset) begin
-            pulse_trst_n();
-          end else begin
-            pulse_rst_n();
-          end
+          pulse_trst_n();
         end
       join
       u_tap.abort = 0;
       u_tap.go_idle();
-      if (!test_reset) begin
-        wait_core_ready();
-      end
 
       started = 0;
       repeat (300) begin
@@ -1066,54 +1344,27 @@ module fornax_feb_tb;
       end
       if (started) begin
         runs++;
-        // at every point rst_n is low as the request rises or during the run that follows it,
-        // so the request is lost and may start nothing
-        if (!test_reset) begin
-          fail($sformatf("rst_n at %0.2f ns from the request (released %0.2f ns after it): a run started after the reset",
-                         offset, offset + 4.0 * clk_period));
-        end
         wait_s_ready(1'b1, 20000, cycles);
         if (cycles < 0) begin
-          fail($sformatf("%s at %0.2f ns from the request: s_ready low for 20000 cycles", reset_name(test_reset), offset));
+          fail($sformatf("trst_n at %0.2f ns from the request: s_ready low for 20000 cycles", offset));
         end
-        expect_no_run(300, $sformatf("after the run that followed %s at %0.2f ns from the request",
-                                     reset_name(test_reset), offset));
+        expect_no_run(300, $sformatf("after the run that followed trst_n at %0.2f ns from the request", offset));
       end
 
-      if (test_reset) begin
-        // a run that the core has seen finishes there, and its result is dropped
-        bist_control(4'b0000, previous);
-        if (previous[0] !== 1'b0) begin
-          fail($sformatf("trst_n at %0.2f ns from the request left the run request high", offset));
-        end
-        bist_status(status);
-        if (status[0] !== 1'b0 || status[1] !== 1'b0 || status[3] !== 1'b0) begin
-          fail($sformatf("trst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h, expected no done, fail or lost",
-                         offset, status));
-        end
-      end else begin
-        // the request is lost: busy stays until it falls, and nothing reads as done
-        bist_status(status);
-        if (status !== 20'h0000C) begin
-          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h, expected busy and lost 0x0000c",
-                         offset, status));
-        end
-        bist_control(4'b0000, previous);
-        for (int poll = 0; poll < 6; poll++) begin
-          bist_status(status);
-          if (status[2] === 1'b0) begin
-            break;
-          end
-        end
-        if (status !== 20'h00008) begin
-          fail($sformatf("rst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h after the request fell, expected lost 0x00008",
-                         offset, status));
-        end
+      // a run that the core has seen finishes there, and its result is dropped
+      bist_control(4'b0000, previous);
+      if (previous[0] !== 1'b0) begin
+        fail($sformatf("trst_n at %0.2f ns from the request left the run request high", offset));
+      end
+      bist_status(status);
+      if (status[0] !== 1'b0 || status[1] !== 1'b0 || status[3] !== 1'b0) begin
+        fail($sformatf("trst_n at %0.2f ns from the request: MBIST_STATUS 0x%05h, expected no done, fail or lost",
+                       offset, status));
       end
       outcome = {outcome, started ? "R" : "-"};
     end
-    $display("%s swept over the BIST request from %0d to %0d cycles: %0d runs after the reset (%s)",
-             reset_name(test_reset), first, last, runs, outcome);
+    $display("trst_n swept over the BIST request from %0d to %0d cycles: %0d runs after the reset (%s)",
+             first, last, runs, outcome);
   endtask
 
   // reset sweeps over the end of a run, as the result crosses back into tck, in clk periods
@@ -1250,7 +1501,7 @@ module fornax_feb_tb;
           #(HRESETN_DELAY);
           hresetn = 1'b0;
           release_then_transfers($realtime + 4.0 * HCLK_PERIOD, 1 + index / 2, index[0], mid_values[index],
-                                 AHB_OKAY, AHB_OKAY, mid_values[index], "in mid-traffic");
+                                 mid_values[index], "in mid-traffic");
         end
       join
       if (status_in_flight != AHB_ABANDONED && status_in_flight != AHB_OKAY) begin
@@ -1280,13 +1531,13 @@ module fornax_feb_tb;
     first_access_after_core_reset(1'b1);
 
     // hresetn alone on an idle bus, then with the core held in reset
-    hresetn_then_transfers(1, 1'b0, 32'h0000_0001, 1'b1, "alone");
-    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, 1'b1, "alone");
-    hresetn_then_transfers(2, 1'b0, 32'h0000_0003, 1'b1, "alone");
-    hresetn_then_transfers(2, 1'b1, 32'h0000_0005, 1'b1, "alone");
+    hresetn_then_transfers(1, 1'b0, 32'h0000_0001, "alone");
+    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, "alone");
+    hresetn_then_transfers(2, 1'b0, 32'h0000_0003, "alone");
+    hresetn_then_transfers(2, 1'b1, 32'h0000_0005, "alone");
     rst_n = 1'b0;
-    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, 1'b0, "with rst_n low");
-    hresetn_then_transfers(2, 1'b0, 32'h0000_0002, 1'b0, "with rst_n low");
+    hresetn_then_transfers(1, 1'b1, 32'h0000_0002, "with rst_n low");
+    hresetn_then_transfers(2, 1'b0, 32'h0000_0002, "with rst_n low");
     rst_n = 1'b1;
     wait_core_ready();
     expect_register(REG_CAND_MAX, CAND_MAX_RESET);
@@ -1328,9 +1579,8 @@ module fornax_feb_tb;
               fail($sformatf("IDCODE after all resets: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
             end
           end
-          // rst_n rose over two hclk edges before the transfers, so the core register is served
-          release_then_transfers(asserted + 4.0 * HCLK_PERIOD, 1, 1'b1, 32'h0000_0007, AHB_OKAY, AHB_OKAY,
-                                 32'h0000_0007, "after all three resets");
+          release_then_transfers(asserted + 4.0 * HCLK_PERIOD, 1, 1'b1, 32'h0000_0007, CAND_MAX_RESET,
+                                 "after all three resets");
           restart_stream(asserted + 4.0 * clk_period);
         join
       end
@@ -1342,6 +1592,18 @@ module fornax_feb_tb;
     finish_traffic();
     pulse_rst_n();
     wait_core_ready();
+
+    // reset sweeps over the BIST handshake, spanning the measured crossing and run end
+    bist_run(1'b0, run_cycles);
+    bist_control(4'b0000, previous);
+    run_time = last_run_time;
+    request_points = int'($ceil(run_start_latency / clk_period)) + 3;
+    $display("memory BIST: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
+             run_start_latency, run_time);
+    sweep_bist_request(-int'($ceil(2.0 * TCK_PERIOD / clk_period)) - 1, request_points + 4);
+    sweep_bist_request_trst(-3, request_points);
+    sweep_bist_result(1'b0, run_time, -28, 32, 2, 30);
+    sweep_bist_result(1'b1, run_time, -28, 32, 4, 30);
 
     // sweeps over core register transfers
     sweep_ahb(1'b0, 1'b1);
@@ -1386,17 +1648,6 @@ module fornax_feb_tb;
     wait_core_ready();
     expect_no_run(500, "after all resets with the run request high");
 
-    // reset sweeps over the BIST handshake, spanning the measured crossing and run end
-    bist_run(1'b0, run_cycles);
-    bist_control(4'b0000, previous);
-    run_time = last_run_time;
-    request_points = int'($ceil(run_start_latency / clk_period)) + 3;
-    $display("memory BIST: s_ready low %0.0f ns after Update-DR, high again after %0.0f ns",
-             run_start_latency, run_time);
-    sweep_bist_request(1'b0, -3, request_points);
-    sweep_bist_request(1'b1, -3, request_points);
-    sweep_bist_result(1'b0, run_time, -28, 32, 2, 30);
-    sweep_bist_result(1'b1, run_time, -28, 32, 4, 30);
     bist_run(1'b1, run_cycles);
     bist_control(4'b0000, previous);
   endtask
@@ -1947,6 +2198,63 @@ module fornax_feb_tb;
     end
   endtask
 
+  // trst_n pulsed during a run while TCK is stopped low, with no TCK edge or one rising edge inside
+  // the pulse: the result is dropped, and the next run reads done
+  task automatic trst_with_tck_stopped(input bit edge_inside);
+    logic [3:0]  previous;
+    logic [19:0] status;
+    int          cycles;
+    int          run_cycles;
+    realtime     next_write;
+    string       when;
+
+    when = edge_inside ? "with one rising TCK edge inside" : "with no TCK edge inside";
+    bist_control(4'b0001, previous);
+    wait_s_ready(1'b0, 100, cycles);
+    if (cycles < 0) begin
+      fail("s_ready did not fall within 100 cycles of a memory BIST start");
+    end
+    repeat (1000) @(posedge clk);
+    @(negedge tck);
+    tck_enable = 0;
+    repeat (20) @(posedge clk);
+
+    // the clock generator writes tck every half period, so the extra edge goes between two writes
+    if (edge_inside) begin
+      next_write = edge_after($realtime, TCK_START, TCK_PERIOD / 2.0);
+      #(next_write + 2.0 - $realtime);
+    end
+    trst_n = 1'b0;
+    if (edge_inside) begin
+      #26.0;
+      tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+      #24.0;
+    end else begin
+      #60.0;
+    end
+    trst_n = 1'b1;
+    u_tap.abort = 0;
+    repeat (6000) @(posedge clk);
+    tck_enable = 1;
+    u_tap.go_idle();
+
+    bist_status(status);
+    if (status !== 20'h0) begin
+      fail($sformatf("MBIST_STATUS after trst_n %s during a run, TCK stopped: 0x%05h, expected 0x00000",
+                     when, status));
+    end
+    bist_control(4'b0000, previous);
+    if (previous !== 4'b0000) begin
+      fail($sformatf("MBIST_CTRL after trst_n %s during a run, TCK stopped: %b, expected 0000", when, previous));
+    end
+    bist_run(1'b0, run_cycles);
+    bist_control(4'b0000, previous);
+    $display("trst_n during a run with TCK stopped, %s: MBIST_STATUS 0x%05h, then a run of %0d cycles",
+             when, status, run_cycles);
+  endtask
+
   task automatic test_mbist();
     logic [3:0]  previous;
     logic [19:0] status;
@@ -1954,8 +2262,12 @@ module fornax_feb_tb;
     int          cycles;
     bit          ok;
 
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 4.0e6;
     power_on(1);
+
+    // trst_n with TCK stopped during a run
+    trst_with_tck_stopped(1'b1);
+    trst_with_tck_stopped(1'b0);
 
     // every entry taken, then freed by the clear after the first run
     fill_table();
@@ -2114,7 +2426,11 @@ module fornax_feb_tb;
         test_case("missing_up", 10, READY_RANDOM, 30);
         test_full_table("full_table", 10, READY_RANDOM, 30);
       end
-      "claim_expiry":  test_case("claim_expiry", 5, READY_RANDOM, 20);
+      "claim_expiry": begin
+        test_case("claim_expiry", 5, READY_RANDOM, 20);
+        test_paused_case("claim_burst", READY_RANDOM, 20);
+        test_paused_case("claim_burst_spread", READY_RANDOM, 20);
+      end
       "resets":        test_resets();
       "regs":          test_regs();
       "mbist":         test_mbist();

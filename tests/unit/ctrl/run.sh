@@ -22,7 +22,7 @@ build() {
   bench=$1
   shift
   verilator --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --assert \
-    --x-assign unique --x-initial unique --top-module $bench --Mdir "$BUILD_DIR/$bench" -o $bench \
+    --x-assign unique --x-initial unique -I$HERE --top-module $bench --Mdir "$BUILD_DIR/$bench" -o $bench \
     "$@" $HERE/$bench.sv > "$BUILD_DIR/$bench.log" 2>&1 || { tail -40 "$BUILD_DIR/$bench.log"; exit 1; }
 }
 
@@ -43,7 +43,7 @@ build tb_ahb_regs rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_core_regs.sv rtl
 build tb_tap rtl/feb_sync.sv rtl/feb_tap.sv
 build tb_mbist "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  rtl/feb_sram_1p.sv rtl/feb_sram_2p.sv rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_mbist.sv $GATE \
+  rtl/feb_sram_1p.sv rtl/feb_sram_2p.sv rtl/feb_sync.sv rtl/feb_reset_sync.sv rtl/feb_mbist.sv rtl/feb_tap.sv $GATE \
   $HERE/tb_lane_bist_stub.sv
 
 status=0
@@ -51,4 +51,8 @@ for bench in tb_ahb_regs tb_tap tb_mbist; do
   check $bench
   check $bench +verilator+rand+reset+2 +verilator+seed+7
 done
+
+# the crossings at a core clock slower than the bus clock and than TCK
+check tb_ahb_regs +clk_half=25
+check tb_tap +clk_half=30
 exit $status

@@ -26,11 +26,13 @@ module tb_ahb_regs;
   logic [5:0]  reg_addr;
   logic [31:0] reg_wdata;
   logic        reg_ack;
+  logic        reg_ready;
   logic [31:0] reg_rdata;
 
   logic        core_rst_n;
   logic        core_req;
   logic        core_ack;
+  logic        core_ready;
   logic [31:0] core_rdata;
   logic [3:0]  cfg_claim_tol;
   logic [3:0]  cfg_track_tol;
@@ -58,13 +60,25 @@ module tb_ahb_regs;
   int errors = 0;
   int checks = 0;
 
-  always #4.255 clk = ~clk;
-  always #10 hclk = ~hclk;
+  // half periods, 4.255 ns and 10 ns unless given; rst_n pulses last the minimum of four clk periods
+  realtime clk_half = 4.255;
+  realtime hclk_half = 10.0;
+  realtime reset_length;
+
+  initial begin
+    real half;
+    if ($value$plusargs("clk_half=%f", half)) clk_half = half;
+    if ($value$plusargs("hclk_half=%f", half)) hclk_half = half;
+    reset_length = 8 * clk_half;
+    $display("clk period %0.3f ns, hclk period %0.3f ns", 2 * clk_half, 2 * hclk_half);
+  end
+
+  always #(clk_half) clk = ~clk;
+  always #(hclk_half) hclk = ~hclk;
 
   feb_ahb_port u_port (
     .hclk      (hclk),
     .hresetn   (hresetn),
-    .rst_n     (rst_n),
     .scan_en   (1'b0),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -84,6 +98,7 @@ module tb_ahb_regs;
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
+    .reg_ready (reg_ready),
     .reg_rdata (reg_rdata)
   );
 
@@ -96,6 +111,7 @@ module tb_ahb_regs;
 
   assign core_req = reg_req && !use_stub;
   assign reg_ack = use_stub ? stub_ack : core_ack;
+  assign reg_ready = use_stub ? 1'b1 : core_ready;
   assign reg_rdata = use_stub ? stub_rdata : core_rdata;
 
   feb_core_regs #(
@@ -109,6 +125,7 @@ module tb_ahb_regs;
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_ack           (core_ack),
+    .reg_ready         (core_ready),
     .reg_rdata         (core_rdata),
     .cfg_claim_tol     (cfg_claim_tol),
     .cfg_track_tol     (cfg_track_tol),
@@ -170,6 +187,30 @@ module tb_ahb_regs;
     end
   end
 
+  // an ERROR response is exactly two cycles, HREADYOUT low then high, in every transfer
+  logic error_first_past = 1'b0;
+  logic hresetn_past = 1'b0;
+  always @(posedge hclk) begin
+    if (hresetn && hresetn_past) begin
+      if (error_first_past && !(hresp && hreadyout)) begin
+        $display("ERROR: %0t first ERROR cycle not followed by the second (hresp %b hreadyout %b)",
+                 $time, hresp, hreadyout);
+        errors++;
+      end
+      if (hresp && hreadyout && !error_first_past) begin
+        $display("ERROR: %0t second ERROR cycle without the first", $time);
+        errors++;
+      end
+    end
+    error_first_past <= hresetn && hresp && !hreadyout;
+    hresetn_past <= hresetn;
+  end
+
+  // times that the rst_n checks need
+  realtime address_edge;
+  realtime ack_rise = 0;
+  always @(posedge core_ack) ack_rise = $realtime;
+
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] want);
     checks++;
     if (got !== want) begin
@@ -188,6 +229,7 @@ module tb_ahb_regs;
     hwrite = write;
     hsize = size;
     @(posedge hclk);
+    address_edge = $realtime;
     while (!hreadyout) @(posedge hclk);
     #1;
     hsel = 1'b0;
@@ -310,39 +352,99 @@ module tb_ahb_regs;
     end
   endtask
 
-  // core register transfer cut by a core reset after a given number of hclk cycles
-  task automatic core_reset_cut(input logic write, input int delay);
-    logic resp;
+  // rising hclk edges after from_time, up to and including the edge at to_time
+  function automatic int hclk_edges_between(input realtime from_time, input realtime to_time);
+    int next_edge;
+    next_edge = int'($floor((from_time / hclk_half - 1.0) / 2.0));
+    while ((2 * next_edge + 1) * hclk_half <= from_time) next_edge++;
+    return int'($floor((to_time - (2 * next_edge + 1) * hclk_half) / (2 * hclk_half) + 0.5)) + 1;
+  endfunction
+
+  // the port serves core registers again once CORE_STATUS[0] reads 0
+  task automatic wait_core_ready();
     logic [31:0] rdata;
-    logic finished;
-    finished = 1'b0;
+    logic resp;
+    int tries;
+    tries = 0;
+    do begin
+      access(1'b0, 32'h0000_0004, 3'd2, 32'd0, rdata, resp);
+      tries++;
+    end while (rdata[0] && tries < 100);
+    check("core ready again", {31'd0, rdata[0]}, 32'd0);
+  endtask
+
+  // an rst_n pulse falling delay after an hclk edge, and a core register access whose address phase
+  // is sampled lead hclk cycles after that edge; the outcome is judged from the times of the reset,
+  // the core's acknowledge and the address phase
+  int across_error = 0;
+  int across_okay = 0;
+
+  task automatic reset_across(input logic write, input int lead, input realtime delay);
+    logic [31:0] rdata;
+    logic resp;
+    realtime fall;
+    realtime ready_edge;
+    realtime address;
+    int after_ready;
+    string what;
+    write_ok(32'h0000_0008, 32'h0000_0A05);
+    ack_rise = 0;
+    @(posedge hclk);
     fork
       begin
-        access(write, 32'h0000_0008, 3'd2, 32'h0000_0A05, rdata, resp);
-        finished = 1'b1;
+        repeat (lead - 1) @(posedge hclk);
+        access(write, 32'h0000_0008, 3'd2, 32'h0000_0B06, rdata, resp);
       end
       begin
-        repeat (delay) @(posedge hclk);
-        #3;
+        #(delay);
+        fall = $realtime;
         rst_n = 1'b0;
-        #40;
+        #(reset_length);
         rst_n = 1'b1;
+        // the core is ready after its fifth rising clk edge
+        repeat (5) @(posedge clk);
+        ready_edge = $realtime;
       end
     join
-    // the read data of an OKAY read is whole; an ERROR is expected whenever the reset met the transfer
-    if (!resp && !write) begin
-      check($sformatf("read cut at %0d data", delay), rdata, 32'h0000_0301);
+    address = address_edge;
+    after_ready = hclk_edges_between(ready_edge, address);
+    what = $sformatf("%s, address phase %0d cycles after the edge, rst_n falling %0.3f ns after it",
+                     write ? "write" : "read", lead, delay);
+    checks++;
+    if (address < fall) begin
+      // started before the reset: ERROR unless the core acknowledged before the reset
+      if (!resp && !(ack_rise > 0 && ack_rise < fall)) begin
+        $display("ERROR: %s: OKAY without an acknowledge before the reset", what);
+        errors++;
+      end
+      if (!resp && !write && rdata !== 32'h0000_0A05) begin
+        $display("ERROR: %s: OKAY read data %h, expected the value from before the reset", what, rdata);
+        errors++;
+      end
+    end else if (address < ready_edge || after_ready <= 2) begin
+      if (!resp) begin
+        $display("ERROR: %s: OKAY for an address phase %0d edges after the core became ready",
+                 what, after_ready);
+        errors++;
+      end
+    end else if (after_ready >= 4) begin
+      if (resp) begin
+        $display("ERROR: %s: ERROR for an address phase %0d edges after the core became ready",
+                 what, after_ready);
+        errors++;
+      end else if (!write && rdata !== 32'h0000_0301) begin
+        $display("ERROR: %s: read %h after the core reset", what, rdata);
+        errors++;
+      end
     end
-    if (resp) begin
-      checks++;
-    end
-    // the port is usable once the flag clears
-    wait (u_port.core_in_reset == 1'b0);
-    read_expect(32'h0000_0004, 32'd0);
-    read_expect(32'h0000_0008, 32'h0000_0301);
+    across_error += int'(resp);
+    across_okay += int'(!resp);
+    // the port is usable once the core is ready; the core holds its reset value unless the write
+    // was served after the reset, and a write that ended with ERROR changed nothing
+    wait_core_ready();
+    read_expect(32'h0000_0008, (write && !resp && address > fall) ? 32'h0000_0B06 : 32'h0000_0301);
     write_ok(32'h0000_0008, 32'h0000_0702);
     read_expect(32'h0000_0008, 32'h0000_0702);
-    write_ok(32'h0000_0008, 32'h0000_0301);
   endtask
 
   // core register write cut by hresetn: it reaches the core completely or not at all
@@ -393,11 +495,12 @@ module tb_ahb_regs;
     #2;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    #53;
+    #(reset_length + 20);
     rst_n = 1'b1;
-    #20;
+    #(2 * hclk_half);
     hresetn = 1'b1;
     repeat (4) @(posedge hclk);
+    wait_core_ready();
 
     // reset values
     read_expect(32'h0000_0000, ID_VALUE);
@@ -516,7 +619,7 @@ module tb_ahb_regs;
     // core in reset: core registers end in error, local ones answer
     #3;
     rst_n = 1'b0;
-    repeat (2) @(posedge hclk);
+    repeat (4) @(posedge hclk);
     read_expect(32'h0000_0004, 32'd1);
     read_expect(32'h0000_0000, ID_VALUE);
     expect_error(1'b0, 32'h0000_0008, 3'd2);
@@ -524,22 +627,33 @@ module tb_ahb_regs;
     expect_error(1'b0, 32'h0000_0030, 3'd2);
     expect_error(1'b0, 32'h0000_0040, 3'd2);
     check("settings reset while the core is in reset", {20'd0, cfg_track_tol, 4'd0, cfg_claim_tol}, 32'h301);
-    // release, then access at once: the flag holds for two hclk cycles
     @(posedge hclk);
     #3;
     rst_n = 1'b1;
-    access(1'b0, 32'h0000_0008, 3'd2, 32'd0, rdata, resp);
-    check("first access after the core reset", {31'd0, resp}, 32'd1);
-    access(1'b0, 32'h0000_0008, 3'd2, 32'd0, rdata, resp);
-    check("second access after the core reset response", {31'd0, resp}, 32'd0);
-    check("second access after the core reset data", rdata, 32'h0000_0301);
+    wait_core_ready();
+    read_expect(32'h0000_0008, 32'h0000_0301);
     read_expect(32'h0000_0028, 32'd0);
 
-    $display("%0t: core reset cuts", $time);
-    // core reset alone in the middle of core register transfers
-    for (int d = 0; d < 12; d++) begin
-      core_reset_cut(1'b0, d);
-      core_reset_cut(1'b1, d);
+    // an rst_n pulse at every tenth of an hclk period, from before the address phase of a core
+    // register read or write until after its end
+    begin
+      realtime start;
+      realtime transfer;
+      int lead;
+      @(posedge hclk);
+      start = $realtime;
+      read_expect(32'h0000_0008, 32'h0000_0301);
+      transfer = $realtime - start;
+      lead = int'($ceil((reset_length + 10 * clk_half + 14 * hclk_half) / (2 * hclk_half))) + 1;
+      $display("%0t: core reset across transfers of %0.3f ns, address phase %0d cycles in", $time,
+               transfer, lead);
+      for (realtime delay = 0; delay < lead * 2 * hclk_half + transfer + 4 * hclk_half;
+           delay += hclk_half / 5) begin
+        reset_across(1'b0, lead, delay);
+        reset_across(1'b1, lead, delay);
+      end
+      $display("%0t: %0d error responses, %0d okay", $time, across_error, across_okay);
+      check("core reset sweep saw both responses", {30'd0, across_error > 0, across_okay > 0}, 32'd3);
     end
 
     $display("%0t: bus reset cuts", $time);

@@ -8,6 +8,8 @@ module tb_mbist;
   logic         bist_req = 1'b0;
   logic         bist_background = 1'b0;
   logic         bist_ack;
+  logic         bist_run;
+  logic         bist_refused;
   logic [15:0]  bist_result;
   logic         func_stop;
   logic         func_clear;
@@ -32,7 +34,48 @@ module tb_mbist;
   int errors = 0;
   int checks = 0;
 
-  always #4.255 clk = ~clk;
+  realtime clk_half = 4.255;
+  always #(clk_half) clk = ~clk;
+
+  // the TAP in front of the core for the reset cases; TCK stops low while tck_enable is low
+  realtime tck_half = 25.0;
+  realtime reset_length;
+  logic    tck = 1'b0;
+  logic    tck_enable = 1'b1;
+  logic    trst_n = 1'b1;
+  logic    tms = 1'b1;
+  logic    tdi = 1'b0;
+  logic    tdo;
+  logic    tdo_en;
+  logic    tap_mode = 1'b0;
+  logic    tap_req;
+  logic    tap_background;
+  logic    core_req;
+  logic    core_background;
+
+  always begin
+    #(tck_half);
+    if (tck_enable || tck) tck = ~tck;
+  end
+
+  assign core_req = tap_mode ? tap_req : bist_req;
+  assign core_background = tap_mode ? tap_background : bist_background;
+
+  feb_tap u_tap (
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .test_mode       (1'b0),
+    .tdo             (tdo),
+    .tdo_en          (tdo_en),
+    .bist_req        (tap_req),
+    .bist_background (tap_background),
+    .bist_ack        (bist_ack),
+    .bist_run        (bist_run),
+    .bist_refused    (bist_refused),
+    .bist_result     (bist_result)
+  );
 
   feb_reset_sync u_reset_sync (
     .clk       (clk),
@@ -45,9 +88,11 @@ module tb_mbist;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
-    .bist_req          (bist_req),
-    .bist_background   (bist_background),
+    .bist_req          (core_req),
+    .bist_background   (core_background),
     .bist_ack          (bist_ack),
+    .bist_run          (bist_run),
+    .bist_refused      (bist_refused),
     .bist_result       (bist_result),
     .func_stop         (func_stop),
     .func_clear        (func_clear),
@@ -336,6 +381,36 @@ module tb_mbist;
     end
   endtask
 
+  // runs through the TAP: each starts a new command stream and ends with all of it
+  int   core_runs = 0;
+  logic core_busy;
+
+  assign core_busy = func_stop;
+
+  always @(posedge func_stop) begin
+    core_runs++;
+    if (tap_mode) begin
+      op_index = 0;
+      bist_background_run = 1'b0;
+    end
+  end
+
+  always @(posedge bist_ack) begin
+    if (tap_mode) begin
+      check("BIST cycles of a run through the TAP", op_index, 5120);
+    end
+  end
+
+  `include "tap_tasks.svh"
+
+  always @(posedge rst_n) core_leaves = $realtime;
+
+  task automatic core_reset();
+    rst_n_raw = 1'b0;
+    #(reset_length);
+    rst_n_raw = 1'b1;
+  endtask
+
   task automatic clear_faults();
     ring_stuck_slot = -1;
     ring_bridge_slot = -1;
@@ -379,16 +454,21 @@ module tb_mbist;
     check({what, ": run length"}, ack_cycle - stop_cycle, 5120 + 16 * 5 + 1);
     repeat (20) @(posedge clk);
     check({what, ": acknowledge held"}, bist_ack, 1);
+    check({what, ": run flag held"}, bist_run, 1);
+    check({what, ": not refused"}, bist_refused, 0);
     #1;
     bist_req = 1'b0;
     wait (!bist_ack);
+    check({what, ": run flag falls with the acknowledge"}, bist_run, 0);
     repeat (3) @(posedge clk);
     #1;
   endtask
 
   initial begin
     int ops_before;
+    realtime start;
 
+    reset_length = 8 * clk_half;
     #2;
     rst_n_raw = 1'b0;
     #40;
@@ -484,13 +564,44 @@ module tb_mbist;
     #40;
     rst_n_raw = 1'b1;
     ops_before = op_total;
+    check("no run flag in reset", bist_run, 0);
+    check("no refusal in reset", bist_refused, 0);
     repeat (6000) @(posedge clk);
     check("no run on a request held over the reset", op_total - ops_before, 0);
     check("no stop on a request held over the reset", func_stop, 0);
+    check("request held over the reset refused", bist_refused, 1);
+    check("no run flag on a refused request", bist_run, 0);
     #1;
     bist_req = 1'b0;
     repeat (5) @(posedge clk);
+    check("refusal falls with the request", bist_refused, 0);
     run("after a core reset", 1'b1, 16'h0000);
+
+    // through the TAP: trst_n with TCK stopped, the run finished or still going when TCK runs again
+    tap_mode = 1'b1;
+    trst_n = 1'b0;
+    #60;
+    trst_n = 1'b1;
+    go(1'b0);
+    trst_tck_stopped(6000);
+    trst_tck_stopped(20);
+
+    // where the run request rises, counted from the start of an MBIST_CTRL write
+    start = $realtime;
+    write_ctrl(4'b0001);
+    request_offset = request_rise - start;
+    wait_done();
+    write_ctrl(4'b0000);
+    repeat (8) go(1'b0);
+
+    // rst_n released at every quarter clk period from two TCK periods and four clk periods before
+    // the request rises
+    for (realtime shift = -(4 * tck_half + 8 * clk_half); shift <= 6 * clk_half; shift += clk_half / 2) begin
+      release_near_request(shift);
+    end
+    $display("release sweep: %0d runs done, %0d requests lost", sweep_runs, sweep_lost);
+    check("release sweep saw runs", int'(sweep_runs > 0), 1);
+    check("release sweep saw lost requests", int'(sweep_lost > 0), 1);
 
     if (errors == 0) begin
       $display("%0d checks, %0d enable changes seen", checks, enable_changes);
@@ -502,7 +613,7 @@ module tb_mbist;
   end
 
   initial begin
-    #20ms;
+    #50ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end

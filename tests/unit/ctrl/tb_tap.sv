@@ -16,13 +16,33 @@ module tb_tap;
   logic        bist_req;
   logic        bist_background;
   logic        bist_ack;
+  logic        bist_run;
+  logic        bist_refused;
   logic [15:0] bist_result;
 
   int errors = 0;
   int checks = 0;
 
-  always #25 tck = ~tck;
-  always #4.255 clk = ~clk;
+  // half periods, 25 ns and 4.255 ns unless given; TCK stops low while tck_enable is low
+  realtime tck_half = 25.0;
+  realtime reset_length;
+  realtime clk_half = 4.255;
+  logic    tck_enable = 1'b1;
+
+  initial begin
+    real half;
+    if ($value$plusargs("tck_half=%f", half)) tck_half = half;
+    if ($value$plusargs("clk_half=%f", half)) clk_half = half;
+    reset_length = 8 * clk_half;
+    $display("tck period %0.3f ns, clk period %0.3f ns", 2 * tck_half, 2 * clk_half);
+  end
+
+  always begin
+    #(tck_half);
+    if (tck_enable || tck) tck = ~tck;
+  end
+
+  always #(clk_half) clk = ~clk;
 
   feb_tap u_tap (
     .tck             (tck),
@@ -30,49 +50,70 @@ module tb_tap;
     .tms             (tms),
     .tdi             (tdi),
     .test_mode       (test_mode),
-    .rst_n           (rst_n),
     .tdo             (tdo),
     .tdo_en          (tdo_en),
     .bist_req        (bist_req),
     .bist_background (bist_background),
     .bist_ack        (bist_ack),
+    .bist_run        (bist_run),
+    .bist_refused    (bist_refused),
     .bist_result     (bist_result)
   );
 
-  // stub core side: four-phase responder with the core's own rules
+  // stub core side: four-phase responder with the core's own rules, behind a two-flop reset
+  // synchronizer and a two-flop request synchronizer; the run flag falls with the acknowledge
   int          stub_cycles = 50;
   logic [15:0] stub_mask = '0;
-  int          stub_runs = 0;
+  int          core_runs = 0;
   logic        stub_background = 1'b0;
+  logic [1:0]  stub_reset_sync;
+  logic        stub_rst_n;
   logic        stub_req_q1;
   logic        stub_req_seen;
+  logic [1:0]  stub_valid;
   logic        stub_armed;
-  logic        stub_busy;
+  logic        core_busy;
   int          stub_count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stub_req_q1 <= 1'b1;
-      stub_req_seen <= 1'b1;
+      stub_reset_sync <= '0;
+    end else begin
+      stub_reset_sync <= {stub_reset_sync[0], 1'b1};
+    end
+  end
+  assign stub_rst_n = stub_reset_sync[1];
+
+  always @(posedge clk or negedge stub_rst_n) begin
+    if (!stub_rst_n) begin
+      stub_req_q1 <= 1'b0;
+      stub_req_seen <= 1'b0;
+      stub_valid <= '0;
       stub_armed <= 1'b0;
-      stub_busy <= 1'b0;
+      core_busy <= 1'b0;
       stub_count <= 0;
       bist_ack <= 1'b0;
+      bist_run <= 1'b0;
+      bist_refused <= 1'b0;
       bist_result <= '0;
     end else begin
       stub_req_q1 <= bist_req;
       stub_req_seen <= stub_req_q1;
-      if (!stub_req_seen) begin
+      // the synchronized request is valid once both flops sampled after the reset
+      stub_valid <= {stub_valid[0], 1'b1};
+      if (stub_valid[1] && !stub_req_seen) begin
         stub_armed <= 1'b1;
       end
-      if (!stub_busy && !bist_ack && stub_armed && stub_req_seen) begin
-        stub_busy <= 1'b1;
+      bist_refused <= stub_valid[1] && stub_req_seen && !stub_armed;
+      if (!core_busy && !bist_ack && !bist_run && stub_armed && stub_valid[1] && stub_req_seen) begin
+        core_busy <= 1'b1;
+        bist_run <= 1'b1;
         stub_count <= stub_cycles;
         stub_background <= bist_background;
-        stub_runs <= stub_runs + 1;
-      end else if (stub_busy) begin
+        core_runs <= core_runs + 1;
+      end else if (core_busy) begin
         if (stub_count == 0) begin
-          stub_busy <= 1'b0;
+          core_busy <= 1'b0;
           bist_ack <= 1'b1;
           bist_result <= stub_mask;
         end else begin
@@ -80,6 +121,7 @@ module tb_tap;
         end
       end else if (bist_ack && !stub_req_seen) begin
         bist_ack <= 1'b0;
+        bist_run <= 1'b0;
       end
     end
   end
@@ -144,94 +186,17 @@ module tb_tap;
     end
   endtask
 
-  // one tck cycle: inputs change on the falling edge, tdo is sampled on the rising edge
-  task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    #1;
-  endtask
+  logic tap_req;
+  assign tap_req = bist_req;
 
-  task automatic go(input logic tms_value);
-    logic unused;
-    step(tms_value, 1'b0, unused);
-  endtask
+  `include "tap_tasks.svh"
 
-  task automatic tms_reset();
-    repeat (5) go(1'b1);
-    go(1'b0);
-  endtask
+  always @(posedge stub_rst_n) core_leaves = $realtime;
 
-  // from Run-Test/Idle back to Run-Test/Idle
-  task automatic ir_scan(input logic [3:0] value, output logic [3:0] captured);
-    go(1'b1);
-    go(1'b1);
-    go(1'b0);
-    go(1'b0);
-    for (int i = 0; i < 4; i++) begin
-      step(i == 3, value[i], captured[i]);
-    end
-    go(1'b1);
-    go(1'b0);
-  endtask
-
-  task automatic dr_scan(input int length, input logic [63:0] value, output logic [63:0] captured,
-                         input int pause_at = -1);
-    captured = '0;
-    go(1'b1);
-    go(1'b0);
-    go(1'b0);
-    for (int i = 0; i < length; i++) begin
-      step(i == length - 1 || i == pause_at, value[i], captured[i]);
-      if (i == pause_at) begin
-        // Exit1-DR, Pause-DR twice, Exit2-DR, back to Shift-DR
-        go(1'b0);
-        go(1'b0);
-        go(1'b1);
-        go(1'b0);
-      end
-    end
-    go(1'b1);
-    go(1'b0);
-  endtask
-
-  task automatic set_ir(input logic [3:0] value);
-    logic [3:0] captured;
-    ir_scan(value, captured);
-    check("instruction capture", {28'd0, captured}, 32'h5);
-  endtask
-
-  task automatic write_ctrl(input logic [3:0] value);
-    logic [63:0] captured;
-    set_ir(4'b1000);
-    dr_scan(4, {60'd0, value}, captured);
-    // the request register follows one cycle after the update
-    go(1'b0);
-  endtask
-
-  task automatic read_status(output logic [19:0] status);
-    logic [63:0] captured;
-    set_ir(4'b1001);
-    dr_scan(20, 64'd0, captured);
-    status = captured[19:0];
-  endtask
-
-  task automatic expect_status(input string what, input logic [19:0] want);
-    logic [19:0] status;
-    read_status(status);
-    check(what, {12'd0, status}, {12'd0, want});
-  endtask
-
-  task automatic wait_done();
-    logic [19:0] status;
-    int tries;
-    tries = 0;
-    do begin
-      read_status(status);
-      tries++;
-    end while (status[2] && tries < 200);
+  task automatic core_reset();
+    rst_n = 1'b0;
+    #(reset_length);
+    rst_n = 1'b1;
   endtask
 
   initial begin
@@ -239,11 +204,12 @@ module tb_tap;
     logic [3:0] ir_captured;
     logic [19:0] status;
     int runs_before;
+    realtime start;
 
     #3;
     trst_n = 1'b0;
     rst_n = 1'b0;
-    #60;
+    #(reset_length + 20);
     rst_n = 1'b1;
     #40;
     trst_n = 1'b1;
@@ -309,7 +275,7 @@ module tb_tap;
     // a passing run with checkerboard background
     stub_mask = 16'h0000;
     stub_cycles = 200;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0011);
     check("request", {31'd0, bist_req}, 32'd1);
     check("background", {31'd0, bist_background}, 32'd1);
@@ -317,16 +283,16 @@ module tb_tap;
     wait_done();
     expect_status("status after a passing run", 20'b0001);
     check("stub background", {31'd0, stub_background}, 32'd1);
-    check("one run", stub_runs - runs_before, 1);
+    check("one run", core_runs - runs_before, 1);
     write_ctrl(4'b0010);
     check("request lowered", {31'd0, bist_req}, 32'd0);
-    repeat (4) go(1'b0);
+    repeat (8) go(1'b0);
     check("acknowledge lowered", {31'd0, bist_ack}, 32'd0);
     expect_status("done stays", 20'b0001);
 
     // a failing run with solid background
     stub_mask = 16'h8421;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0001);
     check("background solid", {31'd0, bist_background}, 32'd0);
     wait_done();
@@ -337,34 +303,32 @@ module tb_tap;
     write_ctrl(4'b0001);
     wait_done();
     expect_status("second failing run", {16'h8421, 4'b0011});
-    check("two runs", stub_runs - runs_before, 2);
+    check("two runs", core_runs - runs_before, 2);
     write_ctrl(4'b0000);
 
     // request lowered during a run: the run finishes and reads as done
     stub_mask = 16'h0010;
     stub_cycles = 2000;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0001);
     write_ctrl(4'b0000);
-    check("request held until the acknowledge", {31'd0, bist_req}, 32'd1);
+    check("request held during the run", {31'd0, bist_req}, 32'd1);
     wait_done();
     expect_status("run finished after the request was lowered", {16'h0010, 4'b0011});
-    check("request lowered after the acknowledge", {31'd0, bist_req}, 32'd0);
+    check("request lowered after done", {31'd0, bist_req}, 32'd0);
 
     // core reset during a run: lost, busy until the request is lowered, never done
     stub_mask = 16'h0000;
     stub_cycles = 2000;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0001);
     expect_status("busy before the core reset", 20'b0100);
     #7;
-    rst_n = 1'b0;
-    #40;
-    rst_n = 1'b1;
+    core_reset();
     expect_status("lost", 20'b1100);
     repeat (100) go(1'b0);
     expect_status("still lost and busy", 20'b1100);
-    check("the core does not restart on the held request", stub_runs - runs_before, 1);
+    check("the core does not restart on the held request", core_runs - runs_before, 1);
     write_ctrl(4'b0000);
     expect_status("lost after the request fell", 20'b1000);
     // the next run clears lost
@@ -372,7 +336,7 @@ module tb_tap;
     write_ctrl(4'b0001);
     wait_done();
     expect_status("run after a lost one", 20'b0001);
-    check("a new run after the lost one", stub_runs - runs_before, 2);
+    check("a new run after the lost one", core_runs - runs_before, 2);
     write_ctrl(4'b0000);
 
     // core reset after a finished run keeps the result
@@ -380,19 +344,17 @@ module tb_tap;
     write_ctrl(4'b0001);
     wait_done();
     #7;
-    rst_n = 1'b0;
-    #40;
-    rst_n = 1'b1;
+    core_reset();
     expect_status("result kept over a core reset", {16'h0200, 4'b0011});
     write_ctrl(4'b0000);
     repeat (4) go(1'b0);
 
     // trst during a run: the request falls, the result is dropped, no new run starts
     stub_cycles = 400;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0001);
-    repeat (4) go(1'b0);
-    check("run started before trst", {31'd0, stub_busy}, 32'd1);
+    repeat (8) go(1'b0);
+    check("run started before trst", {31'd0, core_busy}, 32'd1);
     @(negedge tck);
     #3;
     trst_n = 1'b0;
@@ -402,13 +364,14 @@ module tb_tap;
     trst_n = 1'b1;
     go(1'b0);
     expect_status("status after trst", 20'd0);
-    repeat (100) go(1'b0);
+    wait (!core_busy);
+    repeat (8) go(1'b0);
     expect_status("result of the cut run dropped", 20'd0);
-    check("one run only", stub_runs - runs_before, 1);
+    check("one run only", core_runs - runs_before, 1);
 
     // test mode holds the request low
     test_mode = 1'b1;
-    runs_before = stub_runs;
+    runs_before = core_runs;
     write_ctrl(4'b0001);
     repeat (20) go(1'b0);
     check("request held low in test mode", {31'd0, bist_req}, 32'd0);
@@ -418,8 +381,31 @@ module tb_tap;
     check("request after test mode", {31'd0, bist_req}, 32'd1);
     wait_done();
     expect_status("run after test mode", {16'h0200, 4'b0011});
-    check("one run after test mode", stub_runs - runs_before, 1);
+    check("one run after test mode", core_runs - runs_before, 1);
     write_ctrl(4'b0000);
+
+    // trst_n with TCK stopped, the core's run finished or still going when TCK runs again
+    stub_mask = 16'h0000;
+    stub_cycles = 2000;
+    trst_tck_stopped(6000);
+    trst_tck_stopped(20);
+
+    // where the run request rises, counted from the start of an MBIST_CTRL write
+    start = $realtime;
+    write_ctrl(4'b0001);
+    request_offset = request_rise - start;
+    wait_done();
+    write_ctrl(4'b0000);
+    repeat (8) go(1'b0);
+
+    // rst_n released at every quarter clk period from two TCK periods and four clk periods before
+    // the request rises
+    stub_cycles = 40;
+    for (realtime shift = -(4 * tck_half + 8 * clk_half); shift <= 6 * clk_half; shift += clk_half / 2) begin
+      release_near_request(shift);
+    end
+    $display("release sweep: %0d runs done, %0d requests lost", sweep_runs, sweep_lost);
+    check("release sweep saw both outcomes", {30'd0, sweep_runs > 0, sweep_lost > 0}, 32'd3);
 
     if (errors == 0) begin
       $display("%0d checks", checks);

@@ -347,6 +347,70 @@ module claim_table_tb;
     request(3, 1'b0, 5, 0, 0, 0, 0, granted, answer);
   endtask
 
+  // packet E's claims, then empty starts stepping the timestamp by 2^21 - 1 back to back, then
+  // packet F's windows in E's old sections after the wrap; idle shifts the burst by whole cycles
+  int burst_grants = 0;
+
+  task automatic header_burst(input int idle, input int base);
+    localparam int WRAP = 1 << 23;
+    localparam int STEP = (1 << 21) - 1;
+    logic granted;
+    logic [127:0] answer;
+    int up_tone;
+    int down_tone;
+    int h0;
+    up_tone = 100 + idle;
+    down_tone = 300 + 2 * idle;
+
+    // E: start window at base, down-chirp window k = 8 at base + 4096, E stays active
+    header(1, 0, base);
+    request(0, 1'b1, 0, 0, base, up_tone, up_tone, granted, answer);
+    if (!granted) fail("burst: E's start window refused");
+    give_back(0, 0, '0, 1'b0, '0);
+    header(2, 0, base + 4096);
+    request(1, 1'b1, 0, 2, base + 4096, down_tone, down_tone, granted, answer);
+    if (!granted) fail("burst: E's down-chirp window refused");
+    give_back(1, 0, '0, 1'b0, '0);
+
+    // one empty start just before E's up section is 2^20 old, then four back to back
+    tick(CLAIM_ENTRIES + 3);
+    h0 = base + 4096 + (1 << 20) - 1;
+    header(1, 1, h0);
+    tick(CLAIM_ENTRIES + 3 + idle);
+    header(1, 2, h0 + STEP);
+    header(1, 3, h0 + 2 * STEP);
+    header(1, 4, h0 + 3 * STEP);
+    header(1, 5, base + WRAP + 50);
+    for (int tag = 1; tag <= 5; tag++) begin
+      drop(tag);
+    end
+    tick(CLAIM_ENTRIES + 3);
+
+    // F on tag 6 asks for the bins that E's old claims predict, inside E's old sections
+    header(1, 6, base + WRAP + 100);
+    request(2, 1'b1, 6, 0, base + WRAP + 100, up_tone + 100, up_tone + 100, granted, answer);
+    burst_grants += int'(granted);
+    if (!granted) fail($sformatf("burst at %h, idle %0d: F's start window refused", base, idle));
+    give_back(2, 6, '0, 1'b0, '0);
+    for (int k = 8; k <= 9; k++) begin
+      header(2, 6, base + WRAP + 100 + 512 * k);
+      request(3, 1'b1, 6, 2, base + WRAP + 100 + 512 * k, down_tone - 100, down_tone - 100, granted, answer);
+      burst_grants += int'(granted);
+      if (!granted) begin
+        fail($sformatf("burst at %h, idle %0d: F's down-chirp window k = %0d refused", base, idle, k));
+      end
+      give_back(3, 6, '0, 1'b0, '0);
+    end
+
+    // releases of tags 1 to 6, then of E
+    for (int tag = 1; tag <= 6; tag++) begin
+      header(3, tag, base + WRAP + 6000);
+    end
+    header(3, 0, base + WRAP + 6000);
+    tick(CLAIM_ENTRIES + 3);
+    if (entry_free !== '1) fail($sformatf("burst at %h, idle %0d: entries not freed", base, idle));
+  endtask
+
   // the stop and clear of a memory bist run
   task automatic clear_all();
     func_stop = 1'b1;
@@ -377,6 +441,11 @@ module claim_table_tb;
     together();
     ordering();
     clear_all();
+    // the burst at each offset below the table size, to meet a scan of the entries at every phase
+    for (int idle = 0; idle < CLAIM_ENTRIES; idle++) begin
+      header_burst(idle, 23'($urandom));
+    end
+    $display("header bursts: %0d of %0d windows of F granted", burst_grants, 3 * CLAIM_ENTRIES);
     if (windows == 0) fail("no window events");
     if (errors == 0) begin
       $display("BENCH PASS");

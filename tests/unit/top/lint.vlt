@@ -24,3 +24,6 @@ lint_off -rule MULTIDRIVEN -file "*rtl/feb_claim_table.sv" -match "*.up_key_q'*"
 lint_off -rule MULTIDRIVEN -file "*rtl/feb_claim_table.sv" -match "*.down_key_q'*"
 // result store words, gated by word
 lint_off -rule MULTIDRIVEN -file "*rtl/feb_result_packer.sv" -match "*.store_q'*"
+// expiry reads only the top three bits of each claim's age
+lint_off -rule UNUSEDSIGNAL -file "*rtl/feb_claim_table.sv" -match "*'up_age'[19:0]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/feb_claim_table.sv" -match "*'down_age'[19:0]*"
