@@ -386,11 +386,11 @@ register port has no input from ``rst_n``.
 
 The BIST request from ``tck`` to ``clk`` is a four-phase level handshake under the same rule, and
 the result returns with the acknowledge, held stable. The core also returns a run flag, high from
-the start of a run until it sees the request low after it, and a refusal flag, high while it holds a
-request that rose before it had seen the request low since its reset. The three flags reach ``tck``
-through two-flop synchronizers that ``trst_n`` sets, and the TAP raises a request only while it sees
-all three low. The TAP has no input from ``rst_n``, so its ``lost`` and ``done`` follow what the
-core did. The BIST settings are captured in ``clk`` when a run starts.
+the start of a run until the run has ended and the core sees the request low, and a refusal flag,
+high while it holds a request that rose before it had seen the request low since its reset. The
+three flags reach ``tck`` through two-flop synchronizers that ``trst_n`` sets, and the TAP raises a
+request only while it sees all three low. The TAP has no input from ``rst_n``, so its ``lost`` and
+``done`` follow what the core did. The BIST settings are captured in ``clk`` when a run starts.
 
 Synchronizers (``feb_sync``), reset synchronizers (``feb_reset_sync``) and the SRAMs
 (``feb_sram_1p``, ``feb_sram_2p``) are instantiated only through their wrapper modules, and so is

@@ -177,9 +177,9 @@ module feb_tap (
   end
 
   // The core's handshake and status cross on their own, and the TAP follows the core's view of its
-  // reset through them: bist_run is high from the start of a run until the request is seen low
-  // after it, and bist_refused while a request is held that rose before the core saw it low after
-  // its reset. Each resets high, so that a request waits until the core shows all three low.
+  // reset through them: bist_run is high from the start of a run until the run has ended and the
+  // request is seen low, and bist_refused while a request is held that rose before the core saw it
+  // low after its reset. Each resets high, so that a request waits until the core shows all three low.
   feb_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
