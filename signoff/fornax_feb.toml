@@ -120,3 +120,22 @@ reason = "no writable register field lies in these bits"
 [[coverage.exclude]]
 module = "feb_sine_rom"
 reason = "table entries whose index is odd but not 1 mod 8 are never addressed: the chirp's phase n*n + 512*n is 0 mod 4 for even n and 1 mod 8 for odd n, and every twiddle phase is even; the entries that are addressed are checked through the estimates, which match the model bit for bit"
+
+# the faults of the TAP and the claim table's expiry that the bench and unit benches were written to
+# catch, each planted again; the fourth, rst_n setting flags of other domains, is the crossing
+# entry for rst_n above
+[[fault]]
+name = "tap_assertion_history"
+patch = "tests/cases/faults/tap_assertion_history.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+name = "tap_core_reset_view"
+patch = "tests/cases/faults/tap_core_reset_view.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "claim_sweep_one_entry"
+patch = "tests/cases/faults/claim_sweep_one_entry.patch"
+command = "sh tests/unit/top/run.sh"
+says = "F's start window refused"
