@@ -1191,6 +1191,63 @@ module fornax_feb_tb;
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
 
+  // rst_n released at eight phases spread over an hclk period, and after each release a single
+  // CAND_MAX read taken on one of the first eight hclk edges, so that some reads fall on the
+  // edges just after the core's fifth and sixth rising clk edges
+  task automatic reads_on_each_edge();
+    logic [31:0] data;
+    int          status;
+    int          waits;
+    int          outcome;
+    real         phase;
+    realtime     release_at;
+    realtime     clk_edge;
+    realtime     edge_time;
+    string       pattern;
+
+    for (int step = 0; step < 8; step++) begin
+      phase   = (step + 0.5) * HCLK_PERIOD / 8.0;
+      pattern = "";
+      for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+        @(posedge hclk);
+        release_at = $realtime + $ceil(4.0 * clk_period / HCLK_PERIOD) * HCLK_PERIOD + phase;
+
+        // move the release off a clk edge, where the reset synchronizer's first flop would race
+        clk_edge = edge_after(release_at - 0.5, CLK_START, clk_period);
+        if (clk_edge < release_at + 0.5) begin
+          release_at = clk_edge + 0.5;
+        end
+        edge_time = edge_after(release_at, HCLK_START, HCLK_PERIOD) + (edge_count - 1) * HCLK_PERIOD;
+
+        fork
+          begin
+            #(release_at - 4.0 * clk_period - $realtime);
+            pulse_rst_n();
+          end
+          begin
+            #(edge_time - 0.75 * HCLK_PERIOD - $realtime);
+            u_ahb.access(1'b0, REG_CAND_MAX, 3'd2, 32'h0, data, status, waits);
+          end
+        join
+
+        outcome = core_access_outcome(u_ahb.sampled_time);
+        if (u_ahb.sampled_time < edge_time - 0.01 || u_ahb.sampled_time > edge_time + 0.01) begin
+          fail($sformatf("read of CAND_MAX meant for hclk edge %0d after rst_n rose was taken %0.1f ns after it",
+                         edge_count, u_ahb.sampled_time - core_release_time));
+        end else if (!outcome_allows(outcome, status)) begin
+          fail($sformatf("read of CAND_MAX on hclk edge %0d after rst_n rose %0.2f ns after hclk: expected %s, seen %s",
+                         edge_count, phase, outcome_name(outcome), status_name(status)));
+        end else if (status == AHB_OKAY && data !== CAND_MAX_RESET) begin
+          fail($sformatf("read of CAND_MAX on hclk edge %0d after rst_n rose: 0x%08h, expected 0x%08h",
+                         edge_count, data, CAND_MAX_RESET));
+        end
+        pattern = {pattern, status == AHB_OKAY ? "O" : status == AHB_ERROR ? "E" : "-"};
+      end
+      $display("CAND_MAX read on hclk edges 1 to 8 after rst_n released %0.2f ns after hclk: %s", phase, pattern);
+    end
+    wait_core_ready();
+  endtask
+
   // rst_n released at its minimum length in every clk period across the rise of the BIST request,
   // counted in clk periods from that rise, which follows MBIST_CTRL one rising TCK edge after the
   // edge that leaves Update-DR. A core that left reset before the request rose runs it and reads
@@ -1610,6 +1667,7 @@ module fornax_feb_tb;
     sweep_ahb(1'b0, 1'b0);
     sweep_ahb(1'b1, 1'b1);
     sweep_ahb(1'b1, 1'b0);
+    reads_on_each_edge();
 
     // one-sided resets after a finished run start nothing
     bist_run(1'b0, run_cycles);
