@@ -33,6 +33,9 @@ foreach gate $gates {
       set cell [get_property $load instance]
       if { [get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate] } {
         lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } elseif { [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] == 0 } {
+        # a cell without outputs on the gated clock, an antenna diode, is no sink
+        puts $arrivals "diode [get_full_name $gate] [get_full_name $load] [get_property $cell ref_name]"
       } else {
         dict set gated [get_full_name $load] [get_full_name $gate]
       }

@@ -335,6 +335,8 @@ def read_clock_files(folder):
             gates.append({"gate": words[1], "pin": words[2], "late": float(words[3])})
         elif words[0] == "behind_gate" and len(words) == 3:
             odd.append(words)
+        elif words[0] == "diode" and len(words) == 4:
+            odd.append(words)
         elif words[0] == "source" and len(words) == 6:
             sources[(words[1], words[2])] = (words[3], float(words[4]), float(words[5]))
         elif words[0] in ("skipped", "unreached") and len(words) == 5:
@@ -412,6 +414,9 @@ def judge_clock(folder, mode, corner, blocks):
             skew_ok = skew <= SKEW_LIMIT_NS and not unreached and not lost
             if lost:
                 detail += f", {len(lost)} pins behind clock gates not judged, such as {lost[0]}"
+            diodes = [words[2] for words in odd if words[0] == "diode"]
+            if diodes:
+                detail += f", {len(diodes)} antenna diode pins behind clock gates left out, such as {diodes[0]}"
             if any(count == 0 for count in inside.values()):
                 insertion_ok = skew_ok = False
                 detail += ", a block has no register on this clock"
