@@ -4,14 +4,15 @@ Integration notes
 Fornax-FEB is delivered as one hard block, ``fornax_feb``, with its four lanes merged in. The chip
 sees the ports of ``doc/interface.rst`` and the views listed below.
 
-The figures in these notes come from the final databases of ``runs/top_route_8.rst``, the layouts
-of release 1.2. Release 1.2 keeps release 1.1's outline, floorplan, pins and supply taps, and
-changes the top's logic (13 claim entries), its placement and clock tree, and both levels' fill
-(decap cells), so the figures of release 1.1 (``runs/top_route_7.rst``) that depend on them are
-replaced here. Release 1.1 added clock gates to the lane and the top, and with them a smaller lane,
-a new outline of the block and a new clock tree, so none of the layout figures of release 1.0
-(``runs/top_route_5.rst``) holds. The clock arrivals at the reference registers per corner
-and the drop maps are those that ``make handoff`` wrote on the released database.
+The figures in these notes come from the final databases of ``runs/top_route_9.rst``, release 1.2
+rebuilt with the repaired TAP, register port and claim table. That build keeps release 1.2's
+outline, floorplan, pin stretches and supply taps, and the lane's layout DEF for DEF, and changes
+the top's logic, its placement, clock tree and decap cells, so the figures of release 1.2
+(``runs/top_route_8.rst``) that depend on them are replaced here. Release 1.2 added 13 claim
+entries and the decap cells. Release 1.1 added clock gates to the lane and the top, and with them a
+smaller lane, a new outline of the block and a new clock tree, so none of the layout figures of
+release 1.0 (``runs/top_route_5.rst``) holds. The clock arrivals at the reference registers per
+corner and the drop maps are those that ``make handoff`` wrote on the databases of ``top_route_9``.
 
 Views
 -----
@@ -63,14 +64,14 @@ variable of ``scripts/handoff.mk``.
      - A timer session for each corner on the top's final database with the written ``func`` SDC
        at hand-off (``flow/clock_arrivals.tcl``), tabled by ``scripts/clock_arrivals.py``.
 
-On the released database ``files.csv`` lists 37 files: 14 of the lane, 15 of the top, the clock
+On ``top_route_9`` ``files.csv`` lists 37 files: 14 of the lane, 15 of the top, the clock
 arrivals, the TAP instructions and the six files of ``ir_em/``.
 
 The top's stream already holds the lanes, since the final stage merges the lane's GDS into it.
 ``scripts/handoff_gds.py`` reads both streams with KLayout and checks that the top places
 ``feb_lane`` four times and that every shape and instance of every cell of the lane's own GDS is in
 the top's copy. Where the top's ``feb_lane`` cell is empty, it merges the lane in and checks again.
-On the final databases of ``runs/top_route_8.rst`` the top's stream was taken as it stands. Its
+On the final databases of ``runs/top_route_9.rst`` the top's stream was taken as it stands. Its
 copies of 107 library cells (standard cells, vias and memory leaf cells) hold each shape twice,
 because the stream adds the lane's copy of a cell to the top's own, and ``RSC_IHPSG13_CDLYX1``
 carries the boundary boxes of both memories (189/4 and 235/4), which the kit's two memory streams
@@ -92,14 +93,14 @@ and every clock is propagated. The library name that the timer writes into each
 ``set_driving_cell`` is taken out, so that a file reads with any one corner's libraries. A fresh
 session then reads the written file without the helper. It must give no warning while reading it,
 no warning that the first session did not give, and the same worst setup and hold slack at each
-corner to 1 ps. On the released database the lane's sessions give no warning. At the top both
+corner to 1 ps. On ``top_route_9`` the lane's sessions give no warning. At the top both
 sessions of each mode give the same warnings, all from the lane's timing model: its 28 constant
 outputs (such as ``est_ctx[104]``) have no timing arc in any corner's model, and in every mode but
 ``shift`` the model cannot tell that ``bist_check`` and ``bist_ren`` of a lane switch together.
 
-On the final databases of ``runs/top_route_8.rst`` every port budget of every mode resolved to one
+On the final databases of ``runs/top_route_9.rst`` every port budget of every mode resolved to one
 register for each clock, and the written SDC files of all four modes name the same registers
-(``runs/handoff_top_route_8.txt``):
+(``runs/handoff_top_route_9.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -114,15 +115,15 @@ register for each clock, and the written SDC files of all four modes name the sa
      - 1,086
    * - ``fornax_feb``
      - ``clk``
-     - ``u_claim_table.context_q[1231]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[647]$_DFF_P_/CLK``
      - 390
    * - ``fornax_feb``
      - ``hclk``
-     - ``u_ahb_port.reg_wdata[9]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
      - 234
    * - ``fornax_feb``
      - ``tck``
-     - ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[26]$_DFFE_PN0P_/CLK``
      - 8
 
 The register changes with every new clock tree, so the SDC files belong to the database that they
@@ -133,7 +134,7 @@ late and mean arrival of the rising edge there in ns from the block's clock pin,
 that the SDC brings. Each corner has a timer session of its own, with that corner's libraries and
 sign-off's extraction at that corner. The target fails on a reference pin that names nothing, on a
 pin that is no register's clock pin, on a missing view and on a report line that it cannot read.
-`Clocks at the ports`_ gives the figures of the released database.
+`Clocks at the ports`_ gives the figures of ``top_route_9``.
 
 The TAP instruction list is generated from ``rtl/feb_tap.sv``, whose codes, register lengths,
 capture value and reset instruction it reads, and the descriptions come from the instruction table
@@ -156,7 +157,7 @@ block uses every routing layer up to TopMetal2, and TopMetal2 belongs to it over
 (see `Supply`_).
 
 ``flow/floorplan.py`` gives each group of pins a stretch of one edge, planned by interface, and the
-placer puts the pins within it. The tables give the stretches written for ``top_route_8``
+placer puts the pins within it. The tables give the stretches written for ``top_route_9``
 (``build/fornax_feb/floorplan/pins.tcl``) and the places of the pins in that run's final DEF, in um
 from the die's lower left corner. The LEF abstract gives each pin's place. Signal pins lie on the
 die edge, on Metal2 (0.2 by 0.72 um) on the south edge and on Metal3 (0.72 by 0.2 um) on the west
@@ -195,7 +196,7 @@ and east edges. The north edge has no signal pins, and the supply taps are given
        ``hwdata[31:0]``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``scan_in[43]``,
        ``scan_out[43]``
      - x 2,208.61 to 2,463.04
-     - x 2,209.44 to 2,462.88 (``hclk`` 2,215.20, ``hresetn`` 2,249.76)
+     - x 2,209.44 to 2,462.88 (``hclk`` 2,352.48, ``hresetn`` 2,382.24)
    * - south, top's ``clk`` chains
      - ``scan_in[42:32]``, ``scan_out[42:32]``
      - x 70.08 to 4,298.88, then moved to the chain's end
@@ -252,42 +253,42 @@ group.
      - ``scan_in`` at x
      - ``scan_out`` at x
    * - 32
-     - 1,612.80
-     - 1,329.60
+     - 1,549.92
+     - 2,045.28
    * - 33
-     - 1,300.80
-     - 1,332.96
+     - 1,390.56
+     - 1,432.32
    * - 34
-     - 1,653.12
-     - 1,832.64
+     - 1,428.96
+     - 1,975.68
    * - 35
-     - 2,082.24
-     - 2,183.52
+     - 1,857.12
+     - 1,862.40
    * - 36
-     - 2,128.80
-     - 1,923.36
+     - 1,913.76
+     - 2,230.56
    * - 37
-     - 1,976.64
-     - 2,307.36
+     - 2,208.48
+     - 2,281.92
    * - 38
-     - 2,559.36
-     - 3,215.04
+     - 2,354.40
+     - 2,386.08
    * - 39
-     - 3,224.16
-     - 3,137.28
+     - 2,369.76
+     - 3,059.52
    * - 40
-     - 3,252.00
-     - 3,437.76
+     - 2,986.08
+     - 3,271.68
    * - 41
-     - 3,336.00
-     - 3,679.20
+     - 3,285.60
+     - 3,401.76
    * - 42
-     - 3,387.84
-     - 3,719.52
+     - 3,525.12
+     - 3,689.28
 
-``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_8``
+``scripts/check_floorplan.py`` holds every pin to its stretch. On the final DEF of ``top_route_9``
 all 323 signal pins are on their edge and in their stretch, ``clk`` is 29.6 um from the south-west
-corner, and the farthest chain port is 57 um in x from its chain's end (``scan_in[43]``).
+corner, and the farthest chain port is 64 um in x from its chain's end (``scan_out[43]``).
 
 Supply
 ------
@@ -299,9 +300,9 @@ the die edge to the nearest strap of its net, with a pin 5 um wide that covers t
 centre is given below, and the pad ring's supply lines must reach each of them. The north taps
 stand at the quarter points of the north edge and the south taps at its thirds, each VDD tap
 30 um west of the point and each VSS tap 30 um east of it. The north taps carry more than the south
-ones because they also feed the lanes. The centres come from the final DEF of ``top_route_8``. The
+ones because they also feed the lanes. The centres come from the final DEF of ``top_route_9``. The
 currents come from the flat analysis of the same final layouts, in the IR and EM reports that
-``make handoff`` takes from the released database (``ir_em/taps.rpt``).
+``make handoff`` took from that build (``ir_em/taps.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -312,49 +313,49 @@ currents come from the flat analysis of the same final layouts, in the IR and EM
      - Current at 1.25 times the power (mA)
    * - ``VDD_north_1``
      - 1062.22, 2168.06
-     - 17.33
-     - 21.67
+     - 17.15
+     - 21.43
    * - ``VDD_north_2``
      - 2154.44, 2168.06
-     - 16.01
-     - 20.01
+     - 15.84
+     - 19.80
    * - ``VDD_north_3``
      - 3246.66, 2168.06
-     - 16.52
-     - 20.65
+     - 16.35
+     - 20.44
    * - ``VDD_south_4``
      - 1426.29, 19.42
-     - 6.29
-     - 7.87
+     - 6.24
+     - 7.80
    * - ``VDD_south_5``
      - 2882.59, 19.42
-     - 6.29
-     - 7.87
+     - 6.26
+     - 7.83
    * - ``VSS_north_6``
      - 1122.22, 2160.56
-     - 18.10
-     - 22.63
+     - 17.91
+     - 22.39
    * - ``VSS_north_7``
      - 2214.44, 2160.56
-     - 16.69
-     - 20.86
+     - 16.51
+     - 20.64
    * - ``VSS_north_8``
      - 3306.66, 2160.56
-     - 17.23
-     - 21.54
+     - 17.06
+     - 21.33
    * - ``VSS_south_9``
      - 1486.29, 11.92
-     - 4.08
-     - 5.10
+     - 4.05
+     - 5.06
    * - ``VSS_south_10``
      - 2942.59, 11.92
-     - 6.35
-     - 7.94
+     - 6.31
+     - 7.89
 
-Each rail carries 62.45 mA at the workload's power and 78.06 mA at 1.25 times it. The workload's
-power is sign-off's figure for the top with its four lanes, 74.94 mW at 1.20 V (typical corner),
-in which each lane counts with the 15.83 mW of its own run. Of it, 29.05 mW is the memories'
-(6.17 mW in each lane and 4.39 mW at the top), which is an estimate, because it comes from the
+Each rail carries 61.85 mA at the workload's power and 77.31 mA at 1.25 times it. The workload's
+power is sign-off's figure for the top with its four lanes, 74.22 mW at 1.20 V (typical corner),
+in which each lane counts with the 15.66 mW of its own run. Of it, 28.63 mW is the memories'
+(6.07 mW in each lane and 4.35 mW at the top), which is an estimate, because it comes from the
 memories' typical-corner Liberty alone. The analysis spreads the memories' current evenly over
 their pins, and it makes 37% to 40% of each tap's current, so the tap currents are estimates too.
 
@@ -370,12 +371,12 @@ limit is shared between them as follows.
      - Drop counted
      - Share at the workload's power
      - Share at 1.25 times
-     - ``top_route_8`` at 1.25 times, VDD and VSS
+     - ``top_route_9`` at 1.25 times, VDD and VSS
    * - ``fornax_feb``
      - from the taps to its own cells and to the points where its vias land on a lane's TopMetal1
      - 1.0%
      - 1.25%
-     - 0.579%, 0.499%
+     - 0.460%, 0.488%
    * - ``feb_lane``
      - from those landings to the lane's own cells
      - 0.6%
@@ -385,25 +386,22 @@ limit is shared between them as follows.
      - from the taps
      - 1.6%
      - 2.0%
-     - 0.579%, 0.499%
+     - 0.460%, 0.488%
 
-The worst drop of both rails lies in the top's own grid, on Metal1 (x 2,035.20, y 642.60 um for
-VDD, in the channel between ring slots 1 and 2, and x 1,746.96, y 880.74 um for VSS, at the south
-edge of the channel band), so the block's drop is the top's share. The largest share inside a lane
-is that of ``u_lane0`` on both rails. The memories' loads give 20% of the worst VDD drop and 25% of
-the worst VSS bounce, so these figures are estimates as well. At the workload's power itself the
-block's drop is 0.463% (VDD) and 0.399% (VSS). Sign-off's own analysis of the top reads 0.76% for
-VDD at the same place, against 0.477% for the flat analysis of the top alone; in that 301 um
-channel the VDD rails reach the grid through one via stack and the VSS rails through three. The
-difference is larger than ``make check-flat-ir`` allows (0.15%) and is open in ``signoff/pending``;
-on sign-off's figure, scaled to 1.25 times the power, the top's share would be 0.95%, within its
-1.25%.
+The worst drop of both rails lies in the top's own grid, on Metal1 in the channel band (x 1,802.16,
+y 990.36 um for VDD, and x 2,383.44, y 858.06 um for VSS, near the band's south edge), so the
+block's drop is the top's share. The largest share inside a lane is that of ``u_lane0`` on VDD and
+of ``u_lane3`` on VSS. The memories' loads give 27% of the worst VDD drop and 25% of the worst VSS
+bounce, so these figures are estimates as well. At the workload's power itself the block's drop is
+0.368% (VDD) and 0.390% (VSS). Sign-off's own analysis of the top reads 0.47% for VDD at the same
+place and 0.43% for VSS, against 0.385% and 0.407% for the flat analysis of the top alone, within
+the 0.15% that ``make check-flat-ir`` allows.
 
 ``make ir-em-report`` gives the drop of each level, the maps of both rails (``ir_map_VDD.png``,
 ``ir_map_VSS.png``) and the tap currents from one flat solution of top and lanes, and
 ``make check-flat-ir`` judges the block's 1.6% at the workload's power. ``make handoff`` runs
 ``make ir-em-report`` first and takes its folder whole as ``ir_em/``, so the drop figures, maps and
-tap currents above are those of the released database.
+tap currents above are those of the handed-off database.
 
 Decoupling
 ~~~~~~~~~~
@@ -413,7 +411,7 @@ or wider (``sg13g2_decap_8`` and ``sg13g2_decap_4``), and with ``sg13g2_fill_2``
 ``sg13g2_fill_1`` elsewhere (``runs/decap_1.rst``). Neither the kit's Liberty nor its LEF states a
 capacitance for these cells; ``make decap-report`` simulates each as the kit's CDL netlist gives it,
 with the kit's typical MOS models at 1.2 V: 35.46 fF for ``sg13g2_decap_8`` and 17.92 fF for
-``sg13g2_decap_4``. The final DEFs of ``top_route_8`` hold:
+``sg13g2_decap_4``. The final DEFs of ``top_route_9`` hold:
 
 .. list-table::
    :header-rows: 1
@@ -427,17 +425,17 @@ with the kit's typical MOS models at 1.2 V: 35.46 fF for ``sg13g2_decap_8`` and 
      - 2,965
      - 1,242 pF
    * - ``fornax_feb``, its own rows
-     - 287,197
-     - 7,716
-     - 10,323 pF
+     - 285,623
+     - 8,024
+     - 10,273 pF
    * - the block
      - 
      - 
-     - 15.29 nF
+     - 15.24 nF
 
 Most of the top's share sits in the rows south of the ring, where the top has little logic; the
 lanes' share sits among their cells. The cells add leakage that the Liberty states (27.7 uW per lane
-and 236 uW in the top's rows at the typical corner), and no switching. The figure is a small-signal
+and 229 uW in the top's rows at the typical corner), and no switching. The figure is a small-signal
 one from typical models: it leaves out the gate resistance and the grid between a decap cell and the
 cells it serves, and the chip's own decoupling at the pads and in the package comes on top.
 
@@ -448,8 +446,8 @@ Inside the block, registers that hold their value in most cycles take their cloc
 gate (``doc/specification.rst``, clock gating). Each gate is the kit's latch-based
 ``sg13g2_slgcp_1`` behind the wrapper ``feb_clock_gate``, with ``scan_en`` on its test enable. It
 passes every rising edge that finds its enable or ``scan_en`` high. Traced through the final DEFs
-of ``top_route_8``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 81,
-of which 79 are on ``clk`` over 4,503 of its 4,763 flip-flops and 2 on ``hclk`` over 40 of its 57.
+of ``top_route_9``, each lane holds 28 gates over 2,158 of its 2,247 flip-flops, and the top 81,
+of which 79 are on ``clk`` over 4,504 of its 4,762 flip-flops and 2 on ``hclk`` over 40 of its 59.
 The TAP's ``tck`` domain has no gate. The clock tree runs through the gates, and a balance step
 after the tree (``flow/clock_balance.tcl``) brings each early branch to the latest one with delay
 cells at its root. A gated flip-flop therefore counts in the skew and in the choice of a reference
@@ -459,22 +457,22 @@ mode at the slow and fast corners, and fails on a negative slack or a gate that 
 The gates need nothing from the chip but ``scan_en``, which is low in function (see
 `Reset and test sequence`_).
 
-On the released database the gating check passes at all 178 gates in every mode at both corners.
-The least setup slack is +0.794 ns, at ``u_claim_table.g_fields[1].u_cg_context.u_cell`` at the
-slow corner in every mode but ``shift``, and the least hold slack +0.174 ns, at
-``u_ahb_port.u_cg_wdata.u_cell`` at the fast corner in every mode. The flat timing check passes as
-a whole: setup +0.521 ns at the slow corner and hold +0.103 ns at the fast corner, in every mode.
-In the capture mode ``rst_n`` reaches the lanes' registers through the test-mode bypass of its
-synchronizer with +0.932 ns to spare against its bound of one ``clk`` period (8.51 ns). The first
-build of release 1.1 (``runs/top_route_6.rst``) missed that bound by 0.133 ns, since the lane's
-timing model holds its reset tree net of its own clock latency; the top's flow constraints now bound
-``rst_n`` into the lanes by the period less 1.5 ns.
+On ``top_route_9`` the gating check passes at all 193 gates in every mode at both corners. The
+least setup slack is +1.365 ns, at ``u_lane1/u_interp.u_cg_interp.u_cell`` at the slow corner in
+the ``capture`` mode, and the least hold slack +0.211 ns, at ``u_ahb_port.u_cg_wdata.u_cell`` at the
+fast corner in every mode. The flat timing check passes as a whole: setup +0.250 ns at the slow
+corner and hold +0.081 ns at the fast corner, in every mode but ``shift`` (+2.250 ns and
++0.105 ns). In the capture mode ``rst_n`` reaches the lanes' registers through the test-mode bypass
+of its synchronizer with +0.653 ns to spare against its bound of one ``clk`` period (8.51 ns). The
+first build of release 1.1 (``runs/top_route_6.rst``) missed that bound by 0.133 ns, since the
+lane's timing model holds its reset tree net of its own clock latency; the top's flow constraints
+now bound ``rst_n`` into the lanes by the period less 1.5 ns.
 
 Port budgets are not counted from the clock pins. Each clock's budgets count from the arrival of
 its rising edge at one reference register, the top's own flip-flop whose arrival lies nearest the
 mean over the top's flip-flops of that clock at all three corners (``doc/specification.rst``, clock
 tree). The hand-off SDC names it as a plain ``-reference_pin``. On the final database of
-``top_route_8``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
+``top_route_9``, with sign-off's extraction at each corner, the ``func`` mode's SDC names these
 registers:
 
 .. list-table::
@@ -485,24 +483,24 @@ registers:
      - Port delays
      - Budget
    * - ``clk``
-     - ``u_claim_table.context_q[1231]$_DFF_P_/CLK``
+     - ``u_claim_table.context_q[647]$_DFF_P_/CLK``
      - 390
      - 3.4 ns on the sample stream (``s_valid``, ``s_data`` in, ``s_ready`` out), 4.3 ns on the
        result stream (``m_ready`` in, ``m_valid``, ``m_data``, ``m_last`` out), 40% of the period
        on ``scan_in[42:0]`` and ``scan_out[42:0]``
    * - ``hclk``
-     - ``u_ahb_port.reg_wdata[9]$_DFF_P_/CLK``
+     - ``u_ahb_port.reg_wdata[11]$_DFF_P_/CLK``
      - 234
      - 9 ns on AHB-Lite (``hresetn`` included), 40% of the period on ``scan_in[43]`` and
        ``scan_out[43]``
    * - ``tck``
-     - ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[26]$_DFFE_PN0P_/CLK``
      - 8
      - 22 ns on ``tms``, ``tdi``, ``tdo`` and ``tdo_en``
 
 The arrivals at these registers are those of ``fornax_feb_clock_arrivals.csv``, which
-``make handoff`` wrote on the released database: a timer session for each corner, with that
-corner's libraries and sign-off's extraction and the written ``func`` SDC, which brings the on-chip
+``make handoff`` wrote on ``top_route_9``: a timer session for each corner, with that corner's
+libraries and sign-off's extraction and the written ``func`` SDC, which brings the on-chip
 variation derates (0.95 early, 1.05 late). Times are from the rising edge at the block's clock pin.
 The mean lies midway between the early and the late arrival, as the reference register is chosen.
 
@@ -515,20 +513,20 @@ The mean lies midway between the early and the late arrival, as the reference re
      - ``hclk`` mean (ns)
      - ``tck`` mean (ns)
    * - slow, 1.08 V, 125 C
-     - 2.528, 2.794
-     - 2.661
-     - 0.450
+     - 2.576, 2.847
+     - 2.712
+     - 0.453
      - 0.326
    * - typical, 1.20 V, 25 C
-     - 1.616, 1.786
-     - 1.701
-     - 0.287
-     - 0.204
+     - 1.644, 1.817
+     - 1.730
+     - 0.289
+     - 0.205
    * - fast, 1.32 V, -40 C
-     - 1.108, 1.225
-     - 1.166
+     - 1.122, 1.240
+     - 1.181
      - 0.196
-     - 0.137
+     - 0.138
 
 The ``clk`` arrival is the requirement on the channelizer's and the demodulator's clocks. Counted
 from the rising edge of ``clk`` at the block's pin, the block takes ``s_valid`` and ``s_data`` as
@@ -636,10 +634,10 @@ Scan chains
 
 The block has 44 chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, all of mux-D scan flops. Each
 lane has eight chains on ``clk``, which reach the top's ports directly, and the top has eleven
-chains on ``clk`` and one on ``hclk``. No chain crosses a clock domain. The TAP's 74 flops on
+chains on ``clk`` and one on ``hclk``. No chain crosses a clock domain. The TAP's 79 flops on
 ``tck`` are on no chain, because the TAP controls the test. The flops behind the clock gates are on
 the chains of their clock like the others, since ``scan_en`` opens every gate in shift. The lengths
-below were traced through the final DEFs of ``top_route_8`` as ``scripts/check_floorplan.py``
+below were traced through the final DEFs of ``top_route_9`` as ``scripts/check_floorplan.py``
 traces them, from each ``scan_in`` bit through the scan inputs of the flops and any buffers to its
 ``scan_out`` bit, and that script's check of both levels passes on the same DEFs. It follows each
 flop's clock back through the clock gates to the port. Lane ``n`` owns bits ``8n+7`` to ``8n``, and
@@ -687,22 +685,22 @@ its chain ``k`` is bit ``8n+k``.
    * - top, 32 to 42
      - ``scan_in[42:32]``, ``scan_out[42:32]``
      - ``clk``
-     - 433
+     - 432 on chain 32, 433 on the others
    * - top, 43
      - ``scan_in[43]``, ``scan_out[43]``
      - ``hclk``
-     - 57
+     - 59
 
-A lane holds 2,247 scan flops and the top 4,820 (4,763 on ``clk``, 57 on ``hclk``), so the block
-has 13,808. Of them, 2,158 in each lane and 4,543 at the top stand behind a clock gate. All 44
+A lane holds 2,247 scan flops and the top 4,821 (4,762 on ``clk``, 59 on ``hclk``), so the block
+has 13,809. Of them, 2,158 in each lane and 4,544 at the top stand behind a clock gate. All 44
 chains shift at once at up to 20 MHz, with ``clk`` and ``hclk`` at the shift period, and 433 shifts
 load or unload every chain. The ports' budgets are 40% of the period from the reference registers
 of `Clocks at the ports`_, which is 20 ns at the shift period.
 
-The scan shift simulation of the final netlists of ``top_route_8`` (``make check-scan-shift``)
+The scan shift simulation of the final netlists of ``top_route_9`` (``make check-scan-shift``)
 passes. With ``test_mode`` and ``scan_en`` high at the 50 ns shift period, each of the 44 chains
 passed 930 bits from ``scan_in`` to ``scan_out``, every bit leaving after the chain's traced
-length, so all 13,808 flops shifted, those behind the clock gates included. Every memory enable
+length, so all 13,809 flops shifted, those behind the clock gates included. Every memory enable
 stayed low in all 931 samples.
 
 Memory BIST
@@ -779,7 +777,7 @@ The March elements take 10 operations on each of the 512 words, so 5,120 core cy
 the controller waits 16 cycles each to stop the function, to switch the ring slots' BIST ports on,
 to drain the last compares, to switch them off and to take the lanes out of BIST mode, and then
 clears the function in one cycle, so the function is stopped for 5,201 cycles. The gate-level check
-(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_8``
+(``check-mbist-gates``, ``tests/gate/mbist_tb.sv``) run on the final netlists of ``top_route_9``
 agreed with both backgrounds, and ``s_ready`` was low from 9 to 5,210 core cycles after the
 MBIST_CTRL scan had ended in Run-Test/Idle. At 117.5 MHz that is 44.3 us from the end of the scan
 to the function's return. With an instruction scan and a 20-bit data scan for each status read at
@@ -848,5 +846,5 @@ The following are left to the chip:
   the only special nets of its final DEF).
 * The supply from the pad ring to the ten taps, and the drop in the package and the pad ring.
 * Density fill. The flow's fill stage copies the routed database without filling, and the stream
-  of ``top_route_8`` holds no shape on the kit's fill datatype (22) on any layer.
+  of ``top_route_9`` holds no shape on the kit's fill datatype (22) on any layer.
 * A seal ring. The stream holds no EdgeSeal shape (39/0).
