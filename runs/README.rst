@@ -195,6 +195,26 @@ than sign-off. Sign-off's own figures are in the run records.
      - 2
      - 0
      - 5,455,549 (58%)
+   * - `top_route_9`_
+     - ``feb_lane``
+     - ``4c03bc6aab0e``
+     - routed, ECO
+     - +0.783
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 540,250 (52%)
+   * - `top_route_9`_
+     - ``fornax_feb``
+     - ``bb1eeea0f769``
+     - routed, ECO, trunk stage
+     - +0.207
+     - 0.000
+     - +0.107
+     - 18
+     - 0
+     - 5,471,197 (58%)
 
 .. _lane_place_1: lane_place_1.rst
 .. _top_place_1: top_place_1.rst
@@ -208,6 +228,7 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_6: top_route_6.rst
 .. _top_route_7: top_route_7.rst
 .. _top_route_8: top_route_8.rst
+.. _top_route_9: top_route_9.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
@@ -223,7 +244,11 @@ detailed routing resolves (0 violations). ``top_route_8`` is release 1.2 as buil
 clone of ``64b6168``: 13 claim entries and decap cells in both levels' fill; the lane's Inputs hash
 changed with comments of the RTL and its routing with the fill, and the top's global routing ends
 with 2 tracks of overflow, which detailed routing resolves (0 violations). Area leaves out the
-decap cells, as it leaves out the fill.
+decap cells, as it leaves out the fill. ``top_route_9`` is release 1.2 with the repaired TAP,
+register port and claim expiry, built from a clean clone of ``de237c3``: the lane's layout is
+``top_route_8``'s, DEF for DEF (its Inputs hash changed with the assertions of the lane's RTL), and
+the top's global routing ends with 18 tracks of overflow, which detailed routing resolves (0
+violations).
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts, and
 `cell_count_2 <cell_count_2.rst>`_ how it was set again on the gated RTL. `decap_1 <decap_1.rst>`_
