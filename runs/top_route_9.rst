@@ -187,8 +187,14 @@ from reset values and from a random start, on the working tree of ``bd6940b``.
 The kit's extra DRC rules
 -------------------------
 
-``make drc-extra-top SIGNOFF_CORES=5`` started in the clone at 08:11, on this run's layout; it had
-not ended when this record was written.
+``make drc-extra-top SIGNOFF_CORES=5`` ran sign-off's DRC of the top with the kit's extra rules on
+this run's layout, in the clone after its ``make signoff``, from 08:11 to 09:19 (4,095 s, beside
+the checks; excerpt ``drc_extra_top_route_9.txt``), and passed: 862 KLayout rules, 0 violations
+counted, with each lane a black box that the lane's own run of this build (SIGNOFF PASS) had
+checked with the same rules, and the ring memories the kit's. Of the extra decks only ``extra5``
+reported markers: two minimum-area pieces of Metal4 (M4.d) where the top's wires meet lane pins
+(release 1.2: three, on Metal3 and Metal4), and ``make drc-extra-areas`` measures each at
+0.1449 um2 against 0.144 um2 in the top's stream (PASS).
 
 Release 1.2 and this run
 ------------------------
