@@ -8,9 +8,10 @@ TAP reported lost, stale claims that outlived the claim table's expiry sweep, an
 levels with the repairs. ``make all NUM_CORES=6`` ran on a clean clone of commit ``de237c3`` with
 ``build/`` empty, and ``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` then ran in the same clone at
 commit ``9ca421d``, whose changes since ``de237c3`` are one bench sweep and ``signoff/pending``, so
-that every stage was current. The working build of ``953a551`` (the RTL before two comment edits)
-gave the same final DEFs at both levels, byte for byte. The lane's whole sign-off run ended
-in SIGNOFF PASS and the top's in SIGNOFF OPEN, on its mutant check alone; ``make checks`` is below.
+that every stage was current. The working build of ``953a551`` (the RTL before a comment edit of
+the TAP) gave the same final DEFs at both levels, byte for byte. The lane's whole sign-off run
+ended in SIGNOFF PASS and the top's in SIGNOFF OPEN, on its mutant check alone; ``make checks`` is
+below.
 
 .. image:: fornax_feb_final.png
    :width: 700
