@@ -557,7 +557,7 @@ running. They may rise in any order.
      - Release
      - Effect when asserted alone
    * - ``rst_n``
-     - 4 ``clk`` periods, ``clk`` running
+     - 4 ``clk`` periods and 4 ``hclk`` periods, ``clk`` and ``hclk`` running
      - At any time. A two-flop synchronizer in ``clk`` releases the core on the second rising
        ``clk`` edge after the pin rises.
      - Clears the ring, dispatcher, lanes, claim table, result FIFO, counters and core registers,

@@ -478,7 +478,10 @@ Counting rising ``hclk`` edges after that ``clk`` edge, a core register access w
 is sampled at the first or second ends with ERROR, one at the third may end either way, and from
 the fourth an access is served. This holds also for the first transfer after ``hresetn`` rises
 together with ``rst_n``. After ``rst_n`` falls, the port sees the core not ready two or three
-``hclk`` edges later.
+``hclk`` edges later and ends a core register access that it has under way with ERROR, lowering its
+request by the fourth rising ``hclk`` edge after the fall. ``rst_n`` lasts at least 4 ``hclk``
+periods, so the request is low before the core leaves reset, and the core serves no request that
+the port raised after ``rst_n`` fell.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +490,7 @@ together with ``rst_n``. After ``rst_n`` falls, the port sees the core not ready
      - Minimum length
      - Effect when asserted alone
    * - ``rst_n``
-     - 4 ``clk`` periods, with ``clk`` running
+     - 4 ``clk`` periods and 4 ``hclk`` periods, with ``clk`` and ``hclk`` running
      - Clears the ring, dispatcher, lanes, claim table, result FIFO, counters and core registers.
        ``s_ready`` and ``m_valid`` are low. A pending core register access ends as given under
        `Accesses that meet`_. A memory BIST run in progress is lost (``lost`` set, ``busy`` stays

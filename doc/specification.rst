@@ -382,7 +382,11 @@ synchronizer without reset, so ``hresetn`` alone leaves it as it is. The registe
 request only while it sees the core ready, and ends every core register access with ERROR while it
 does not. After the acknowledge it holds the request for three ``hclk`` cycles, within which a core
 reset that met the access shows through the synchronizer, and only then ends the transfer OKAY. The
-register port has no input from ``rst_n``.
+register port has no input from ``rst_n``. It sees a core reset at most three ``hclk`` edges late,
+so it may raise a request after ``rst_n`` has fallen, and it lowers every request by the fourth
+rising ``hclk`` edge after the fall. ``rst_n`` therefore lasts at least 4 ``clk`` periods and 4
+``hclk`` periods, with both clocks running, so that the core leaves reset with the request low and
+serves no request that a core reset met before the acknowledge.
 
 The BIST request from ``tck`` to ``clk`` is a four-phase level handshake under the same rule, and
 the result returns with the acknowledge, held stable. The core also returns a run flag, high from

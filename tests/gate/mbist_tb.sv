@@ -5,6 +5,8 @@ module mbist_tb;
   localparam real CLK_NS = 8.51;
   localparam real HCLK_NS = 20.0;
   localparam real TCK_NS = 50.0;
+  // rst_n's minimum, the longer of four clk periods and four hclk periods
+  localparam real CORE_RESET_NS = 4.0 * (HCLK_NS > CLK_NS ? HCLK_NS : CLK_NS);
   localparam int  WORDS = 512;
   localparam int  MARCH_WRITES = 5 * WORDS;
   localparam int  MARCH_READS = 5 * WORDS;
@@ -459,13 +461,19 @@ module mbist_tb;
     logic [31:0] data;
     logic [19:0] status;
 
-    // every reset at its minimum length, tms high while trst_n rises
-    #50.0;
-    trst_n = 1'b1;
-    repeat (4) @(posedge hclk);
-    hresetn = 1'b1;
-    repeat (8) @(posedge clk);
-    rst_n = 1'b1;
+    // trst_n and rst_n at their minimum lengths, tms high while trst_n rises
+    fork
+      begin
+        #50.0;
+        trst_n = 1'b1;
+        repeat (4) @(posedge hclk);
+        hresetn = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
     repeat (4) @(posedge tck);
 
     // Test-Logic-Reset, then Run-Test/Idle; IDCODE is selected

@@ -6,6 +6,8 @@ module reset_tb;
   localparam real HCLK_NS = 20.0;
   localparam real TCK_NS = 50.0;
   localparam real SHIFT_NS = 50.0;
+  // rst_n's minimum, the longer of four clk periods and four hclk periods
+  localparam real CORE_RESET_NS = 4.0 * (HCLK_NS > CLK_NS ? HCLK_NS : CLK_NS);
   localparam logic [31:0] CLAIM_TOL = 32'h08;
 
   logic        clk = 1'b0;
@@ -212,7 +214,8 @@ module reset_tb;
     end
   endtask
 
-  // resets change 1 ns after a falling edge, clear of the samples taken on it
+  // resets fall 1 ns after a falling edge, clear of the samples taken on it, and rst_n rises its
+  // minimum length later
   task automatic after_fall_of_clk();
     @(negedge clk);
     #1;
@@ -229,10 +232,6 @@ module reset_tb;
     #1;
   endtask
 
-  task automatic wait_clk(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
   task automatic settle();
     repeat (64) @(posedge hclk);
   endtask
@@ -242,8 +241,7 @@ module reset_tb;
     open_window("power-on reset (rst_n, hresetn, trst_n together)");
     fork
       begin
-        wait_clk(4);
-        after_fall_of_clk();
+        #(CORE_RESET_NS);
         rst_n = 1'b1;
       end
       begin
@@ -264,8 +262,7 @@ module reset_tb;
     open_window("rst_n alone, during a core register read");
     after_fall_of_clk();
     rst_n = 1'b0;
-    wait_clk(4);
-    after_fall_of_clk();
+    #(CORE_RESET_NS);
     rst_n = 1'b1;
     settle();
     close_window();
@@ -312,13 +309,13 @@ module reset_tb;
     #(SHIFT_NS);
     test_mode = 1'b0;
     clocks_on = 1'b1;
+    after_fall_of_clk();
     open_window("after scan, rst_n and hresetn pulsed");
     rst_n = 1'b0;
     hresetn = 1'b0;
     fork
       begin
-        wait_clk(4);
-        after_fall_of_clk();
+        #(CORE_RESET_NS);
         rst_n = 1'b1;
       end
       begin

@@ -52,7 +52,8 @@ for bench in tb_ahb_regs tb_tap tb_mbist; do
   check $bench +verilator+rand+reset+2 +verilator+seed+7
 done
 
-# the crossings at a core clock slower than the bus clock and than TCK
+# the crossings at a core clock slower than the bus clock and than TCK, and at a bus clock of 60 ns
 check tb_ahb_regs +clk_half=25
+check tb_ahb_regs +hclk_half=30
 check tb_tap +clk_half=30
 exit $status

@@ -150,6 +150,9 @@ endtask
 // rst_n released at shift from the rise of the run request; the status must agree with the core
 int sweep_runs = 0;
 int sweep_lost = 0;
+int sweep_before = 0;
+int sweep_either = 0;
+int sweep_after = 0;
 
 task automatic release_near_request(input realtime shift);
   logic [19:0] status;
@@ -181,6 +184,12 @@ task automatic release_near_request(input realtime shift);
     read_status(status);
     seen_done |= status[0];
     seen_lost |= status[3];
+    // busy alone until the run is done or the request is lost
+    checks++;
+    if (!status[0] && !status[3] && status != 20'h00004) begin
+      $display("ERROR: release at %0.3f ns: status %h before done or lost", shift, status);
+      errors++;
+    end
   end
   repeat (2) begin
     read_status(status);
@@ -188,6 +197,11 @@ task automatic release_near_request(input realtime shift);
     seen_lost |= status[3];
   end
   ran = core_runs != runs_before;
+  checks++;
+  if (request_rise < start || core_leaves < start) begin
+    $display("ERROR: release at %0.3f ns: the request rose or the core left reset before this attempt", shift);
+    errors++;
+  end
   checks++;
   if (ran && (!seen_done || seen_lost || status != 20'h00001)) begin
     $display("ERROR: release at %0.3f ns: the core ran, status %h, done seen %b, lost seen %b",
@@ -199,16 +213,31 @@ task automatic release_near_request(input realtime shift);
              shift, status, seen_done, seen_lost);
     errors++;
   end
-  // a request that rose during the core reset is never run; one that rose well after it is
+  // A request that rose before the core left reset (the second rising clk edge after rst_n rose)
+  // is lost and never run, and one that rose more than two clk periods after that edge is run.
+  // Either outcome is accepted in between, since whether the core saw the request low first
+  // depends on its request synchronizer.
   checks++;
-  if (request_rise < core_leaves && ran) begin
-    $display("ERROR: release at %0.3f ns: a request that rose during the core reset was run", shift);
-    errors++;
-  end
-  if (request_rise > core_leaves + 4 * clk_half && !ran) begin
-    $display("ERROR: release at %0.3f ns: a request that rose %0.3f ns after the core reset was not run",
-             shift, request_rise - core_leaves);
-    errors++;
+  if (request_rise < core_leaves) begin
+    sweep_before++;
+    if (ran) begin
+      $display("ERROR: release at %0.3f ns: a request that rose %0.3f ns before the core left reset was run",
+               shift, core_leaves - request_rise);
+      errors++;
+    end else if (!seen_lost) begin
+      $display("ERROR: release at %0.3f ns: a request that rose %0.3f ns before the core left reset was not reported lost",
+               shift, core_leaves - request_rise);
+      errors++;
+    end
+  end else if (request_rise > core_leaves + 4 * clk_half) begin
+    sweep_after++;
+    if (!ran) begin
+      $display("ERROR: release at %0.3f ns: a request that rose %0.3f ns after the core left reset was not run",
+               shift, request_rise - core_leaves);
+      errors++;
+    end
+  end else begin
+    sweep_either++;
   end
   sweep_runs += int'(ran);
   sweep_lost += int'(!ran);

@@ -60,7 +60,8 @@ module tb_ahb_regs;
   int errors = 0;
   int checks = 0;
 
-  // half periods, 4.255 ns and 10 ns unless given; rst_n pulses last the minimum of four clk periods
+  // half periods, 4.255 ns and 10 ns unless given; rst_n pulses last the minimum, the longer of
+  // four clk periods and four hclk periods
   realtime clk_half = 4.255;
   realtime hclk_half = 10.0;
   realtime reset_length;
@@ -69,7 +70,7 @@ module tb_ahb_regs;
     real half;
     if ($value$plusargs("clk_half=%f", half)) clk_half = half;
     if ($value$plusargs("hclk_half=%f", half)) hclk_half = half;
-    reset_length = 8 * clk_half;
+    reset_length = 8 * (clk_half > hclk_half ? clk_half : hclk_half);
     $display("clk period %0.3f ns, hclk period %0.3f ns", 2 * clk_half, 2 * hclk_half);
   end
 
@@ -447,6 +448,81 @@ module tb_ahb_regs;
     read_expect(32'h0000_0008, 32'h0000_0702);
   endtask
 
+  // A CLAIM_TOL write whose address phase is sampled at the first rising hclk edge after rst_n
+  // falls, the fall coming phase after the edge before. The port still sees the core ready then and
+  // may raise its request after the fall. The write must end with ERROR and change nothing, or be
+  // served.
+  int meet_write_error = 0;
+  int meet_write_okay = 0;
+
+  task automatic reset_meets_write(input realtime phase);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic resp;
+    logic read_resp;
+    realtime fall;
+    string what;
+    write_ok(32'h0000_0008, 32'h0000_0301);
+    read_expect(32'h0000_0008, 32'h0000_0301);
+    @(posedge hclk);
+    fork
+      access(1'b1, 32'h0000_0008, 3'd2, 32'h0000_070B, rdata, resp);
+      begin
+        #(phase);
+        fall = $realtime;
+        rst_n = 1'b0;
+        #(reset_length);
+        rst_n = 1'b1;
+      end
+    join
+    what = $sformatf("write at the first hclk edge after rst_n fell, %0.3f ns after the edge before", phase);
+    check({what, ": address phase edge"}, hclk_edges_between(fall, address_edge), 1);
+    wait_core_ready();
+    access(1'b0, 32'h0000_0008, 3'd2, 32'd0, value, read_resp);
+    check({what, ": read response"}, {31'd0, read_resp}, 32'd0);
+    checks++;
+    if (!(resp && value === 32'h0000_0301) && !(!resp && value === 32'h0000_070B)) begin
+      $display("ERROR: %s: write ended %s, CLAIM_TOL then read %h", what, resp ? "ERROR" : "OKAY", value);
+      errors++;
+    end
+    meet_write_error += int'(resp);
+    meet_write_okay += int'(!resp);
+  endtask
+
+  // A CLAIM_TOL read sampled at a rising hclk edge, with rst_n falling delay into the next cycle.
+  // The reset meets it before any acknowledge, so it ends with ERROR. A read sampled at the fourth
+  // rising hclk edge after the fifth rising clk edge after rst_n rose must then be served.
+  task automatic reset_meets_read(input realtime delay);
+    logic [31:0] rdata;
+    logic resp;
+    realtime sampled;
+    realtime ready_edge;
+    string what;
+    @(posedge hclk);
+    fork
+      access(1'b0, 32'h0000_0008, 3'd2, 32'd0, rdata, resp);
+      begin
+        @(posedge hclk);
+        sampled = $realtime;
+        #(delay);
+        rst_n = 1'b0;
+        #(reset_length);
+        rst_n = 1'b1;
+        repeat (5) @(posedge clk);
+        ready_edge = $realtime;
+        repeat (3) @(posedge hclk);
+      end
+    join
+    what = $sformatf("read with rst_n falling %0.3f ns after its address phase", delay);
+    check({what, ": address phase edge"}, {31'd0, address_edge == sampled}, 32'd1);
+    check({what, ": response"}, {31'd0, resp}, 32'd1);
+    access(1'b0, 32'h0000_0008, 3'd2, 32'd0, rdata, resp);
+    check({what, ": next read at the fourth hclk edge after the core is ready"},
+          hclk_edges_between(ready_edge, address_edge), 4);
+    check({what, ": next read response"}, {31'd0, resp}, 32'd0);
+    check({what, ": next read data"}, rdata, 32'h0000_0301);
+  endtask
+
   // core register write cut by hresetn: it reaches the core completely or not at all
   task automatic bus_reset_cut(input int delay, input logic [31:0] value, input logic stub);
     logic [31:0] old_value;
@@ -654,6 +730,27 @@ module tb_ahb_regs;
       end
       $display("%0t: %0d error responses, %0d okay", $time, across_error, across_okay);
       check("core reset sweep saw both responses", {30'd0, across_error > 0, across_okay > 0}, 32'd3);
+    end
+
+    $display("%0t: core reset before a write's address phase", $time);
+    // the fall at every eighth of the hclk cycle, and close to both of its edges
+    begin
+      realtime phases [10];
+      phases[0] = 0.25;
+      for (int k = 1; k < 8; k++) begin
+        phases[k] = k * hclk_half / 4;
+      end
+      phases[8] = 2 * hclk_half - 0.25;
+      phases[9] = 2 * hclk_half - 0.001;
+      foreach (phases[k]) begin
+        reset_meets_write(phases[k]);
+      end
+      $display("%0t: %0d writes ended in error, %0d okay", $time, meet_write_error, meet_write_okay);
+    end
+
+    $display("%0t: core reset just after a read's address phase", $time);
+    for (int step = 0; step <= 8; step++) begin
+      reset_meets_read(step == 0 ? 0.25 : step);
     end
 
     $display("%0t: bus reset cuts", $time);

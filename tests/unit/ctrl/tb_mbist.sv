@@ -468,10 +468,12 @@ module tb_mbist;
     int ops_before;
     realtime start;
 
-    reset_length = 8 * clk_half;
+    // rst_n lasts the longer of four clk periods and four hclk periods; with no hclk here, four
+    // periods of its rated 20 ns are taken
+    reset_length = (8 * clk_half > 80.0) ? 8 * clk_half : 80.0;
     #2;
     rst_n_raw = 1'b0;
-    #40;
+    #(reset_length);
     rst_n_raw = 1'b1;
     repeat (5) @(posedge clk);
 
@@ -561,7 +563,7 @@ module tb_mbist;
     check("reset ring_bist_en", ring_bist_en, 0);
     check("reset enables", {lane_bist_men, ring_bist_wr_men, ring_bist_rd_men}, 0);
     check("reset result", bist_result, 0);
-    #40;
+    #(reset_length - 1);
     rst_n_raw = 1'b1;
     ops_before = op_total;
     check("no run flag in reset", bist_run, 0);
@@ -600,6 +602,9 @@ module tb_mbist;
       release_near_request(shift);
     end
     $display("release sweep: %0d runs done, %0d requests lost", sweep_runs, sweep_lost);
+    $display("release sweep: requests rose %0d times before the core left reset, %0d times within two clk periods after, %0d times later",
+             sweep_before, sweep_either, sweep_after);
+    check("release sweep reached each side of the core reset", {29'd0, sweep_before > 0, sweep_either > 0, sweep_after > 0}, 32'd7);
     check("release sweep saw runs", int'(sweep_runs > 0), 1);
     check("release sweep saw lost requests", int'(sweep_lost > 0), 1);
 

@@ -33,7 +33,9 @@ module tb_tap;
     real half;
     if ($value$plusargs("tck_half=%f", half)) tck_half = half;
     if ($value$plusargs("clk_half=%f", half)) clk_half = half;
-    reset_length = 8 * clk_half;
+    // rst_n lasts the longer of four clk periods and four hclk periods; with no hclk here, four
+    // periods of its rated 20 ns are taken
+    reset_length = (8 * clk_half > 80.0) ? 8 * clk_half : 80.0;
     $display("tck period %0.3f ns, clk period %0.3f ns", 2 * tck_half, 2 * clk_half);
   end
 
@@ -405,6 +407,9 @@ module tb_tap;
       release_near_request(shift);
     end
     $display("release sweep: %0d runs done, %0d requests lost", sweep_runs, sweep_lost);
+    $display("release sweep: requests rose %0d times before the core left reset, %0d times within two clk periods after, %0d times later",
+             sweep_before, sweep_either, sweep_after);
+    check("release sweep reached each side of the core reset", {29'd0, sweep_before > 0, sweep_either > 0, sweep_after > 0}, 32'd7);
     check("release sweep saw both outcomes", {30'd0, sweep_runs > 0, sweep_lost > 0}, 32'd3);
 
     if (errors == 0) begin
