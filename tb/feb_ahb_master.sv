@@ -31,6 +31,7 @@ module feb_ahb_master (
   int          result_status  [DEPTH];
   int          result_waits   [DEPTH];
   realtime     result_sampled [DEPTH];
+  realtime     request_from   [DEPTH];
   int          request_count = 0;
 
   bit busy = 0;
@@ -40,6 +41,9 @@ module feb_ahb_master (
   int transfer_count = 0;
   realtime address_time = 0;
   realtime sampled_time = 0;
+
+  // address phases are driven on the falling hclk edge, or this long after the rising edge
+  realtime drive_after = 0;
 
   initial begin
     drive_idle();
@@ -70,6 +74,15 @@ module feb_ahb_master (
       end
     end
   end
+
+  task automatic wait_drive_point();
+    if (drive_after > 0) begin
+      @(posedge hclk);
+      #(drive_after);
+    end else begin
+      @(negedge hclk);
+    end
+  endtask
 
   task automatic drive_idle();
     hsel      = 1'($urandom);
@@ -108,13 +121,20 @@ module feb_ahb_master (
     request_addr[request_count]   = addr;
     request_size[request_count]   = size;
     request_wdata[request_count]  = wdata;
+    request_from[request_count]   = 0;
     request_count++;
+  endtask
+
+  // the last transfer added is driven no earlier than the given time, with idle cycles before it
+  task automatic hold_until(input realtime from);
+    request_from[request_count - 1] = from;
   endtask
 
   // pipelined transfers: the address phase of one overlaps the data phase of the one before
   task automatic execute();
     int  next_address;
     int  data_phase;
+    bit  driven;
     bit  error_started;
     logic ready;
     logic response;
@@ -131,12 +151,13 @@ module feb_ahb_master (
     data_phase    = -1;
     error_started = 0;
 
-    @(negedge hclk);
+    wait_drive_point();
     while (next_address < request_count || data_phase >= 0) begin
       if (reset_seen || hresetn !== 1'b1) begin
         break;
       end
-      if (next_address < request_count) begin
+      driven = next_address < request_count && $realtime > request_from[next_address] - 0.01;
+      if (driven) begin
         drive_address(next_address);
         if (next_address == 0) begin
           address_count++;
@@ -201,7 +222,7 @@ module feb_ahb_master (
           error_started = 0;
           transfer_count++;
         end
-        if (next_address < request_count) begin
+        if (driven) begin
           data_phase = next_address;
           result_sampled[next_address] = $realtime;
           next_address++;
@@ -209,7 +230,11 @@ module feb_ahb_master (
           data_phase = -1;
         end
       end
-      @(negedge hclk);
+      if (drive_after > 0) begin
+        #(drive_after);
+      end else begin
+        @(negedge hclk);
+      end
     end
 
     if (hresetn === 1'b1 && !reset_seen) begin

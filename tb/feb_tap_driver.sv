@@ -33,7 +33,9 @@ module feb_tap_driver (
   int ones = 0;
   bit busy = 0;
   bit abort = 0;
+  int capture_dr_count = 0;
   int exit1_dr_count = 0;
+  realtime exit1_dr_time = 0;
   int update_dr_count = 0;
   realtime update_dr_time = 0;
 
@@ -78,8 +80,12 @@ module feb_tap_driver (
         known = 1;
       end
       state = next_state(state, tms);
+      if (state == CAPTURE_DR) begin
+        capture_dr_count++;
+      end
       if (state == EXIT1_DR) begin
         exit1_dr_count++;
+        exit1_dr_time = $realtime;
       end
     end
   end

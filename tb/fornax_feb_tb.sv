@@ -4,11 +4,11 @@ module fornax_feb_tb;
 
   import feb_tb_pkg::*;
 
-  localparam real HCLK_PERIOD = 20.0;
-  localparam real TCK_PERIOD  = 50.0;
-  localparam real CLK_START   = 3.0;
-  localparam real HCLK_START  = 7.0;
-  localparam real TCK_START   = 13.0;
+  localparam real TCK_PERIOD       = 50.0;
+  localparam real HCLK_SLOW_PERIOD = 60.0;
+  localparam real CLK_START        = 3.0;
+  localparam real HCLK_START       = 7.0;
+  localparam real TCK_START        = 13.0;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -21,6 +21,7 @@ module fornax_feb_tb;
   localparam int META_COUNT     = 8;
 
   real     clk_period    = 8.51;
+  real     hclk_period   = 20.0;
   string   test_name     = "workload";
   string   case_root     = "tests/cases";
   string   traffic_case  = "workload";
@@ -46,15 +47,32 @@ module fornax_feb_tb;
     end
   end
 
+  // a new hclk period takes effect at a rising edge, so no phase is shorter than either period
+  real     hclk_next_period = 20.0;
+  realtime hclk_origin      = HCLK_START;
+
   initial begin
     #(HCLK_START);
     forever begin
+      if (hclk_next_period != hclk_period) begin
+        hclk_period = hclk_next_period;
+        hclk_origin = $realtime;
+      end
       hclk = 1'b1;
-      #(HCLK_PERIOD / 2.0);
+      #(hclk_period / 2.0);
       hclk = 1'b0;
-      #(HCLK_PERIOD / 2.0);
+      #(hclk_period / 2.0);
     end
   end
+
+  task automatic set_hclk_period(input real period);
+    hclk_next_period = period;
+    while (hclk_period != period) begin
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    $display("hclk period %0.1f ns from %0.1f ns", hclk_period, hclk_origin);
+  endtask
 
   initial begin
     #(TCK_START);
@@ -321,9 +339,14 @@ module fornax_feb_tb;
     return start + ($floor((after - start) / period) + 1.0) * period;
   endfunction
 
+  function automatic realtime hclk_edge_after(input realtime after);
+    return edge_after(after, hclk_origin, hclk_period);
+  endfunction
+
   // the core is ready after the fifth rising clk edge after rst_n rises (the sixth if the reset
   // synchronizer resolves late); an access sampled on the first or second hclk edge after that
-  // ends with ERROR, and one from the fourth is served
+  // ends with ERROR, and one from the fourth is served. An hclk edge at the same time as the fifth
+  // or sixth clk edge counts either way, since the port's synchronizer races there.
   function automatic int core_access_outcome(input realtime sampled);
     realtime first_edge;
     realtime error_until;
@@ -332,8 +355,8 @@ module fornax_feb_tb;
       return CORE_ERROR;
     end
     first_edge  = edge_after(core_release_time, CLK_START, clk_period);
-    error_until = edge_after(first_edge + 4.0 * clk_period, HCLK_START, HCLK_PERIOD) + HCLK_PERIOD;
-    served_from = edge_after(first_edge + 5.0 * clk_period, HCLK_START, HCLK_PERIOD) + 3.0 * HCLK_PERIOD;
+    error_until = hclk_edge_after(first_edge + 4.0 * clk_period - 0.01) + hclk_period;
+    served_from = hclk_edge_after(first_edge + 5.0 * clk_period + 0.01) + 3.0 * hclk_period;
     if (sampled < error_until + 0.01) begin
       return CORE_ERROR;
     end
@@ -390,10 +413,23 @@ module fornax_feb_tb;
     fail($sformatf("read of %s after rst_n (%s): still ERROR after %0d reads", register_name(addr), when, refused));
   endtask
 
-  // resets at their minimum lengths
+  // resets at their minimum lengths; rst_n lasts 4 clk periods and 4 hclk periods, so the longer
+  // of the two at the periods running
+  function automatic real rst_n_length();
+    return 4.0 * (clk_period > hclk_period ? clk_period : hclk_period);
+  endfunction
+
+  // a release time moved at most 1 ns later, off a rising clk edge, where the reset synchronizer's
+  // first flop would race
+  function automatic realtime clear_of_clk(input realtime release_at);
+    realtime clk_edge;
+    clk_edge = edge_after(release_at - 0.5, CLK_START, clk_period);
+    return clk_edge < release_at + 0.5 ? clk_edge + 0.5 : release_at;
+  endfunction
+
   task automatic pulse_rst_n();
     rst_n = 1'b0;
-    #(4.0 * clk_period);
+    #(rst_n_length());
     rst_n = 1'b1;
   endtask
 
@@ -414,7 +450,7 @@ module fornax_feb_tb;
 
   task automatic pulse_hresetn();
     hresetn = 1'b0;
-    release_hresetn($realtime + 4.0 * HCLK_PERIOD);
+    release_hresetn($realtime + 4.0 * hclk_period);
   endtask
 
   task automatic pulse_trst_n();
@@ -428,13 +464,13 @@ module fornax_feb_tb;
   // in the first hclk cycle after the reset
   function automatic real hclk_lead(input real length);
     int periods;
-    periods = int'($ceil(length / HCLK_PERIOD));
-    return periods * HCLK_PERIOD + 2.0 - length;
+    periods = int'($ceil(length / hclk_period));
+    return periods * hclk_period + 2.0 - length;
   endfunction
 
   task automatic pulse_rst_n_aligned();
     @(posedge hclk);
-    #(hclk_lead(4.0 * clk_period));
+    #(hclk_lead(rst_n_length()));
     pulse_rst_n();
   endtask
 
@@ -1000,8 +1036,8 @@ module fornax_feb_tb;
     u_ahb.execute();
 
     where   = $sformatf("from hclk cycle %0d after hresetn rises %s", cycle, when);
-    sampled = u_ahb.address_time + HCLK_PERIOD / 2.0;
-    if (sampled <= released + (cycle - 1) * HCLK_PERIOD || sampled > released + cycle * HCLK_PERIOD) begin
+    sampled = u_ahb.address_time + hclk_period / 2.0;
+    if (sampled <= released + (cycle - 1) * hclk_period || sampled > released + cycle * hclk_period) begin
       fail($sformatf("transfers %s: the first address phase was taken %0.1f ns after the release",
                      where, sampled - released));
     end
@@ -1035,7 +1071,7 @@ module fornax_feb_tb;
     @(posedge hclk);
     #(HRESETN_DELAY);
     hresetn = 1'b0;
-    release_then_transfers($realtime + 4.0 * HCLK_PERIOD, cycle, core_first, value, value, when);
+    release_then_transfers($realtime + 4.0 * hclk_period, cycle, core_first, value, value, when);
   endtask
 
   // rst_n and hresetn released together, the transfers from the given hclk cycle after the release
@@ -1045,7 +1081,7 @@ module fornax_feb_tb;
     #(HRESETN_DELAY);
     rst_n      = 1'b0;
     hresetn    = 1'b0;
-    release_at = $realtime + 4.0 * HCLK_PERIOD;
+    release_at = $realtime + rst_n_length();
     fork
       begin
         #(release_at - $realtime);
@@ -1082,9 +1118,9 @@ module fornax_feb_tb;
              status_name(status));
   endtask
 
-  // reset sweeps over one core register transfer, each point followed by accesses from the first
-  // free hclk cycle after the reset
-  task automatic sweep_ahb(input bit hreset, input bit write);
+  // reset sweeps over one core register transfer, a point every stride clk periods, each followed
+  // by accesses from the first free hclk cycle after the reset
+  task automatic sweep_ahb(input bit hreset, input bit write, input int stride);
     logic [31:0] data;
     logic [31:0] value;
     int          status;
@@ -1105,21 +1141,22 @@ module fornax_feb_tb;
     write_okay(REG_CLAIM_TOL, 32'h0000_0A05);
     write_okay(REG_CAND_MAX, 32'h0000_0002);
     u_ahb.access(write, target, 3'd2, new_value, data, status, waits);
-    duration = (waits + 1) * HCLK_PERIOD;
-    points   = int'($ceil((duration + 3.0 * HCLK_PERIOD) / clk_period)) + 1;
+    duration = (waits + 1) * hclk_period;
+    points   = int'($ceil((duration + 3.0 * hclk_period) / (stride * clk_period))) + 1;
     write_okay(target, old_value);
 
     for (int point = 0; point < points; point++) begin
-      offset = HCLK_PERIOD / 2.0 + 1.0 + point * clk_period;
+      offset = hclk_period / 2.0 + 1.0 + point * stride * clk_period;
       count  = u_ahb.address_count;
       fork
         u_ahb.access(write, target, 3'd2, new_value, data, status, waits);
         begin
           wait (u_ahb.address_count != count);
-          #(offset);
           if (hreset) begin
+            #(offset);
             pulse_hresetn();
           end else begin
+            #(clear_of_clk($realtime + offset + rst_n_length()) - rst_n_length() - $realtime);
             pulse_rst_n();
           end
         end
@@ -1144,7 +1181,7 @@ module fornax_feb_tb;
         if (write) begin
           first_sampled = u_ahb.sampled_time;
         end
-        if (first_sampled > released + HCLK_PERIOD) begin
+        if (first_sampled > released + hclk_period) begin
           fail($sformatf("hresetn at %0.2f ns: the first access after it was taken %0.1f ns after the release",
                          offset, first_sampled - released));
         end
@@ -1168,7 +1205,7 @@ module fornax_feb_tb;
           fail($sformatf("rst_n at %0.2f ns, before the core could answer, gave %s", offset,
                          status_name(status)));
         end
-        if (offset > duration + 2.5 * HCLK_PERIOD && status != AHB_OKAY) begin
+        if (offset > duration + 2.5 * hclk_period && status != AHB_OKAY) begin
           fail($sformatf("rst_n at %0.2f ns, after a %0.0f ns transfer, turned it into %s", offset,
                          duration, status_name(status)));
         end
@@ -1185,8 +1222,8 @@ module fornax_feb_tb;
         write_okay(REG_CAND_MAX, 32'h0000_0002);
       end
     end
-    $display("%s swept over %0d points of a core register %s (%0.0f ns)",
-             hreset ? "hresetn" : reset_name(1'b0), points, transfer_name(write), duration);
+    $display("%s swept over %0d points of a core register %s (%0.0f ns, hclk %0.0f ns, every %0d clk periods)",
+             hreset ? "hresetn" : reset_name(1'b0), points, transfer_name(write), duration, hclk_period, stride);
     write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
     write_okay(REG_CAND_MAX, CAND_MAX_RESET);
   endtask
@@ -1201,31 +1238,25 @@ module fornax_feb_tb;
     int          outcome;
     real         phase;
     realtime     release_at;
-    realtime     clk_edge;
     realtime     edge_time;
     string       pattern;
 
     for (int step = 0; step < 8; step++) begin
-      phase   = (step + 0.5) * HCLK_PERIOD / 8.0;
+      phase   = (step + 0.5) * hclk_period / 8.0;
       pattern = "";
       for (int edge_count = 1; edge_count <= 8; edge_count++) begin
         @(posedge hclk);
-        release_at = $realtime + $ceil(4.0 * clk_period / HCLK_PERIOD) * HCLK_PERIOD + phase;
-
-        // move the release off a clk edge, where the reset synchronizer's first flop would race
-        clk_edge = edge_after(release_at - 0.5, CLK_START, clk_period);
-        if (clk_edge < release_at + 0.5) begin
-          release_at = clk_edge + 0.5;
-        end
-        edge_time = edge_after(release_at, HCLK_START, HCLK_PERIOD) + (edge_count - 1) * HCLK_PERIOD;
+        release_at = $realtime + $ceil(rst_n_length() / hclk_period) * hclk_period + phase;
+        release_at = clear_of_clk(release_at);
+        edge_time = hclk_edge_after(release_at) + (edge_count - 1) * hclk_period;
 
         fork
           begin
-            #(release_at - 4.0 * clk_period - $realtime);
+            #(release_at - rst_n_length() - $realtime);
             pulse_rst_n();
           end
           begin
-            #(edge_time - 0.75 * HCLK_PERIOD - $realtime);
+            #(edge_time - 0.75 * hclk_period - $realtime);
             u_ahb.access(1'b0, REG_CAND_MAX, 3'd2, 32'h0, data, status, waits);
           end
         join
@@ -1248,14 +1279,149 @@ module fornax_feb_tb;
     wait_core_ready();
   endtask
 
+  // a CLAIM_TOL write driven 1 ns after a rising hclk edge, and rst_n falling later in that cycle at
+  // eight phases, so that the write's address phase is taken on the first rising hclk edge after
+  // the fall. The write either ends with ERROR and leaves the reset value, or ends OKAY and has
+  // taken effect.
+  localparam logic [31:0] CLAIM_TOL_WRITTEN = 32'h0000_070B;
+
+  task automatic write_met_by_core_reset();
+    logic [31:0] data;
+    int          status;
+    int          waits;
+    int          count;
+    real         phase;
+    realtime     fall_at;
+    string       when;
+    string       pattern;
+
+    pattern = "";
+    for (int step = 0; step < 8; step++) begin
+      phase = (step + 0.5) * hclk_period / 8.0;
+      wait_core_ready();
+      expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+      count = u_ahb.address_count;
+      u_ahb.drive_after = 1.0;
+      fork
+        u_ahb.access(1'b1, REG_CLAIM_TOL, 3'd2, CLAIM_TOL_WRITTEN, data, status, waits);
+        begin
+          wait (u_ahb.address_count != count);
+          fall_at = clear_of_clk(u_ahb.address_time - 1.0 + phase + rst_n_length()) - rst_n_length();
+          #(fall_at - $realtime);
+          pulse_rst_n();
+        end
+      join
+      u_ahb.drive_after = 0;
+      when = $sformatf("write of CLAIM_TOL with rst_n falling %0.2f ns after hclk (hclk %0.0f ns)",
+                       fall_at - u_ahb.address_time + 1.0, hclk_period);
+      if (u_ahb.sampled_time < fall_at || u_ahb.sampled_time > fall_at + hclk_period) begin
+        fail($sformatf("%s: address phase taken %0.2f ns after the fall, not on the next edge", when,
+                       u_ahb.sampled_time - fall_at));
+      end
+      wait_core_ready();
+      read_okay(REG_CLAIM_TOL, data);
+      if (!(status == AHB_ERROR && data === CLAIM_TOL_RESET) && !(status == AHB_OKAY && data === CLAIM_TOL_WRITTEN)) begin
+        fail($sformatf("%s: %s, then CLAIM_TOL 0x%08h, expected ERROR and 0x%08h or OKAY and 0x%08h", when,
+                       status_name(status), data, CLAIM_TOL_RESET, CLAIM_TOL_WRITTEN));
+      end
+      if (data !== CLAIM_TOL_RESET) begin
+        write_okay(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+      end
+      pattern = {pattern, status == AHB_OKAY ? "O" : status == AHB_ERROR ? "E" : "-"};
+    end
+    $display("CLAIM_TOL write met by rst_n at eight phases of the hclk cycle before its address phase (hclk %0.0f ns): %s",
+             hclk_period, pattern);
+  endtask
+
+  // a CLAIM_TOL read whose address phase is taken on a rising hclk edge, and rst_n falling 1 to 7 ns
+  // later for its minimum length. The request crosses into clk through two flops, so the core
+  // cannot acknowledge within 8 ns and the read ends with ERROR. A second read follows on one of the
+  // first four rising hclk edges after the fifth rising clk edge after rst_n rose: ERROR on the
+  // first and second, either on the third, served with the reset value on the fourth. Both reads
+  // go out in one pipelined sequence, since the second may be taken on the edge that ends the first.
+  task automatic read_after_met_reset();
+    real         delay;
+    realtime     sampled;
+    realtime     fall_at;
+    realtime     fifth_edge;
+    realtime     target;
+    int          status;
+    logic [31:0] data;
+    string       when;
+    string       pattern;
+
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      pattern = "";
+      for (int step = 0; step < 4; step++) begin
+        delay = 1.0 + 2.0 * step;
+        write_okay(REG_CLAIM_TOL, 32'h0000_0A05);
+
+        // the first read is driven on the next falling edge; a start whose fifth clk edge meets an
+        // hclk edge, where the port's synchronizer would race, waits one more hclk cycle
+        forever begin
+          @(posedge hclk);
+          #1.0;
+          sampled    = hclk_edge_after($realtime);
+          fall_at    = clear_of_clk(sampled + delay + rst_n_length()) - rst_n_length();
+          fifth_edge = edge_after(fall_at + rst_n_length(), CLK_START, clk_period) + 4.0 * clk_period;
+          if (hclk_edge_after(fifth_edge - 0.01) > fifth_edge + 0.01) begin
+            break;
+          end
+        end
+        target = hclk_edge_after(fifth_edge) + (edge_count - 1) * hclk_period;
+
+        u_ahb.acquire();
+        u_ahb.add(1'b1, 1'b0, REG_CLAIM_TOL, 3'd2, 32'h0);
+        u_ahb.add(1'b1, 1'b0, REG_CLAIM_TOL, 3'd2, 32'h0);
+        u_ahb.hold_until(target - hclk_period / 2.0);
+        fork
+          u_ahb.execute();
+          begin
+            #(fall_at - $realtime);
+            pulse_rst_n();
+          end
+        join
+
+        when = $sformatf("rst_n falling %0.2f ns after a CLAIM_TOL read's address phase (hclk %0.0f ns)",
+                         fall_at - sampled, hclk_period);
+        status = u_ahb.result_status[1];
+        data   = u_ahb.result_rdata[1];
+        if (u_ahb.result_sampled[0] < sampled - 0.01 || u_ahb.result_sampled[0] > sampled + 0.01) begin
+          fail($sformatf("%s: address phase taken at %0.2f ns, expected %0.2f ns", when, u_ahb.result_sampled[0],
+                         sampled));
+        end else if (u_ahb.result_status[0] != AHB_ERROR) begin
+          fail($sformatf("%s: the read ended %s, expected ERROR", when, status_name(u_ahb.result_status[0])));
+        end
+        if (u_ahb.result_sampled[1] < target - 0.01 || u_ahb.result_sampled[1] > target + 0.01) begin
+          fail($sformatf("%s: the next read was taken %0.2f ns after the fifth clk edge, meant for hclk edge %0d",
+                         when, u_ahb.result_sampled[1] - fifth_edge, edge_count));
+        end else if ((edge_count <= 2 && status != AHB_ERROR) || (edge_count >= 4 && status != AHB_OKAY) ||
+                     (status != AHB_ERROR && status != AHB_OKAY)) begin
+          fail($sformatf("%s: read on hclk edge %0d after the fifth clk edge after the release: %s, expected %s",
+                         when, edge_count, status_name(status),
+                         edge_count <= 2 ? "ERROR" : edge_count >= 4 ? "OKAY" : "OKAY or ERROR"));
+        end else if (status == AHB_OKAY && data !== CLAIM_TOL_RESET) begin
+          fail($sformatf("%s: read on hclk edge %0d after the fifth clk edge after the release: 0x%08h, expected 0x%08h",
+                         when, edge_count, data, CLAIM_TOL_RESET));
+        end
+        pattern = {pattern, status == AHB_OKAY ? "O" : status == AHB_ERROR ? "E" : "-"};
+        wait_core_ready();
+        expect_register(REG_CLAIM_TOL, CLAIM_TOL_RESET);
+      end
+      $display("CLAIM_TOL read on hclk edge %0d after the fifth clk edge after a reset that met a read (hclk %0.0f ns): %s",
+               edge_count, hclk_period, pattern);
+    end
+  endtask
+
   // rst_n released at its minimum length in every clk period across the rise of the BIST request,
   // counted in clk periods from that rise, which follows MBIST_CTRL one rising TCK edge after the
-  // edge that leaves Update-DR. A core that left reset before the request rose runs it and reads
-  // done; a request that rose during the core's reset starts no run and reads lost. The request
-  // reaches the core through two flops, so from REQUEST_RUN_LEAD clk periods before the rise to
-  // REQUEST_LOST_LAG after it either may happen, but the status must follow what the core did.
-  localparam int REQUEST_RUN_LEAD = 2;
-  localparam int REQUEST_LOST_LAG = 3;
+  // edge that leaves Update-DR, eight TCK edges after Capture-DR in a four-bit scan. The core leaves
+  // reset on the second rising clk edge after rst_n rises. A request that rose before that edge
+  // starts no run and reads busy and lost. A core that left reset more than REQUEST_RUN_LEAD clk
+  // periods before the request runs it and reads done, because the request reaches the core
+  // through two flops. In between either may happen, but the status must follow what the core did.
+  localparam int REQUEST_RUN_LEAD     = 2;
+  localparam int REQUEST_FROM_CAPTURE = 8;
 
   task automatic sweep_bist_request(input int first, input int last);
     logic [3:0]  previous;
@@ -1274,21 +1440,26 @@ module fornax_feb_tb;
     runs    = 0;
     outcome = "";
     for (int point = first; point <= last; point++) begin
-      count = u_tap.exit1_dr_count;
+      count = u_tap.capture_dr_count;
       fork
         bist_control(4'b0001, previous);
         begin
-          wait (u_tap.exit1_dr_count != count);
-          request_rise = $realtime + 3.0 * TCK_PERIOD;
-          delay        = 3.0 * TCK_PERIOD + (point - 4) * clk_period;
+          wait (u_tap.capture_dr_count != count);
+          request_rise = $realtime + REQUEST_FROM_CAPTURE * TCK_PERIOD;
+          delay        = REQUEST_FROM_CAPTURE * TCK_PERIOD + point * clk_period - rst_n_length();
           if (delay < 0) begin
-            fail($sformatf("rst_n sweep point %0d lies before Exit1-DR", point));
+            fail($sformatf("rst_n sweep point %0d lies before Capture-DR", point));
             delay = 0;
           end
           #(delay);
           pulse_rst_n();
         end
       join
+      if (u_tap.exit1_dr_time + 3.0 * TCK_PERIOD < request_rise - 0.01 ||
+          u_tap.exit1_dr_time + 3.0 * TCK_PERIOD > request_rise + 0.01) begin
+        fail($sformatf("rst_n sweep point %0d: Exit1-DR at %0.1f ns, expected %0.1f ns", point,
+                       u_tap.exit1_dr_time, request_rise - 3.0 * TCK_PERIOD));
+      end
       wait_core_ready();
 
       // the core leaves reset on the second rising clk edge after rst_n rises
@@ -1307,8 +1478,8 @@ module fornax_feb_tb;
       if (!ran && lead > REQUEST_RUN_LEAD) begin
         fail($sformatf("%s: no run started", when));
       end
-      if (ran && lead < -REQUEST_LOST_LAG) begin
-        fail($sformatf("%s: a run started", when));
+      if (ran && lead < 0) begin
+        fail($sformatf("%s: a run started from a request that rose while the core was in reset", when));
       end
 
       if (ran) begin
@@ -1530,7 +1701,7 @@ module fornax_feb_tb;
         #5.0;
         rst_n    = 1'b0;
         asserted = $realtime;
-        restart_stream(asserted + 4.0 * clk_period);
+        restart_stream(asserted + rst_n_length());
         rst_n = 1'b1;
       end
     join
@@ -1557,7 +1728,7 @@ module fornax_feb_tb;
           @(posedge hclk);
           #(HRESETN_DELAY);
           hresetn = 1'b0;
-          release_then_transfers($realtime + 4.0 * HCLK_PERIOD, 1 + index / 2, index[0], mid_values[index],
+          release_then_transfers($realtime + 4.0 * hclk_period, 1 + index / 2, index[0], mid_values[index],
                                  mid_values[index], "in mid-traffic");
         end
       join
@@ -1622,7 +1793,7 @@ module fornax_feb_tb;
         asserted = $realtime;
         fork
           begin
-            #(4.0 * clk_period);
+            #(rst_n_length());
             rst_n = 1'b1;
           end
           begin
@@ -1636,9 +1807,9 @@ module fornax_feb_tb;
               fail($sformatf("IDCODE after all resets: expected 0x%08h, seen 0x%08h", IDCODE_VALUE, tap_out[31:0]));
             end
           end
-          release_then_transfers(asserted + 4.0 * HCLK_PERIOD, 1, 1'b1, 32'h0000_0007, CAND_MAX_RESET,
+          release_then_transfers(asserted + 4.0 * hclk_period, 1, 1'b1, 32'h0000_0007, CAND_MAX_RESET,
                                  "after all three resets");
-          restart_stream(asserted + 4.0 * clk_period);
+          restart_stream(asserted + rst_n_length());
         join
       end
     join
@@ -1663,10 +1834,10 @@ module fornax_feb_tb;
     sweep_bist_result(1'b1, run_time, -28, 32, 4, 30);
 
     // sweeps over core register transfers
-    sweep_ahb(1'b0, 1'b1);
-    sweep_ahb(1'b0, 1'b0);
-    sweep_ahb(1'b1, 1'b1);
-    sweep_ahb(1'b1, 1'b0);
+    sweep_ahb(1'b0, 1'b1, 1);
+    sweep_ahb(1'b0, 1'b0, 1);
+    sweep_ahb(1'b1, 1'b1, 1);
+    sweep_ahb(1'b1, 1'b0, 1);
     reads_on_each_edge();
 
     // one-sided resets after a finished run start nothing
@@ -1694,13 +1865,18 @@ module fornax_feb_tb;
     bist_run(1'b1, run_cycles);
     @(posedge hclk);
     #(HRESETN_DELAY);
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
-    trst_n  = 1'b0;
-    #(4.0 * HCLK_PERIOD);
-    rst_n   = 1'b1;
-    hresetn = 1'b1;
-    trst_n  = 1'b1;
+    rst_n    = 1'b0;
+    hresetn  = 1'b0;
+    trst_n   = 1'b0;
+    asserted = $realtime;
+    fork
+      release_hresetn(asserted + 4.0 * hclk_period);
+      begin
+        #(rst_n_length());
+        rst_n  = 1'b1;
+        trst_n = 1'b1;
+      end
+    join
     u_tap.abort = 0;
     u_tap.go_idle();
     wait_core_ready();
@@ -1708,6 +1884,22 @@ module fornax_feb_tb;
 
     bist_run(1'b1, run_cycles);
     bist_control(4'b0000, previous);
+
+    // core resets that meet a core register write and read
+    write_met_by_core_reset();
+    read_after_met_reset();
+
+    // the core register cases again with hclk slower than rated. To save run time the sweeps take
+    // rst_n every third clk period, two or three points in each hclk cycle, and hresetn every sixth,
+    // at least one in each.
+    set_hclk_period(HCLK_SLOW_PERIOD);
+    sweep_ahb(1'b0, 1'b1, 3);
+    sweep_ahb(1'b0, 1'b0, 3);
+    sweep_ahb(1'b1, 1'b1, 6);
+    sweep_ahb(1'b1, 1'b0, 6);
+    reads_on_each_edge();
+    write_met_by_core_reset();
+    read_after_met_reset();
   endtask
 
   // fit and estimate arithmetic
