@@ -229,6 +229,7 @@ than sign-off. Sign-off's own figures are in the run records.
 .. _top_route_7: top_route_7.rst
 .. _top_route_8: top_route_8.rst
 .. _top_route_9: top_route_9.rst
+.. _top_route_9b: top_route_9b.rst
 
 The lane's layout in ``top_route_3`` is that of ``top_route_2``. The top's overflow in
 ``top_route_3`` and ``top_route_4`` is that of global routing (2 tracks on 2 gcell edges), which
@@ -248,7 +249,8 @@ decap cells, as it leaves out the fill. ``top_route_9`` is release 1.2 with the 
 register port and claim expiry, built from a clean clone of ``de237c3``: the lane's layout is
 ``top_route_8``'s, DEF for DEF (its Inputs hash changed with the assertions of the lane's RTL), and
 the top's global routing ends with 18 tracks of overflow, which detailed routing resolves (0
-violations).
+violations). `top_route_9b`_ has no row of its own: it signs off ``top_route_9``'s layouts, DEF for
+DEF, with the bench of ``rst_n``'s new minimum length.
 
 `cell_count_1 <cell_count_1.rst>`_ records how ``CLAIM_ENTRIES`` was set from the cell counts, and
 `cell_count_2 <cell_count_2.rst>`_ how it was set again on the gated RTL. `decap_1 <decap_1.rst>`_
